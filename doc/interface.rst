@@ -1,0 +1,677 @@
+Katydid-PCU interface
+=====================
+
+Katydid-PCU takes book changes from the feed decoder on the change bus and answers each one at a fixed
+latency on the decision bus. This document gives everything that can be seen at the top-level ports and
+in the registers that read-back reaches, closely enough to build a checker from it. Bit ranges are
+``[msb:lsb]``, numbers are decimal unless written in Verilog form, and "signed" means two's complement.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_tod``
+     - in
+     - 1
+     -
+     - time-of-day clock, 6.206 ns, asynchronous to ``clk_core``
+   * - ``rst_tod_n``
+     - in
+     - 1
+     - async
+     - time-of-day reset, active low
+   * - ``tod_count``
+     - in
+     - 64
+     - ``clk_tod``
+     - free-running time of day
+   * - ``chg_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a change is present
+   * - ``chg_data``
+     - in
+     - 96
+     - ``clk_core``
+     - the change
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a beat is present
+   * - ``dec_data``
+     - out
+     - 128
+     - ``clk_core``
+     - the beat
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - shift
+     - chain outputs
+
+Both buses are valid-only. There is no backpressure, and ``chg_data`` and ``dec_data`` are don't-care
+when their valid is 0. A change is sampled at a rising edge of ``clk_core`` at which ``chg_valid`` is 1.
+
+Scan chains map to the ports as follows. Chains 0 to 3 of slice ``n`` use ``scan_in[4n+3:4n]`` and
+``scan_out[4n+3:4n]``. Bits 16 to 18 are the top's three ``clk_core`` chains and bit 19 is the top's
+``clk_tod`` chain. Every chain shifts on the rising edge while ``scan_en`` is 1 and has no inversion
+visible at its ends. The RTL ties ``scan_out`` to 0 until the chains are stitched.
+
+Change bus
+----------
+
+Every change has the kind in ``chg_data[2:0]`` and the instrument (or read address) in ``chg_data[10:3]``.
+An instrument ``i`` belongs to slice ``i[7:6]`` and is row ``i[5:0]`` there. Bits that a kind does not use
+are reserved, must be driven 0, and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Kind
+     - Beat
+   * - 0
+     - (none)
+     - ignored, no effect and no beat
+   * - 1
+     - ``BOOK``
+     - one ``ORDER`` or ``NO_DECISION``
+   * - 2
+     - ``CFG_PARAM``
+     - none
+   * - 3
+     - ``CFG_TEMPLATE``
+     - none
+   * - 4
+     - ``CFG_CONTROL``
+     - none
+   * - 5
+     - ``READ``
+     - one ``READBACK``
+   * - 6, 7
+     - (none)
+     - ignored, no effect and no beat
+
+``BOOK``
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[2:0]``
+     - kind
+     - 1
+   * - ``[10:3]``
+     - instrument
+     -
+   * - ``[11]``
+     - move valid
+     - 1 when the feed decoder identified a best-price move
+   * - ``[12]``
+     - move side
+     - 0 bid, 1 ask
+   * - ``[13]``
+     - move direction
+     - 0 up, 1 down
+   * - ``[15:14]``
+     - ticks minus one
+     - the move is 1 to 4 ticks
+   * - ``[39:16]``
+     - bid price
+     - ticks, unsigned
+   * - ``[47:40]``
+     - spread
+     - ticks, unsigned
+   * - ``[63:48]``
+     - bid size
+     - unsigned
+   * - ``[79:64]``
+     - ask size
+     - unsigned
+   * - ``[81:80]``
+     - aggressor side of the last print
+     - 0 none, 1 buy, 2 sell, 3 taken as none
+   * - ``[95:82]``
+     - traded size of the last print
+     - unsigned
+
+Bits ``[95:16]`` are the instrument's book snapshot (80 bits). The move code ``[15:11]`` names the
+candidate ``c = {side, direction, ticks minus one}`` (0 to 15), which is also the candidate index in
+read-back.
+
+``CFG_PARAM``
+~~~~~~~~~~~~~
+
+``[10:3]`` instrument, ``[12:11]`` quarter, ``[79:16]`` the 64 data bits of that quarter of the
+instrument's 256-bit parameter word (quarter ``q`` is bits ``[64q+63:64q]`` of the word).
+
+``CFG_TEMPLATE``
+~~~~~~~~~~~~~~~~
+
+``[10:3]`` instrument, ``[79:16]`` the 64-bit order template. The write takes effect as a whole and marks
+the template valid.
+
+``CFG_CONTROL``
+~~~~~~~~~~~~~~~
+
+``[10:3]`` instrument (only ``[10:9]``, the slice, is used), ``[16]`` the new trading enable,
+``[17]`` clear the sticky parameter error of the addressed slice when 1.
+
+``READ``
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[10:3]``
+     - address (an instrument, slice in ``[10:9]``)
+   * - ``[13:11]``
+     - target
+   * - ``[15:14]``
+     - quarter
+   * - ``[19:16]``
+     - candidate index (decision target only)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Name
+     - Data returned
+   * - 0
+     - book
+     - quarter 0 or 1 of the 128-bit book word; quarters 2 and 3 set the bad-quarter flag and return 0
+   * - 1
+     - template
+     - the 64-bit template word; the quarter is ignored
+   * - 2
+     - parameter
+     - the quarter of the 256-bit parameter word
+   * - 3
+     - decision
+     - the 64-bit decision word of the candidate; the quarter is ignored
+   * - 4
+     - version
+     - the instrument's version and state bits (see below)
+   * - 5
+     - control
+     - bit 0 trading enable, bit 1 the addressed slice's sticky parameter error
+   * - 6, 7
+     - (none)
+     - bad-target flag set, data 0
+
+Memory words
+------------
+
+Book word (128 bits, one per instrument)
+   Bits ``[79:0]`` hold the snapshot ``chg_data[95:16]`` of the last ``BOOK`` for the instrument and
+   bits ``[127:80]`` are written 0. So read-back quarter 0 returns ``chg_data[79:16]`` of that change and
+   quarter 1 returns ``{48'b0, chg_data[95:80]}``.
+
+Parameter word (256 bits, one per instrument)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[8i+7:8i]``, i = 0 to 15
+     - weight ``w[i]``, signed
+   * - ``[135:128]``, ``[143:136]``
+     - ``w[16]``, ``w[17]``, signed; stored in the base revision, used only in the final one
+   * - ``[151:144]``
+     - buy threshold, signed
+   * - ``[159:152]``
+     - sell threshold, signed
+   * - ``[163:160]``
+     - squash shift, 0 to 15
+   * - ``[167:164]``
+     - reserved
+   * - ``[183:168]``
+     - order size, unsigned
+   * - ``[191:184]``
+     - price offset in ticks, signed
+   * - ``[255:192]``
+     - reserved, stored and read back
+
+Template word (64 bits, one per instrument)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - forwarded part, copied into the ``ORDER`` beat
+   * - ``[47:32]``
+     - size cap
+   * - ``[48]``
+     - enable
+   * - ``[49]``
+     - buy allowed
+   * - ``[50]``
+     - sell allowed
+   * - ``[63:51]``
+     - reserved
+
+Decision word (64 bits, one per instrument and candidate)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[1:0]``
+     - action: 0 none, 1 buy, 2 sell
+   * - ``[25:2]``
+     - price in ticks
+   * - ``[41:26]``
+     - size
+   * - ``[49:42]``
+     - score, signed
+   * - ``[61:50]``
+     - version tag
+   * - ``[63:62]``
+     - 0
+
+Candidate ``c`` of instrument ``i`` lives in decision macro ``c[3:2]`` (side and direction) of slice
+``i[7:6]`` at address ``{i[5:0], c[1:0]}``.
+
+Version read-back word: ``[11:0]`` version, ``[12]`` cold, ``[13]`` pending, ``[14]`` book valid,
+``[15]`` parameters valid, ``[16]`` a refresh of this instrument is in flight, ``[17]`` that refresh is
+marked, ``[63:18]`` 0.
+
+Decision bus
+------------
+
+Every beat has the kind in ``dec_data[1:0]``: 1 ``ORDER``, 2 ``NO_DECISION``, 3 ``READBACK``.
+
+.. list-table:: ``ORDER`` and ``NO_DECISION``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - ``ORDER``
+     - ``NO_DECISION``
+   * - ``[1:0]``
+     - kind
+     - 1
+     - 2
+   * - ``[4:2]``
+     - reason
+     - 0
+     - 1 no move, 2 stale, 3 cold, 4 declined, 5 disabled
+   * - ``[5]``
+     - time valid
+     - yes
+     - yes
+   * - ``[13:6]``
+     - instrument
+     - yes
+     - yes
+   * - ``[15:14]``
+     - action
+     - 1 buy, 2 sell
+     - 0
+   * - ``[39:16]``
+     - price in ticks
+     - yes
+     - 0
+   * - ``[55:40]``
+     - size
+     - yes
+     - 0
+   * - ``[63:56]``
+     - score
+     - yes
+     - 0
+   * - ``[95:64]``
+     - template, forwarded part
+     - yes
+     - 0
+   * - ``[127:96]``
+     - time of day, low 32 bits
+     - yes
+     - yes
+
+.. list-table:: ``READBACK``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[1:0]``
+     - kind, 3
+   * - ``[4:2]``
+     - 0
+   * - ``[5]``
+     - time valid
+   * - ``[13:6]``
+     - address, as in the ``READ``
+   * - ``[16:14]``
+     - target, as in the ``READ``
+   * - ``[18:17]``
+     - quarter, as in the ``READ``
+   * - ``[22:19]``
+     - candidate index, as in the ``READ``
+   * - ``[23]``
+     - bad target
+   * - ``[24]``
+     - bad quarter
+   * - ``[25]``
+     - sticky parameter error of the addressed slice
+   * - ``[31:26]``
+     - 0
+   * - ``[63:32]``
+     - time of day, low 32 bits
+   * - ``[127:64]``
+     - data
+
+Latency and order
+-----------------
+
+A change sampled at edge ``n`` puts its beat on the decision bus so that the beat is sampled at edge
+``n + 9``, that is, ``dec_valid`` is 1 between edges ``n + 8`` and ``n + 9``. The latency is the same for
+every kind and every load. Beats leave in the order of their changes, and changes without a beat leave a
+gap. Every ``BOOK`` gives exactly one beat, and every ``READ`` gives exactly one beat.
+
+Every change sees the effect of every earlier change, and of no later one, on the book, template and
+parameter words, the versions, the template-valid and parameter-valid bits, the trading enable and the
+sticky error. So read-back after a write returns the written value from the very next cycle on. The only
+state that depends on timing is the background refresh, described next.
+
+Lookup
+------
+
+A ``BOOK`` with move valid 1 looks up the decision of its candidate and then bumps the instrument's
+version. The beat is formed from the looked-up decision ``D``, the instrument's version ``V`` and cold
+bit ``C`` just before the bump, and the instrument's template ``T``. The first rule that applies gives
+the beat:
+
+1. Move valid is 0: ``NO_DECISION``, no move.
+2. ``C`` is 1: ``NO_DECISION``, cold.
+3. The tag of ``D`` differs from ``V``: ``NO_DECISION``, stale.
+4. The action of ``D`` is none: ``NO_DECISION``, declined.
+5. The trading enable is 0, or the template was never written since reset, or its enable is 0, or the
+   action is buy and buy is not allowed, or sell and sell is not allowed: ``NO_DECISION``, disabled.
+6. Otherwise ``ORDER`` with the action, price and score of ``D``, size ``min(size of D, size cap)``, and
+   the forwarded part of ``T``.
+
+A ``BOOK`` with move valid 0 still writes the book and bumps the version.
+
+Versions and refresh
+--------------------
+
+Each instrument has a 12-bit version and the bits cold, pending, book valid and parameters valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - core reset
+     - version 0, cold 1, pending 0, book valid 0, parameters valid 0, template valid 0, trading enable 0,
+       parameter staging empty, sticky error 0
+   * - ``BOOK``
+     - book word written, version + 1, pending 1, book valid 1
+   * - parameter commit
+     - parameter word written, version + 1, pending 1, parameters valid 1
+   * - version wraps to 0
+     - cold 1
+   * - refresh completes, not marked
+     - its 16 decision words written with the version it captured, cold 0
+
+A refresh starts only for an instrument with pending, book valid and parameters valid all 1. It captures
+the version, clears pending, computes the 16 candidates from the book and parameter words (next section)
+and writes them tagged with the captured version. A bump of the instrument while its refresh is in flight
+marks the refresh, and a marked refresh never clears cold. Where a refresh's start and a bump meet on the
+same edge, pending stays 1.
+
+When the slice's decision port is otherwise free, a refresh completes within 40 cycles of the sampling
+edge of the change that made it pending. A lookup of an instrument with no bump since its last refresh
+completed is a hit (rule 4 onward). A checker can therefore expect a hit when the previous bump of the
+instrument lies more than 40 cycles back and the slice carried no other traffic since, and must accept
+either stale or a hit formed as above in any other case. A hit always carries the decision computed
+from the book and parameter words current at the move.
+
+Under sustained change traffic a slice's refreshes wait for free port cycles, and lookups in the meantime
+return stale. A refresh that needs a book read waits for a cycle in which no change uses the book, so a
+full-rate ``BOOK`` feed into any slice delays every such refresh in all slices.
+
+Decision computation
+--------------------
+
+For candidate ``c = {s, d, t}`` (side, direction, ticks minus one) let ``k = t + 1``, ``ss = +1`` for bid
+and ``-1`` for ask, ``sd = +1`` for up and ``-1`` for down, and ``m = ss * sd * k``. From the book word
+take bid price ``P``, spread ``S``, bid size ``B``, ask size ``A``, aggressor ``G`` and traded size
+``Tr``. ``sat8`` clamps to -128 to 127 and ``>>>`` is an arithmetic shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Value
+   * - ``f[0]``
+     - 1
+   * - ``f[1]``
+     - ``ss``
+   * - ``f[2]``
+     - ``sd``
+   * - ``f[3]``
+     - ``k``
+   * - ``f[4]``
+     - ``m``
+   * - ``f[5]``
+     - ``min(S, 127)``
+   * - ``f[6]``
+     - ``sat8(S - m)``
+   * - ``f[7]``
+     - ``B[15:9]``
+   * - ``f[8]``
+     - ``A[15:9]``
+   * - ``f[9]``
+     - ``(B - A) >>> 9``, taking ``B - A`` as a 17-bit signed value
+   * - ``f[10]``
+     - ``sat8(ss * f[9])``
+   * - ``f[11]``
+     - ``sat8(sd * f[9])``
+   * - ``f[12]``
+     - 32 when ``S <= 1``, else 0
+   * - ``f[13]``
+     - ``ss * k``
+   * - ``f[14]``
+     - ``sd * k``
+   * - ``f[15]``
+     - ``ss * f[5]``
+   * - ``f[16]`` (final revision)
+     - 32 when ``G = 1``, -32 when ``G = 2``, else 0
+   * - ``f[17]`` (final revision)
+     - ``Tr[13:7]``
+
+The dot product ``acc = sum of w[i] * f[i]`` runs over the 16 base terms (18 in the final revision) and is
+exact in 20 bits. Then ``x = sat16(acc >>> shift)`` and the score is ``squash(x)``, where ``squash`` is the
+piecewise-linear sigmoid of Table 1 in "Modelo de red neuronal digital para predicción climática"
+(Tosini, Acosta, Boemo), section 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input ``x``
+     - Score
+   * - 0 to 2047
+     - ``x >> 5``
+   * - 2048 to 4095
+     - ``64 + ((x - 2048) >> 6)``
+   * - 4096 to 5119
+     - ``96 + ((x - 4096) >> 6)``
+   * - 5120 to 8191
+     - ``112 + ((x - 5120) >> 8)``
+   * - 8192 to 12287
+     - ``124 + ((x - 8192) >> 10)``
+   * - 12288 to 32767
+     - 127
+   * - negative
+     - ``~squash(~x)``, bitwise complement of 8 and 16 bits
+
+The action is buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else none.
+The price is ``R + offset`` modulo ``2^24``, where ``R = P + sd * k`` for a bid candidate and
+``R = P + S + sd * k`` for an ask candidate, also modulo ``2^24``. The size is the order size. For
+example, with every weight 0 except ``w[0] = 100`` and shift 0, ``acc = 100`` and the score is 3.
+
+Parameter staging
+-----------------
+
+Parameter quarters collect in a staging register per slice that records one instrument and which quarters
+have arrived. A quarter for the staged instrument adds to it (a repeated quarter overwrites). A quarter for
+another instrument empties the staging register and then starts it with that quarter. When the staging
+register has quarters 0, 1 and 2 of an instrument and quarter 3 of the same instrument arrives, the word
+commits. Quarter 3 in any other case is a dropped commit: it sets the slice's sticky error, writes
+nothing, and empties the staging register. A core reset empties it. The sticky error stays until a
+``CFG_CONTROL`` with bit 17 addresses the slice, or a core reset.
+
+Time of day
+-----------
+
+The time-of-day stage samples ``tod_count`` on every ``clk_tod`` edge and sends the sample to the core,
+where it is the stamp of every beat formatted after it arrives. The stamp is at most 12 ns behind
+``tod_count``. Time valid is 1 once a sample taken after both resets ended has arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Stamp and time valid
+   * - both resets asserted, then released
+     - time valid 0 and stamp 0 until the first sample after both releases arrives, at most 40 ns after the
+       later release
+   * - ``rst_tod_n`` alone
+     - time valid falls within 40 ns of the assertion; the stamp keeps its last value; after release, as above
+   * - ``rst_core_n`` alone
+     - no beats during the reset; after release time valid 0 and stamp 0 until the next sample arrives,
+       at most 20 ns later
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized inside, so their effects start and end a few
+cycles after the pin changes. Let ``e1`` be the first rising edge of ``clk_core`` that samples
+``rst_core_n`` low. Beats that would be sampled at edge ``e1 + 3`` or later are not sent, and
+``dec_valid`` stays 0 from then until the reset ends. Changes sampled from ``e1 + 2`` on are ignored. A
+change sampled within 8 cycles before ``e1`` may or may not reach the macro it writes, so a checker
+reads back only words written again after the reset. Let ``r1`` be the first edge that samples
+``rst_core_n`` high again. Changes sampled at ``r1`` and ``r1 + 1`` are ignored, and the change sampled
+at ``r1 + 2`` is the first one taken. The minimum assertion is 8 ``clk_core`` cycles for ``rst_core_n``
+and 4 ``clk_tod`` cycles for ``rst_tod_n``. Macro contents survive a reset, but every valid bit that
+guards them is cleared, so the instruments must be configured again.
+
+Requests that meet
+------------------
+
+Two changes on one instrument in consecutive cycles
+   Each looks up and bumps in change order. The second always sees the first one's bump, so it returns
+   stale (or cold) unless its move is invalid.
+
+A lookup and a refresh write on one decision macro
+   The lookup takes the port. The write stays queued and lands in a later free cycle. A lookup never reads
+   the queue.
+
+A parameter commit and a refresh read of the same parameter word
+   The commit takes the port and bumps the version. A refresh that read the old or the new word is marked,
+   its decisions are stale, and the instrument is pending again.
+
+A ``READ`` of a word that is being written or refreshed
+   Change-driven writes are seen in change order, as above. A decision word returns its content at the
+   access, which is either the old or the refreshed entry; which one is not specified.
+
+A forwarded book word and a book read on the snapshot bus
+   Both load the bus one cycle after their access to the book, which serves only one of them in a cycle,
+   so they never meet.
+
+Interleaved parameter sequences
+   The staging register holds one instrument, so the interleaved sequences are both dropped as described
+   above.
+
+The time-of-day capture and its update
+   The time-of-day side changes its sample only after the core has had time to take the previous one, so
+   the core copy never mixes two samples.
+
+Slice ports
+-----------
+
+The slice ``pcu_slice`` is a hardened partition. Every port is registered on the slice's side, and the
+top registers its side too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     - clock, and a reset that is already synchronous to it
+   * - ``dsp_valid``, ``dsp_data``
+     - in
+     - 1, 87
+     - a change for this slice
+   * - ``ans_valid``, ``ans_data``
+     - out
+     - 1, 68
+     - the answer to a ``BOOK`` or ``READ``
+   * - ``snp_req_valid``, ``snp_req_inst``
+     - out
+     - 1, 6
+     - a one-cycle request for an instrument's book word
+   * - ``snp_rsp_valid``, ``snp_rsp_inst``, ``snp_rsp_data``
+     - in
+     - 1, 6, 80
+     - a forwarded book word or a book read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+``dsp_data``: ``[2:0]`` kind, ``[8:3]`` row, ``[9]`` move valid, ``[10]`` side, ``[11]`` direction,
+``[13:12]`` ticks minus one, ``[15:14]`` quarter, ``[18:16]`` target, ``[22:19]`` candidate, ``[86:23]``
+data. ``CFG_CONTROL`` carries its ``chg_data[17:16]`` in data bits ``[1:0]``.
+
+``ans_data``: ``[63:0]`` the decision word of a lookup or the read data, ``[64]`` cold, ``[65]`` stale
+(tag differs from version), ``[66]`` sticky parameter error, ``[67]`` 0.
+
+A slice keeps at most one snapshot request open. The top holds the newest request of each slice and
+serves the slices round-robin in cycles in which no change uses the book.
