@@ -1,0 +1,728 @@
+Katydid-PCU specification
+=========================
+
+Katydid-PCU is the speculative response precomputer of our tick-to-trade ASIC. It quotes 256
+instruments, and for each of them it keeps a ready order decision for each of the 16 best-price moves
+the instrument can make next: bid or ask, up or down, one to four ticks. When the feed decoder reports a
+move, the decision is read from memory and leaves for the risk gate nine cycles later, so no arithmetic
+sits on the trading path. The arithmetic runs in the background, where the 16 decisions of an instrument
+are recomputed after each change of its book.
+
+The design is built in ASAP7 for 1.06 GHz. Field layouts, beat rules and the cycle timing seen at the
+pins are given in "Katydid-PCU interface" and are not repeated here.
+
+Operation
+---------
+
+An example shows the normal flow. Instrument 37 is row 37 of slice 0, it has been configured, and its
+decisions are current. A ``BOOK`` change for 37 reports that the bid moved up two ticks, which is
+candidate 1 (side 0, direction 0, ticks minus one 1). Then:
+
+1. The top registers the change, writes its 80-bit snapshot into the book macro and forwards the same
+   word to slice 0 on the snapshot bus.
+2. Slice 0 reads candidate 1 from decision macro 0 at address {37, 1} and compares its tag with the
+   instrument's version. The version is then bumped, which makes all 16 decisions of instrument 37
+   stale and marks it pending.
+3. The top takes the slice's answer, reads the instrument's order template, stamps the time of day and
+   sends an ``ORDER`` or a ``NO_DECISION`` beat.
+4. A few tens of cycles later the slice's refresh sweep has run the 16 candidates of instrument 37
+   through the enumerator, from the forwarded book word and the parameter word, and has written the
+   results tagged with the new version. The next move of 37 is a hit again.
+
+Configuration and read-back use the same bus and pipeline. ``CFG_PARAM`` delivers an instrument's
+256-bit parameter word in four quarters, ``CFG_TEMPLATE`` writes an order template, ``CFG_CONTROL``
+sets the trading enable, and ``READ`` returns one 64-bit quarter of a macro word or a state register in
+a ``READBACK`` beat. One change enters per cycle with no backpressure, and each change passes the
+pipeline at the same fixed latency. Changes are therefore not dropped outside reset, and beats cannot
+collide.
+
+A lookup does not wait. It owns its slice's memory port in the cycle after the slice registers it, and a
+stale or cold entry gives ``NO_DECISION`` at the same latency. Refresh traffic takes only the port cycles
+that no lookup or read-back wants. Each refresh needs 16 free port cycles for its writes, and the
+enumerator delivers one candidate per cycle (one per two cycles if the multiply lanes are halved, see
+Enumerator and sizing).
+
+Levels and partitions
+---------------------
+
+The design has two levels. The slice is hardened once and placed four times from one GDS. Instrument
+``i`` is handled by slice ``i[7:6]`` as row ``i[5:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and instances
+     - Contents
+     - Cells, base (final)
+   * - top
+     - ``katydid_pcu``
+     - change input and decode, book snapshot, order templates, snapshot bus, time-of-day crossing,
+       answer merge, decision formatter, trading enable, template-valid bits
+     - 13,000 (14,000)
+   * - slice
+     - ``pcu_slice``, as ``u_slice0`` to ``u_slice3``
+     - versions and per-instrument state, four decision macros, parameter macro and staging, refresh
+       sweep, enumerator
+     - 24,000 (26,000) each
+
+The chip is about 109,000 cells in the base revision and 118,000 in the final one. Each slice port is
+registered on both sides of the boundary.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_core``
+     - 943 ps (1.06 GHz)
+     - everything except the time-of-day input stage
+   * - ``clk_tod``
+     - 6.206 ns (161.13 MHz)
+     - the time-of-day input stage only, asynchronous to ``clk_core``
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, both with 5% OCV. The ``clk_core``
+uncertainty is 28 ps for setup and 10 ps for hold.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clock pins run at 10 ns (100 MHz) and
+``scan_en`` is 1. All flops are scan flops. Any enable that holds a group of registers for more than one
+cycle is an ICG, instantiated through ``pcu_clock_gate`` with its SE pin on ``scan_en``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_tod_n`` are asynchronous active-low pins. ASAP7 scan flops have no
+asynchronous reset, so each pin passes a two-flop ``pcu_reset_sync`` and the resets inside are
+synchronous. The top's logic takes the core reset straight from its synchronizer. The slices take it
+through one more register in the top and one at the slice port, so a slice enters and leaves reset two
+cycles after the top.
+
+A core reset alone stops all change traffic and all beats and returns the state registers (see Versions
+and refresh) to their reset values. The time-of-day stage keeps running. Macro contents survive, but the
+valid bits that guard them are cleared, so the instruments must be configured again before they trade.
+
+A time-of-day reset alone leaves the core running. Lookups, configuration and refresh go on, and the beats
+carry time valid 0 until a sample taken after the release has crossed.
+
+No port takes a transfer while the logic behind it is in reset. The change input register ignores the
+bus from the third edge that samples the pin low, and the time-of-day stage does not sample
+``tod_count`` while its reset is applied. The slice leaves reset at the very edge at which the first
+change after the reset can reach its dispatch port, and its answer and snapshot-request registers are
+held at 0 throughout its reset. The cycle-level timing at the pins is given in
+"Katydid-PCU interface", section Resets.
+
+The minimum assertion of each reset is the sum of the stages that it has to pass and clear. We add the
+stages rather than count on their overlap, which gives a bound that holds without case analysis.
+
+.. list-table:: ``rst_core_n``, in ``clk_core`` cycles
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Reason
+   * - Pin sampling
+     - 1
+     - the first edge that sees the pin low can go metastable and resolve high
+   * - Reset synchronizer
+     - 2
+     - the two ``pcu_reset_sync`` stages
+   * - Distribution
+     - 2
+     - the top's distribution register and the slice port register
+   * - Slice to top return path
+     - 3
+     - the slice answer register, the ``ans_`` port register and the top merge register must carry only
+       reset values before the top leaves reset, so that no answer launched before the slice's reset
+       becomes a beat
+   * - Total
+     - 8
+     -
+
+The core reset adds nothing for the time-of-day crossing. That crossing has no acknowledgement, so the
+core's synchronizers and its copy of the word are cleared at the first reset edge, and capture resumes
+with the next toggle after the release.
+
+.. list-table:: ``rst_tod_n``, in ``clk_tod`` cycles
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Reason
+   * - Pin sampling
+     - 1
+     - as for the core reset
+   * - Reset synchronizer
+     - 2
+     - the two ``pcu_reset_sync`` stages on ``clk_tod``
+   * - Held-word register
+     - 1
+     - the valid bit of the held word must be low for a whole ``clk_tod`` period (6.206 ns), which
+       covers the core's level synchronizer and capture (3 x 943 ps = 2.83 ns)
+   * - Total
+     - 4
+     -
+
+Memories
+--------
+
+The design has 22 single-port macros from the ASAP7 kit, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Count
+     - Contents
+     - Wrapper
+     - Change-driven access at edge
+   * - slice
+     - ``fakeram_256x64``
+     - 4 x 4
+     - decisions, one macro per side and direction, address {row, ticks minus one}
+     - ``pcu_sram_256x64``
+     - 4
+   * - slice
+     - ``fakeram7_64x256``
+     - 1 x 4
+     - parameter words
+     - ``pcu_sram_64x256``
+     - 4
+   * - top
+     - ``fakeram_256x128``
+     - 1
+     - book snapshot, one word per instrument
+     - ``pcu_sram_256x128``
+     - 2
+   * - top
+     - ``fakeram_256x64``
+     - 1
+     - order templates
+     - ``pcu_sram_256x64``
+     - 7
+
+Each macro is accessed by change-driven traffic (lookups, configuration writes and read-back) at one
+fixed pipeline edge, so two changes cannot meet on a port. Background traffic (refresh reads and
+writes, snapshot reads) takes only cycles in which that edge is idle.
+
+The read data of a macro is undefined after a cycle in which the macro was idle or written, so no
+logic may rely on read data being held. Read data must be registered at the edge that follows the
+read. The kit ships only an empty black box for ``fakeram7_64x256``, and its model of
+``fakeram_256x64`` ORs writes into the old contents. We therefore keep a behavioral model of each macro
+in ``tb/macros``, with undefined read data as above, and use it in RTL simulation and in sign-off.
+
+The kit gives each macro a single typical Liberty view (218 ps from clock to read data, 50 ps setup).
+Timing takes those views with a 10% derate. Figures below that rest on these views or on the macro
+abstracts are estimates.
+
+.. list-table:: Macro areas, from the kit's abstracts
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556.1
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404.5
+
+A slice holds 4 x 702.2 + 1,556.1 = 4,365 um2 of macros and the top 1,404.5 + 702.2 = 2,107 um2.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register and work
+   * - 1
+     - top
+     - change input register, next to the west pins
+   * - 2
+     - top
+     - decode, book write (the word is also forwarded to the slice) or book read-back, dispatch
+       register
+   * - 3
+     - slice
+     - ``dsp_`` port register, where the lookup is registered
+   * - 4
+     - slice
+     - grant and address steering to the four decision macros, the instrument's version read and then
+       bumped
+   * - 5
+     - slice
+     - answer register: read data, four-macro select, tag against version, cold bit
+   * - 6
+     - slice
+     - ``ans_`` port register
+   * - 7
+     - top
+     - merge register (one slice answers), template read issued
+   * - 8
+     - top
+     - format register: template, time-of-day stamp
+   * - 9
+     - top
+     - ``dec_`` output register, next to the notch pins
+
+A change sampled at edge ``n`` gives its beat at edge ``n + 9``, against the specification's limit of
+11 cycles. The two spare cycles are kept for fixes found at layout and are not to be spent on features.
+
+Versions and refresh
+--------------------
+
+The slice keeps per-instrument state in flops, and the top keeps the template-valid bits and the trading
+enable. Their reset values are listed in "Katydid-PCU interface", section Versions and refresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Size
+     - Use
+   * - version
+     - slice
+     - 64 x 12 bits
+     - a decision hits only if its tag equals the version
+   * - cold
+     - slice
+     - 64 x 1
+     - the decision macros may hold tags from before the last reset or wrap
+   * - pending
+     - slice
+     - 64 x 1
+     - a refresh is owed
+   * - book valid
+     - slice
+     - 64 x 1
+     - a ``BOOK`` was written since reset
+   * - parameters valid
+     - slice
+     - 64 x 1
+     - a parameter word was committed since reset
+   * - in flight, marked
+     - slice
+     - per refresh
+     - a refresh of the instrument is running, and the instrument was bumped since it started
+   * - parameter staging
+     - slice
+     - instrument, three quarter flags, 192 data bits
+     - quarters 0 to 2 waiting for quarter 3
+   * - sticky error
+     - slice
+     - 1
+     - a parameter commit was dropped
+   * - template valid
+     - top
+     - 256 x 1
+     - a template was written since reset
+   * - trading enable
+     - top
+     - 1
+     - set by ``CFG_CONTROL``
+
+The version is bumped at edge 4 by each ``BOOK`` and each parameter commit. A ``BOOK`` compares the
+looked-up tag with the version before its bump, then bumps it and sets pending and book valid. Its
+book write happened at edge 2, so a bumped version cannot be seen before its book. A commit writes the
+parameter macro, bumps the version and sets pending and parameters valid in one cycle. When a version
+wraps to zero, cold is set.
+
+The sweep may start a refresh for an instrument only when all of these hold:
+
+- pending, book valid and parameters valid are 1
+- no refresh of the instrument is in flight
+- the instrument's book word is not in the slice's snapshot port register
+
+Starting a refresh clears pending and captures the version in one cycle. If a bump meets that clear at
+the same edge, the set wins. The sweep reads the parameter word in a free cycle no earlier than the
+capture, runs the 16 candidates through the enumerator and queues each result tagged with the captured
+version. Queued writes go to the decision macros only in cycles with no lookup or read-back at edge 4,
+and lookups do not read the queue. Any bump of the instrument while its refresh is in flight marks the
+refresh. After its 16th write an unmarked refresh clears cold, and a marked one leaves it set, so a
+refresh that stalled across a wrap cannot revive an old tag.
+
+The book word comes from the snapshot bus. When the top writes a ``BOOK`` word at edge 2 it also
+forwards the word, which reaches the slice's snapshot port register at edge 4 and its buffer one edge
+later. The buffer keeps the newest few forwarded words by instrument, and the sweep prefers pending
+instruments whose word is there. For the others (after a commit, or when the buffer has dropped the
+word) the slice sends a snapshot request, keeping at most one open. The top serves requests from the
+book macro round-robin over the slices, in cycles in which no change uses the book. Forwarded words and
+book reads load the bus one cycle after their macro access, so they cannot collide.
+
+A second review of the plan led to these decisions:
+
+- The sweep does not pick an instrument whose book word is still in the snapshot port register. The
+  buffer then still holds the previous word, and the refresh would tag decisions computed from the old
+  book with the new version.
+- Parameter-valid bits in the slice and template-valid bits in the top are cleared by reset. An
+  instrument whose parameters were not configured since reset is not refreshed, and one without a
+  template gives ``NO_DECISION`` disabled, so random macro contents cannot produce an ``ORDER``.
+- The valid bit of the time-of-day word also crosses as a level (see Time of day).
+- A refresh that needs a book read waits for a cycle in which no change uses the book. Full-rate
+  ``BOOK`` traffic into any one slice therefore delays all such refreshes in all slices. Refreshes
+  served from forwarded words are not held up by traffic to other slices, but lookups in a slice under a
+  full-rate burst return stale until its refreshes catch up.
+- Each ``BOOK`` gives exactly one beat. With move valid 0 the beat is ``NO_DECISION`` with reason no
+  move, and the change still writes the book and bumps the version.
+
+With a free port, a refresh must complete within 40 cycles of the change that made it pending (see
+"Katydid-PCU interface", section Versions and refresh). At 8 multiply lanes the 16 candidates take 32
+of those cycles, which leaves 8 for the bump, the pick, the parameter read, the enumerator stages and the
+last write. At 16 lanes 24 cycles are left.
+
+Time of day
+-----------
+
+The time-of-day stage samples the low 32 bits of ``tod_count`` (all that a beat carries) at each
+``clk_tod`` edge into a held word with a valid bit, and flips a toggle with each sample. On the core
+side a ``pcu_sync`` qualifies the toggle, and the core loads the held word when the synchronized toggle
+has moved. The load comes on the third core edge after the toggle flips, or the fourth when the first
+synchronizer stage resolves late (at most 3.8 ns), while the held word stays put for 6.206 ns. The core
+copy therefore cannot mix two samples, and no acknowledgement is needed. The path from the held word to
+the core is bounded by a maximum delay of one core period instead of being cut, which keeps every bit
+settled well before the load.
+
+The valid bit is cleared by ``rst_tod_n`` and set with the first sample after its release. It crosses in
+the held word and also as a level through a second ``pcu_sync``. Without the level, a time-of-day reset
+would clear time valid or not depending on the phase in which the toggle stopped. The core clears its
+time valid while the synchronized level is 0 and sets it again only from a loaded word, so an old word
+cannot be marked valid again when the level rises ahead of the toggle. The core reset clears the copy
+and both synchronizers. The stamp and time valid for each reset case are given in "Katydid-PCU
+interface", section Time of day.
+
+Enumerator and sizing
+---------------------
+
+For each candidate the enumerator derives INT8 features from the book word, the candidate move and the
+parameters, takes the dot product with the instrument's weights and turns the sum into a signed 8-bit
+score. The sum is shifted by the instrument's squash shift, saturated to 16 bits and passed through the
+piecewise-linear sigmoid of Table 1 in "Modelo de red neuronal digital para predicción climática"
+(Tosini, Acosta, Boemo), section 2. The score is compared with the buy and sell thresholds, and the
+result is the 64-bit decision word. The exact features and arithmetic are in "Katydid-PCU interface",
+section Decision computation.
+
+The dot product has ``TERMS`` terms on ``MAC_LANES`` INT8 multiply lanes, so a candidate takes
+``TERMS / MAC_LANES`` cycles. ``TERMS`` is 16 in the base revision and 18 in the final one, whose two
+extra terms (aggressor side and traded size of the last print) come from fields that the book word
+already stores.
+
+``MAC_LANES`` is the parameter that sizes the slice. It is planned at 16, one candidate per cycle, and 8
+is allowed, one candidate every two cycles and a 32-cycle refresh. It is set after the first synthesis to
+the value that brings the slice nearest 24,000 cells. The final revision sets ``TERMS`` to 18 and the
+lanes to match (18, or 9 if the base uses 8), for about 8% more cells. The operands fan out to all
+lanes, and the final revision adds its logic there with no new area, so that fan-out is watched in the
+first synthesis.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is three slots wide and two high, with the northeast slot cut
+out as a notch for the risk gate. The top owns the south middle slot and the channels.
+
+::
+
+   +-----------+----+-----------+----+
+   |           |    |           |    |
+   |    S0     | c1 |    S1     | c2 |           notch
+   |           |    |           |    |        (risk gate)
+   +-----------+    +-----------+    +-------------+
+   > change pins                      5 um strip   |
+   +-----------+----------------------+------------+
+   |           |                      |            |
+   |    S2     |        top           |  S3 (MY)   |
+   |           |                      |            |
+   +-----------+----------------------+------------+
+        clocks, resets, time of day and scan on the south edge
+
+``c1`` is the channel between S0 and S1, and ``c2`` the top's strip along the notch's west edge. Both
+are at most 10 um wide, and so are the other plain channels between partitions.
+
+Sizes
+~~~~~
+
+Utilization is standard-cell area, taps included, over core area less macro area. It is measured by our
+script on the placed base design. The slice footprint below is a first estimate and will be
+replaced by the measured average cell area after the first synthesis. The outline is fixed at RTL freeze
+from the base netlist.
+
+.. list-table:: Slice footprint, first estimate
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - cells, base
+     - 24,000
+   * - average cell area, taps included (assumed, about 12 sites of a 0.27 um row)
+     - 0.175 um2
+   * - standard-cell area
+     - 4,200 um2
+   * - area for cells at 51% (4,200 / 0.51)
+     - 8,235 um2
+   * - plus macro area
+     - 4,365 um2
+   * - core area
+     - 12,600 um2
+   * - side of a square slice
+     - 112.2 um, taken as 112 x 112 um
+
+The final revision's 26,000 cells give 4,550 um2 in the same 8,235 um2, which is 55%. With 112 um slots
+and 10 um channels the bounding box is about 3 x 112 + 2 x 10 = 356 um wide and 2 x 112 + 10 = 234 um
+high, and the notch about 112 x 117 um. The top slot is 132 um wide, so the top's 13,000 cells
+(2,275 um2 at the same average) fill about 18% of the slot less its macros, which leaves room for the
+repeaters of the merge and dispatch nets.
+
+Placement
+~~~~~~~~~
+
+All slice ports sit in one group at the south end of the slice's east edge. The slices are not
+rotated, because their routing directions must match the top's, and S3 is mirrored about the vertical
+axis so that its group faces west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Slot
+     - Orientation
+     - Port group faces
+   * - ``u_slice0``
+     - S0
+     - R0
+     - channel ``c1``
+   * - ``u_slice1``
+     - S1
+     - R0
+     - strip ``c2``
+   * - ``u_slice2``
+     - S2
+     - R0
+     - top slot
+   * - ``u_slice3``
+     - S3
+     - MY
+     - top slot
+
+Inside a slice the four decision macros stand in two facing pairs around the lookup logic, next to the
+port group, to keep the answer path short. The parameter macro sits by the enumerator on the far side.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - Pins
+     - Side
+     - Timing
+   * - ``chg_valid``, ``chg_data``
+     - west edge, in the channel between S0 and S2
+     - input delay 380 ps
+   * - ``dec_valid``, ``dec_data``
+     - both inner edges of the notch, within about 40 um of its corner
+     - output delay 330 ps
+   * - ``tod_count``
+     - south edge of the top slot
+     - input delay 3.1 ns on ``clk_tod``
+   * - ``clk_core``, ``clk_tod``, ``rst_core_n``, ``rst_tod_n``
+     - south edge of the top slot
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south edge of the top slot
+     - ``shift`` mode
+
+The change input registers sit at the west side of the top slot. The merge, formatter and ``dec_``
+output registers sit at the notch's inner corner, which is the top's northeast corner. S3 stands about
+5 um back from the notch's south edge, so that the top can reach the pins on that edge.
+
+Routing and cuts
+~~~~~~~~~~~~~~~~
+
+Slices route M1 to M6 and the top up to M7, and M8 and M9 carry power. M7 is vertical in ASAP7, so a top
+wire can cross a slice only north to south, and east-west top wires run in the top slot or in a
+channel. A 10 um channel offers 277 M3, 208 M5 and 156 M7 vertical tracks, 641 in all, of which we count
+on about 480.
+
+S0 reaches the top through ``c1`` and S1 through ``c2``. Each of these two vertical cuts carries one
+slice's own ports and the shared buses. ``dsp_data`` and the snapshot bus are single nets at the top,
+with a valid per slice, to keep the cuts light.
+
+.. list-table:: Wires at one vertical cut
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - own: ``dsp_valid``, ``ans_valid``, ``ans_data``, ``snp_req_valid``, ``snp_req_inst``,
+       ``snp_rsp_valid``, clock, reset, ``scan_in``, ``scan_out``
+     - 1 + 1 + 68 + 1 + 6 + 1 + 1 + 1 + 4 + 4 = 88
+   * - shared: ``dsp_data``, ``snp_rsp_inst``, ``snp_rsp_data``, ``scan_en``
+     - 87 + 6 + 80 + 1 = 174
+   * - total
+     - 262, against about 480 tracks
+
+The cut counts are checked again on a global route of the top with the real pins before the pins freeze.
+
+Timing budgets
+--------------
+
+The answer read and the one-cycle grant are the slice's tightest paths, and both are budgeted below at
+SS. The cell
+figures are estimates from the kit's Liberty at light load: about 70 ps clock to output and 25 ps setup
+for a scan flop and about 30 ps per gate. Repeated wire is taken as 1.5 ps per um, and 5% OCV is taken
+on the whole period. Both budgets rest on the macros' typical views and are estimates until the placed
+design is timed.
+
+.. list-table:: Answer read, edge 4 to edge 5 (ps)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - OCV, 5% of the period
+     - 47
+   * - macro clock to read data, 218 plus 10% derate
+     - 240
+   * - wire from the macro pins to the answer logic, about 30 um
+     - 45
+   * - four-macro select, 2 gates
+     - 60
+   * - 12-bit tag compare, 4 gates
+     - 120
+   * - answer register setup
+     - 25
+   * - margin
+     - 378
+
+.. list-table:: Grant, edge 3 to edge 4 (ps)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - OCV, 5% of the period
+     - 47
+   * - ``dsp_`` port register clock to output
+     - 70
+   * - kind and move decode, 2 gates
+     - 60
+   * - grant over the write queue and address select, 2 gates
+     - 60
+   * - address steering to four macros, about 60 um with repeaters
+     - 90
+   * - macro setup, 50 plus 10% derate
+     - 55
+   * - margin
+     - 533
+
+The margins are what the layout may spend on wire and congestion where the macros crowd the port group.
+The version read and bump of edge 4 (a 64-to-1 select and a 12-bit increment) shares the grant's start
+point and is of similar depth. The slice's port budgets give each side of the boundary about half the
+period, about 470 ps.
+
+The merge path from edge 6 to edge 7 carries the longest wire of the top. S2's port group is about
+240 um from the notch corner, which at 1.5 ps per um takes 360 ps of the cycle, so the merge register
+and its repeaters are placed at the corner and nowhere else.
+
+Power
+-----
+
+Slices have M1 and M2 rails, M5 and M6 straps, and macro grids that join the SRAMs' M4 stripes. Their
+supply pins are on M6. The top has the same lower grid in its slot, sparse M7 straps that land on the
+slices' M6 straps, and an M8 and M9 mesh fed from bumps on a regular pitch, which sign-off takes as the
+power sources.
+
+.. list-table:: SRAM power (the specification's figures per macro)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeram_256x64``, slices
+     - 16
+     - 4
+     - 64
+   * - ``fakeram7_64x256``
+     - 4
+     - 6
+     - 24
+   * - ``fakeram_256x128``
+     - 1
+     - 6
+     - 6
+   * - ``fakeram_256x64``, top
+     - 1
+     - 4
+     - 4
+   * - all
+     - 22
+     -
+     - 98
+
+The static drop limit of 2% per rail is shared between the levels, because a cell in a slice sees the
+top's drop to the slice pins plus the slice's drop to the cell. The slice gets 0.5% and the top 1.5%.
+The top's mesh carries the current of the whole chip over the longest distance, while a slice's grid is
+short and local.
+
+Clocking and scan
+-----------------
+
+``clk_core`` enters on the south edge under the top slot. The top's tree serves its registers, its
+two SRAMs and the four slice clock pins, balanced against the slices' insertion delay from their timing
+views. Each slice builds its own tree from its clock pin, with the SRAM clock pins on the register tree.
+``clk_tod`` drives only the time-of-day input stage by the south pins.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - ``scan_in`` and ``scan_out`` bits
+   * - 4 per slice
+     - slice ``n``
+     - ``clk_core``
+     - ``4n`` to ``4n + 3``
+   * - 3
+     - top
+     - ``clk_core``
+     - 16 to 18
+   * - 1
+     - top
+     - ``clk_tod``
+     - 19
+
+That makes 20 chains. No chain crosses a clock or a level, and no chain ends on the first stage of a
+synchronizer.
+
+Revisions
+---------
+
+The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, is a
+patch in ``eco/`` that make applies to a copy of the frozen RTL and tests, so the frozen RTL and scripts
+stay as they are and still rebuild the base. The final revision is laid out again in the base's outline
+and pins at about 55% utilization in the slices. It has separate sign-off configurations with the same
+limits, a ``[frozen]`` table on outline and pins, and targets of its own. It is done when it passes at all
+levels and a comparison of outline and pins against the base shows no difference.
+
+Protocol models
+---------------
+
+The version and refresh protocol is model-checked in Murphi before its RTL is written, with a 2-bit
+version so that wrap-around is reached. ``make model`` runs the models outside CI. What they cover, what
+they leave out, their results and the decisions taken while writing them are given in "Katydid-PCU
+protocol models". Each counterexample found there becomes a case of the top-level testbench.
