@@ -3,7 +3,7 @@ package pcu_pkg;
 
   // sizing
   parameter int TERMS = 16;
-  parameter int MAC_LANES = 16;
+  parameter int MAC_LANES = TERMS;
   parameter int SLICES = 4;
   parameter int ROWS = 64;
   parameter int CANDIDATES = 16;
