@@ -187,7 +187,9 @@ the template valid.
 ~~~~~~~~~~~~~~~
 
 ``[10:3]`` instrument (only ``[10:9]``, the slice, is used), ``[16]`` the new trading enable,
-``[17]`` clear the sticky parameter error of the addressed slice when 1.
+``[17]`` clear the sticky parameter error of the addressed slice when 1. The trading enable is one bit for
+the whole chip, and every ``CFG_CONTROL`` writes it, so a change that only clears a sticky error must
+carry the current enable in bit 16.
 
 ``READ``
 ~~~~~~~~
@@ -424,7 +426,7 @@ the beat:
 1. Move valid is 0: ``NO_DECISION``, no move.
 2. ``C`` is 1: ``NO_DECISION``, cold.
 3. The tag of ``D`` differs from ``V``: ``NO_DECISION``, stale.
-4. The action of ``D`` is none: ``NO_DECISION``, declined.
+4. The action of ``D`` is none (or the unused code 3): ``NO_DECISION``, declined.
 5. The trading enable is 0, or the template was never written since reset, or its enable is 0, or the
    action is buy and buy is not allowed, or sell and sell is not allowed: ``NO_DECISION``, disabled.
 6. Otherwise ``ORDER`` with the action, price and score of ``D``, size ``min(size of D, size cap)``, and
@@ -567,7 +569,8 @@ Time of day
 
 The time-of-day stage samples ``tod_count`` on every ``clk_tod`` edge and sends the sample to the core,
 where it is the stamp of every beat formatted after it arrives. The stamp is at most 12 ns behind
-``tod_count``. Time valid is 1 once a sample taken after both resets ended has arrived.
+``tod_count``, measured from the ``clk_tod`` edge that samples a count to the ``clk_core`` edge that
+samples the beat carrying it. Time valid is 1 once a sample taken after both resets ended has arrived.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +674,9 @@ top registers its side too.
 data. ``CFG_CONTROL`` carries its ``chg_data[17:16]`` in data bits ``[1:0]``.
 
 ``ans_data``: ``[63:0]`` the decision word of a lookup or the read data, ``[64]`` cold, ``[65]`` stale
-(tag differs from version), ``[66]`` sticky parameter error, ``[67]`` 0.
+(tag differs from version), ``[66]`` sticky parameter error, ``[67]`` 0. The slice answers every ``BOOK``
+and every ``READ`` dispatched to it, whatever the target, and answers nothing else. For targets held in
+the top it returns data 0, and bit 66 always carries its sticky error.
 
 A slice keeps at most one snapshot request open. The top holds the newest request of each slice and
 serves the slices round-robin in cycles in which no change uses the book.
