@@ -1,0 +1,145 @@
+# Katydid-PCU: synthesis, equivalence, sign-off runs and CI for the slice partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+# RTL lists come from the design descriptions, without the behavioral macro models under tb/.
+design_rtl = $(filter rtl/%,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json 2>/dev/null))
+
+SLICE_RTL := $(call design_rtl,pcu_slice)
+TOP_RTL := $(call design_rtl,katydid_pcu)
+
+SLICE_DIR := build/pcu_slice
+TOP_DIR := build/katydid_pcu
+SLICE_NETLIST := $(SLICE_DIR)/synth.v
+TOP_NETLIST := $(TOP_DIR)/synth.v
+SLICE_SDC := constraints/pcu_slice.func.sdc
+TOP_SDC := constraints/katydid_pcu.func.sdc
+
+# Placement results of flow/pnr.mk
+SLICE_PLACED_DEF := $(SLICE_DIR)/3_place.def
+SLICE_PLACED_NETLIST := $(SLICE_DIR)/3_place.v
+TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
+
+-include flow/pnr.mk
+
+.PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
+.PHONY: bench bench-slice bench-top model ci signoff FORCE
+.NOTPARALLEL: bench early
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, not when a checkout touches their dates.
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_LIBERTY)
+
+# Synthesis
+synth: synth-slice synth-top
+
+synth-slice: $(SLICE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_DIR)/synth.inputs: FORCE
+	$(if $(SLICE_RTL),,$(error designs/pcu_slice.json gives no RTL files))
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth.inputs
+	@rm -f $@
+	$(call synthesize,pcu_slice,$(SLICE_DIR)/synth,$@,$(SLICE_RTL),$(SLICE_SDC),,rst_core_n)
+
+# The top sees the slice as a black box, so its netlist does not wait for the slice's.
+$(TOP_DIR)/synth.inputs: FORCE
+	$(if $(TOP_RTL),,$(error designs/katydid_pcu.json gives no RTL files))
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.inputs
+	@rm -f $@
+	$(call synthesize,katydid_pcu,$(TOP_DIR)/synth,$@,$(TOP_RTL),$(TOP_SDC),pcu_slice,rst_core_n rst_tod_n)
+
+# Equivalence of the slice's newest netlist with its RTL
+EQ_NETLIST ?= $(or $(firstword $(shell ls -t $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) 2>/dev/null)),$(SLICE_NETLIST))
+
+# The synthesized netlist is a prerequisite too, because its stages guide the proof.
+eq-slice: $(EQ_NETLIST) $(SLICE_NETLIST)
+	@{ sha256sum $(EQ_NETLIST) $(SLICE_RTL) tools/tools.mk tools/strip_ports.py; \
+	   echo '$(SYNTH_VERSION) $(EQUIV_VERSION)'; } | sha256sum > $(SLICE_DIR)/eq.inputs
+	@if cmp -s $(SLICE_DIR)/eq.inputs $(SLICE_DIR)/eq.pass; then \
+	  echo "equivalence: $(EQ_NETLIST) already proved"; exit 0; fi; \
+	rm -f $(SLICE_DIR)/eq.pass; \
+	$(MAKE) --no-print-directory EQ_NETLIST=$(EQ_NETLIST) $(SLICE_DIR)/eq.run
+	@mv $(SLICE_DIR)/eq.inputs $(SLICE_DIR)/eq.pass
+
+.PHONY: $(SLICE_DIR)/eq.run
+$(SLICE_DIR)/eq.run:
+	$(call prove,pcu_slice,$(SLICE_DIR)/eq,$(EQ_NETLIST),$(SLICE_RTL),clk_core,$(SLICE_DIR)/synth/stages)
+
+# CI proves the placed netlist, and fails if placement left none.
+eq-placed:
+	@test -f $(SLICE_PLACED_NETLIST) || { echo "eq-placed: $(SLICE_PLACED_NETLIST) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory eq-slice EQ_NETLIST=$(SLICE_PLACED_NETLIST)
+
+# Early sign-off: constraints and taps, on the placed DEF where it is newer than the netlist
+# $(call early_run,LEVEL,NETLIST,PLACED_DEF)
+define early_run
+	@input=$(2); \
+	if [ -f $(3) ] && [ $(3) -nt $(2) ]; then input=$(3); fi; \
+	echo "signoff run signoff/$(1).toml --early $$input"; \
+	signoff run signoff/$(1).toml --early $$input
+endef
+
+early: early-slice early-top
+
+early-slice: $(SLICE_NETLIST)
+	$(call early_run,pcu_slice,$(SLICE_NETLIST),$(SLICE_PLACED_DEF))
+
+early-top: $(TOP_NETLIST)
+	$(call early_run,katydid_pcu,$(TOP_NETLIST),$(TOP_PLACED_DEF))
+
+# Testbench, design descriptions and the lock
+BENCH_CHECKS ?= lock,design,bench
+
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/pcu_slice.toml --only $(BENCH_CHECKS)
+
+bench-top:
+	signoff run signoff/katydid_pcu.toml --only $(BENCH_CHECKS)
+
+# Protocol models
+model:
+	$(MAKE) -C model run
+
+# Every step runs, so that one failure does not hide the next.
+CI_STEPS ?= bench-slice bench-top synth-slice place-slice eq-placed synth-top place-top early-slice early-top \
+  check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full rebuild and sign-off of every level
+signoff:
+	@echo "signoff: the clock tree, routing and GDS stages are not in the flow yet, so no level can be signed off" >&2
+	@exit 1
+
+FORCE:
