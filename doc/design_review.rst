@@ -77,7 +77,8 @@ top-level testbench unless stated otherwise.
        register. The sweep picks it, takes the previous word from the buffer, and writes decisions
        from the old book under the new version, which then hit.
      - high
-     - The sweep does not pick an instrument whose book word is in the snapshot port register.
+     - The sweep takes the word from the snapshot port register when it holds the instrument, and from
+       the buffer only otherwise.
      - refresh, protocol model (make model)
    * - R10
      - After reset a ``BOOK`` reaches an instrument that was not configured. Its refresh runs on random

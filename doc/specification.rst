@@ -343,13 +343,12 @@ The sweep may start a refresh for an instrument only when all of these hold:
 
 - pending, book valid and parameters valid are 1
 - no refresh of the instrument is in flight
-- the instrument's book word is not in the slice's snapshot port register
 
 Starting a refresh clears pending and captures the version in one cycle. If a bump meets that clear at
 the same edge, the set wins. The sweep reads the parameter word in a free cycle no earlier than the
 capture, runs the 16 candidates through the enumerator and queues each result tagged with the captured
-version. Queued writes go to the decision macros only in cycles with no lookup or read-back at edge 4,
-and lookups do not read the queue. Any bump of the instrument while its refresh is in flight marks the
+version. A queued write goes to its decision macro in any cycle in which no lookup or read-back uses that
+macro at edge 4, and lookups do not read the queue. Any bump of the instrument while its refresh is in flight marks the
 refresh. After its 16th write an unmarked refresh clears cold, and a marked one leaves it set, so a
 refresh that stalled across a wrap cannot revive an old tag.
 
@@ -363,9 +362,10 @@ book reads load the bus one cycle after their macro access, so they cannot colli
 
 A second review of the plan led to these decisions:
 
-- The sweep does not pick an instrument whose book word is still in the snapshot port register. The
-  buffer then still holds the previous word, and the refresh would tag decisions computed from the old
-  book with the new version.
+- A word in the snapshot port register is newer than the buffer's copy, because it arrived at the bump
+  edge and reaches the buffer one edge later. The sweep therefore takes an instrument's word from the
+  port register first and from the buffer only otherwise. Taken from the buffer in that cycle, the
+  previous word would have been tagged with the new version.
 - Parameter-valid bits in the slice and template-valid bits in the top are cleared by reset. An
   instrument whose parameters were not configured since reset is not refreshed, and one without a
   template gives ``NO_DECISION`` disabled, so random macro contents cannot produce an ``ORDER``.
