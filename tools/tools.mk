@@ -2,6 +2,8 @@
 
 SYNTH := gatesyn
 PNR := laypnr
+# A layout script runs in batch and exits at its end.
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy
 EQUIV := eqcheck
 
