@@ -1,0 +1,21 @@
+# Layout picture of a saved stage, drawn from its DEF
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+read_lef $tech_lef
+foreach tag $vt_tags {
+  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach master $sram_masters {
+  read_lef [file join $lef_dir $master.lef]
+}
+if {$::env(LEVEL) eq "katydid_pcu"} {
+  read_lef $::env(SLICE_LEF)
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE_FILE)

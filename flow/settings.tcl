@@ -1,0 +1,109 @@
+# Layout settings for both levels, by stage
+
+# Platform
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set vt_tags {L R SL}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_256x128}
+
+# Cells that repair may never add: the platform's weak and tiny cells, scan
+# flops and clock gates (only the scan swap and the RTL place those), and
+# DFFHQx4, which has no scan twin. SLVT is capped at 28% of the cells, and
+# the placer's own sizing took half the cells there, so it stays barred until
+# timing closure spends it by hand.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Scan flops by the plain flop they replace
+set scan_swap_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Slice: outline
+set pcu_slice(utilization) 0.51
+set pcu_slice(utilization_band) {0.49 0.53}
+# Placement repair grew the cell area by 1.057 in every run so far
+set pcu_slice(repair_growth) 1.05
+set pcu_slice(die_size) {}
+set pcu_slice(core_margin) 1.08
+set pcu_slice(snap) {0.432 0.54}
+
+# Slice: macros
+set pcu_slice(decision_master) fakeram_256x64
+set pcu_slice(parameter_master) fakeram7_64x256
+set pcu_slice(lookup_width) 12.0
+set pcu_slice(enumerator_width) 6.0
+set pcu_slice(macro_halo) 1.0
+set pcu_slice(edge_fill) 6.0
+set pcu_slice(pin_room_width) 3.0
+set pcu_slice(pin_room_density) 40
+
+# Slice: pins, rows, grid
+set pcu_slice(pin_edge) right
+set pcu_slice(pin_layers) {M4 M6}
+set pcu_slice(pin_start) 2.0
+
+# Pins take every track: on every second one the port group no longer fits
+# under the SRAM stack of an outline at 51%.
+set pcu_slice(pin_pitch_tracks) 1
+set pcu_slice(pin_strap_share) 0.2
+set pcu_slice(tap_distance) 25
+set pcu_slice(signal_layers) M2-M6
+set pcu_slice(clock_layers) M4-M6
+set pcu_slice(supply_pin_layer) M6
+
+# Slice: scan chains, one list of scan_in bits per clock port
+set pcu_slice(scan_chains) {clk_core {0 1 2 3}}
+
+# Slice: placement
+set pcu_slice(place_density) 0.62
+set pcu_slice(setup_margin) 0
+set pcu_slice(scan_en_fanout) 64
+
+# Top: slots and notch. Slot origins snap down, so channels of at most 10 um
+# come out at 9.792 um across and 9.816 um up.
+set katydid_pcu(channel) 10.0
+set katydid_pcu(edge_margin) 2.88
+set katydid_pcu(core_margin) 2.16
+set katydid_pcu(notch_step) 5.4
+set katydid_pcu(slice_master) pcu_slice
+set katydid_pcu(slice_slots) {
+  0 {0 1 R0}
+  1 {1 1 R0}
+  2 {0 0 R0}
+  3 {2 0 MY}
+}
+
+# Top: macros
+set katydid_pcu(book_master) fakeram_256x128
+set katydid_pcu(template_master) fakeram_256x64
+set katydid_pcu(macro_halo) 1.0
+set katydid_pcu(edge_fill) 6.0
+set katydid_pcu(formatter_width) 24.0
+set katydid_pcu(pin_room_width) 3.0
+set katydid_pcu(pin_room_density) 40
+
+# Top: pins, rows, grid
+set katydid_pcu(pin_layers_horizontal) {M4 M6}
+set katydid_pcu(pin_layers_vertical) {M5}
+set katydid_pcu(dec_pin_reach) 40.0
+set katydid_pcu(tap_distance) 25
+set katydid_pcu(signal_layers) M2-M7
+set katydid_pcu(clock_layers) M4-M7
+set katydid_pcu(supply_pin_layer) M9
+set katydid_pcu(bump_pitch) 50.0
+
+# Top: scan chains
+set katydid_pcu(scan_chains) {clk_core {16 17 18} clk_tod {19}}
+
+# Top: placement
+set katydid_pcu(place_density) 0.60
+set katydid_pcu(setup_margin) 0
+set katydid_pcu(scan_en_fanout) 64
+set katydid_pcu(utilization_band) {0.0 0.40}
+set katydid_pcu(route_adjustment) 0.25

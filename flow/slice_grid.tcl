@@ -1,0 +1,23 @@
+# Slice power grid: M1/M2 rails, M5/M6 straps, SRAM M4 stripes joined to M5
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins $cfg(supply_pin_layer)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+  -halo [list $cfg(macro_halo) $cfg(macro_halo) $cfg(macro_halo) $cfg(macro_halo)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

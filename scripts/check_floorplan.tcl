@@ -1,0 +1,517 @@
+# Floorplan and scan check of a placed level; any failure, or a check that
+# cannot run, exits 1
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set failures 0
+
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-14s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-14s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc center {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_side_of {inst} {
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  return [expr {$west >= $east ? "west" : "east"}]
+}
+
+proc is_flop {master} {
+  return [expr {![$master isBlock] && [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}]
+}
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc is_output {iterm} {
+  return [expr {[[$iterm getMTerm] getIoType] eq "OUTPUT"}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[is_output $iterm] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# What a net reaches through buffers and inverters: a list of
+# {kind object inversions}, kind being si, port or block
+proc scan_reach {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net parity
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_output $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list block $iterm $parity]
+      } elseif {[is_flop $master] && $pin eq "SI"} {
+        lappend found [list si $inst $parity]
+      } elseif {[is_repeater $master]} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set invert [string match INV* [$master getName]]
+          lappend queue [list [$output getNet] [expr {$parity ^ $invert}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a pin is driven from a port through buffers alone
+proc driven_by_port {iterm port} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set next NULL
+    foreach candidate [$net getITerms] {
+      set master [[$candidate getInst] getMaster]
+      if {[is_output $candidate] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set next [[[$candidate getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Walk one chain from a scan input port; returns flops, slice passes and the
+# port that it ends on
+proc trace_chain {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set flops 0
+  set blocks 0
+  set parity 0
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    set reach {}
+    foreach item [scan_reach $net] {
+      if {[lindex $item 0] ne "si" || ![dict exists $seen [lindex $item 1]]} {
+        lappend reach $item
+      }
+    }
+    set next [lsearch -all -inline -index 0 -not $reach port]
+    set ends [lsearch -all -inline -index 0 $reach port]
+    if {[llength $next] > 1} {
+      error "$port: a net feeds [llength $next] scan inputs"
+    }
+    if {[llength $next] == 0} {
+      if {[llength $ends] != 1} {
+        error "$port: chain stops after $flops flops"
+      }
+      lassign [lindex $ends 0] kind bterm step
+      set parity [expr {$parity ^ $step}]
+      return [list $flops $blocks [$bterm getName] $parity]
+    }
+    lassign [lindex $next 0] kind object step
+    set parity [expr {$parity ^ $step}]
+    if {$kind eq "si"} {
+      dict set seen $object 1
+      incr flops
+      set parity [expr {$parity ^ 1}]
+      set net [[$object findITerm QN] getNet]
+    } else {
+      incr blocks
+      set inst [$object getInst]
+      set out_pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
+      set net [[$inst findITerm $out_pin] getNet]
+    }
+  }
+  error "$port: chain ends on an unconnected output"
+}
+
+if {[catch {
+  source [file join $root flow settings.tcl]
+  source [file join $root flow units.tcl]
+  set level $::env(LEVEL)
+  array set cfg [array get $level]
+  set def $::env(CHECK_DEF)
+  if {![file readable $def]} {
+    error "cannot read $def"
+  }
+
+  read_lef $tech_lef
+  foreach tag $vt_tags {
+    read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+  }
+  foreach master $sram_masters {
+    read_lef [file join $lef_dir $master.lef]
+  }
+  if {$level eq "katydid_pcu"} {
+    read_lef $::env(SLICE_LEF)
+  }
+  read_def $def
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set tolerance 0.01
+
+  # Utilization
+  set cells 0.0
+  set macros 0.0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [master_area $master]}]
+    } else {
+      set cells [expr {$cells + [master_area $master]}]
+    }
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  if {$level eq "katydid_pcu"} {
+    source [file join $root flow top_geometry.tcl]
+    set geometry [top_geometry_from_block]
+    set core_area [dict get $geometry core_area]
+  }
+  set ratio [expr {$cells / ($core_area - $macros)}]
+  lassign $cfg(utilization_band) low high
+  result utilization [expr {$ratio >= $low && $ratio <= $high && $unplaced == 0}] \
+    [format "%.1f%% of the free core (band %.0f to %.0f%%), %d unplaced" \
+      [expr {100 * $ratio}] [expr {100 * $low}] [expr {100 * $high}] $unplaced]
+
+  # Keep-outs: no cell within the halo of a macro or on a hard blockage
+  set halo [expr {$cfg(macro_halo) - $tolerance}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+        [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}] [$inst getName]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [expr {[um [$box xMin]] + $tolerance}] [expr {[um [$box yMin]] + $tolerance}] \
+        [expr {[um [$box xMax]] - $tolerance}] [expr {[um [$box yMax]] - $tolerance}] blockage]
+    }
+  }
+  set intruders 0
+  set example ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach keepout $keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1 owner
+      if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
+        incr intruders
+        set example " ([$inst getName] at $owner)"
+        break
+      }
+    }
+  }
+  result keep-outs [expr {$intruders == 0}] \
+    "$intruders cells in [llength $keepouts] keep-outs$example"
+
+  # Macros: none turned, each facing its logic
+  set macro_faults {}
+  if {$level eq "pcu_slice"} {
+    set decision {}
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] && [lsearch {R0 MY MX R180} [$inst getOrient]] < 0} {
+        lappend macro_faults "[$inst getName] turned [$inst getOrient]"
+      }
+      if {$name eq $cfg(decision_master)} {
+        lappend decision $inst
+      } elseif {$name eq $cfg(parameter_master) && [pin_side_of $inst] ne "east"} {
+        lappend macro_faults "[$inst getName] pins face [pin_side_of $inst]"
+      }
+    }
+    if {[llength $decision] != 4} {
+      lappend macro_faults "[llength $decision] decision SRAMs"
+    } else {
+      set middle 0.0
+      foreach inst $decision {
+        set middle [expr {$middle + [lindex [center [$inst getBBox]] 0] / 4.0}]
+      }
+      set pairs [dict create]
+      foreach inst $decision {
+        set x [lindex [center [$inst getBBox]] 0]
+        set toward [expr {$x < $middle ? "east" : "west"}]
+        if {[pin_side_of $inst] ne $toward} {
+          lappend macro_faults "[$inst getName] pins face away from the lookup logic"
+        }
+        dict incr pairs $toward
+      }
+      if {[dict get $pairs east] != 2 || [dict get $pairs west] != 2} {
+        lappend macro_faults "decision SRAMs are not two facing pairs"
+      }
+    }
+  } else {
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $cfg(slice_master)} {
+        continue
+      }
+      set index [slice_index $inst]
+      lappend placed $index
+      lassign [dict get $geometry slots $index] x y orient
+      set box [$inst getBBox]
+      if {[$inst getOrient] ne $orient} {
+        lappend macro_faults "S$index is [$inst getOrient], not $orient"
+      }
+      if {abs([um [$box xMin]] - $x) > $tolerance || abs([um [$box yMin]] - $y) > $tolerance} {
+        lappend macro_faults [format "S%d at (%.3f, %.3f), not (%.3f, %.3f)" \
+          $index [um [$box xMin]] [um [$box yMin]] $x $y]
+      }
+    }
+    if {[lsort $placed] ne [lsort [dict keys $cfg(slice_slots)]]} {
+      lappend macro_faults "slices found: [lsort $placed]"
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && [lsearch {R0 MY MX R180} [$inst getOrient]] < 0} {
+        lappend macro_faults "[$inst getName] turned [$inst getOrient]"
+      }
+    }
+  }
+  result macros [expr {[llength $macro_faults] == 0}] \
+    [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "orientations and pin sides as planned"}]
+
+  # Pin sides
+  set pin_faults {}
+  set pin_count 0
+  set die_x0 [um [$die xMin]]
+  set die_x1 [um [$die xMax]]
+  set die_y0 [um [$die yMin]]
+  if {$level eq "pcu_slice"} {
+    set lowest_sram Inf
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $cfg(decision_master)} {
+        set lowest_sram [expr {min($lowest_sram, [um [[$inst getBBox] yMin]])}]
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr pin_count
+      lassign [center [$bterm getBBox]] x y
+      if {abs($x - $die_x1) > 0.1 || $y < $cfg(pin_start) - $tolerance || $y > $lowest_sram} {
+        lappend pin_faults [format "%s at (%.2f, %.2f)" [$bterm getName] $x $y]
+      }
+    }
+  } else {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr pin_count
+      set name [$bterm getName]
+      set box [$bterm getBBox]
+      set zone [top_pin_zone $geometry $name]
+      if {![top_pin_in_zone $geometry $zone [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+        lassign [center $box] x y
+        lappend pin_faults [format "%s at (%.2f, %.2f) outside %s" $name $x $y $zone]
+      }
+    }
+  }
+  result pin-sides [expr {[llength $pin_faults] == 0}] \
+    [format "%d ports, %d misplaced%s" $pin_count [llength $pin_faults] \
+      [expr {[llength $pin_faults] ? ": [join [lrange $pin_faults 0 4] {, }]" : ""}]]
+
+  # Scan: every flop a scan flop, chains traced end to end
+  set flops 0
+  set plain {}
+  set unenabled {}
+  set scan_en_loads 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_flop $master]} {
+      incr flops
+      if {![string match SDFH* [$master getName]]} {
+        lappend plain [$inst getName]
+      } elseif {![driven_by_port [$inst findITerm SE] scan_en]} {
+        lappend unenabled [$inst getName]
+      }
+    }
+  }
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[is_output $iterm]} {
+        continue
+      }
+      incr loads
+      if {[is_repeater [[$iterm getInst] getMaster]]} {
+        lappend queue [[output_of [$iterm getInst]] getNet]
+      }
+    }
+    set scan_en_loads [expr {max($scan_en_loads, $loads)}]
+  }
+  set chained 0
+  set chain_faults {}
+  set chain_count 0
+  set expected {}
+  dict for {clock bits} $cfg(scan_chains) {
+    lappend expected {*}$bits
+  }
+  if {$level eq "katydid_pcu"} {
+    foreach index [dict keys $cfg(slice_slots)] {
+      for {set bit 0} {$bit < 4} {incr bit} {
+        lappend expected [expr {4 * $index + $bit}]
+      }
+    }
+  }
+  foreach bit [lsort -integer $expected] {
+    if {[catch {trace_chain "scan_in\[$bit\]"} chain]} {
+      lappend chain_faults $chain
+      continue
+    }
+    lassign $chain length blocks port parity
+    incr chained $length
+    incr chain_count
+    if {$port ne "scan_out\[$bit\]"} {
+      lappend chain_faults "scan_in\[$bit\] ends on $port"
+    }
+    if {$parity} {
+      lappend chain_faults "chain $bit inverts"
+    }
+    if {$length + $blocks == 0} {
+      lappend chain_faults "chain $bit is empty"
+    }
+  }
+  if {$chained != $flops} {
+    lappend chain_faults "$chained of $flops flops on chains"
+  }
+  if {[llength $plain] > 0} {
+    lappend chain_faults "[llength $plain] plain flops, such as [lindex $plain 0]"
+  }
+  if {[llength $unenabled] > 0} {
+    lappend chain_faults "[llength $unenabled] flops with SE off scan_en, such as [lindex $unenabled 0]"
+  }
+  if {$scan_en_loads > $cfg(scan_en_fanout)} {
+    lappend chain_faults "a scan_en net drives $scan_en_loads pins"
+  }
+  result scan [expr {[llength $chain_faults] == 0}] \
+    [format "%d of %d chains, %d flops, scan_en tree fanout %d%s" $chain_count [llength $expected] $flops $scan_en_loads \
+      [expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 3] {; }]" : ""}]]
+
+  # Routing layers: settings, pins and wires against the specification
+  set limits [file join $root signoff $level.limits.toml]
+  set file [open $limits]
+  set text [read $file]
+  close $file
+  if {![regexp {top_layer\s*=\s*"(M[0-9])"} $text -> top_layer] \
+      || ![regexp {top_supply_layer\s*=\s*"(M[0-9])"} $text -> top_supply_layer]} {
+    error "no routing layers in $limits"
+  }
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+  set layer_faults {}
+  set signal_top [lindex [split $cfg(signal_layers) -] 1]
+  if {[[$tech findLayer $signal_top] getRoutingLevel] > $top_level} {
+    lappend layer_faults "signal layers $cfg(signal_layers) above $top_layer"
+  }
+  if {[[$tech findLayer [lindex [split $cfg(clock_layers) -] 1]] getRoutingLevel] > $top_level} {
+    lappend layer_faults "clock layers $cfg(clock_layers) above $top_layer"
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set limit [expr {[$bterm getSigType] eq "SIGNAL" ? $top_level : $supply_level}]
+        if {[$layer getRoutingLevel] > $limit} {
+          lappend layer_faults "[$bterm getName] pin on [$layer getName]"
+        }
+      }
+    }
+  }
+  set file [open $def]
+  set text [read $file]
+  close $file
+  set nets_start [string first "\nNETS " $text]
+  if {$nets_start >= 0} {
+    set nets [string range $text $nets_start [string first "\nEND NETS" $text $nets_start]]
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} $nets] {
+      if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+        lappend layer_faults "signal wire on $layer"
+        break
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
+          lappend layer_faults "[$net getName] strap on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+  result layers [expr {[llength $layer_faults] == 0}] \
+    [format "signal to %s, supply to %s%s" $top_layer $top_supply_layer \
+      [expr {[llength $layer_faults] ? ": [join [lrange $layer_faults 0 3] {; }]" : ""}]]
+} message]} {
+  puts "FAIL  could not run: $message"
+  exit 1
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
+exit 0
