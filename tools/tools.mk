@@ -2,8 +2,9 @@
 
 SYNTH := gatesyn
 PNR := laypnr
-# A layout script runs in batch and exits at its end.
-PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+# A layout script runs in batch and exits at its end. Stage scripts source the
+# hooks in tools/hooks/ for settings that only this tool has.
+PNR_RUN = env PNR_HOOKS=$(CURDIR)/tools/hooks $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy
 EQUIV := eqcheck
 
@@ -107,3 +108,12 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: $(SYNTH_VERSION); $(EQUIV_VERSION); $$($(PNR) -version 2>&1 | head -n 1); $$($(SIM) --version 2>&1 | head -n 1)"
+
+# Simulator runs of the project's own checks: a file list, a top and defines.
+# A gate-level run takes the kit's cell models with their timing paths and
+# checks off, since the netlists carry no delays.
+SIM_TIMEOUT ?= 600
+
+# $(call simulate,LOG,FILE_LIST,TOP,DEFINES,INCLUDE_DIR,GATE_LEVEL)
+simulate = timeout $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(3) --seed 1 $(addprefix +define+,$(4)) \
+  $(addprefix -I ,$(5)) $(if $(6),-nospecify) > $(1) 2>&1
