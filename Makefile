@@ -25,6 +25,7 @@ SLICE_PLACED_NETLIST := $(SLICE_DIR)/3_place.v
 TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 
 -include flow/pnr.mk
+-include scripts/checks.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
