@@ -262,7 +262,7 @@ Parameter word (256 bits, one per instrument)
    * - ``[163:160]``
      - squash shift, 0 to 15
    * - ``[167:164]``
-     - reserved
+     - reserved, stored and read back
    * - ``[183:168]``
      - order size, unsigned
    * - ``[191:184]``
@@ -288,7 +288,7 @@ Template word (64 bits, one per instrument)
    * - ``[50]``
      - sell allowed
    * - ``[63:51]``
-     - reserved
+     - reserved, stored and read back
 
 Decision word (64 bits, one per instrument and candidate)
 
@@ -462,15 +462,20 @@ and writes them tagged with the captured version. A bump of the instrument while
 marks the refresh, and a marked refresh never clears cold. Where a refresh's start and a bump meet on the
 same edge, pending stays 1.
 
-When the slice's decision port is otherwise free, a refresh completes within 40 cycles of the sampling
-edge of the change that made it pending. A lookup of an instrument with no bump since its last refresh
+When the slice's decision port is otherwise free and no other refresh of the slice is pending or in
+flight, a refresh completes within 40 cycles of the sampling edge of the change that made it pending.
+Refreshes of one slice run one at a time, so each further outstanding refresh adds up to 40 cycles. A lookup of an instrument with no bump since its last refresh
 completed is a hit (rule 4 onward). A checker can therefore expect a hit when the previous bump of the
 instrument lies more than 40 cycles back and the slice carried no other traffic since, and must accept
 either stale or a hit formed as above in any other case. A hit always carries the decision computed
 from the book and parameter words current at the move.
 
 Under sustained change traffic a slice's refreshes wait for free port cycles, and lookups in the meantime
-return stale. A refresh that needs a book read waits for a cycle in which no change uses the book, so a
+return stale. Each slice keeps up to four book words, one per instrument, from forwarded ``BOOK`` words
+and book reads. A new instrument's word takes a free entry, or else the entries in turn. A refresh
+needs a book read when its instrument's word is not among them, for example after a parameter commit
+on an instrument whose last ``BOOK`` was four or more instruments ago. A refresh that
+needs a book read waits for a cycle in which no change uses the book, so a
 full-rate ``BOOK`` feed into any slice delays every such refresh in all slices.
 
 Decision computation
@@ -560,8 +565,8 @@ Parameter quarters collect in a staging register per slice that records one inst
 have arrived. A quarter for the staged instrument adds to it (a repeated quarter overwrites). A quarter for
 another instrument empties the staging register and then starts it with that quarter. When the staging
 register has quarters 0, 1 and 2 of an instrument and quarter 3 of the same instrument arrives, the word
-commits. Quarter 3 in any other case is a dropped commit: it sets the slice's sticky error, writes
-nothing, and empties the staging register. A core reset empties it. The sticky error stays until a
+commits and the staging register empties. Quarter 3 in any other case is a dropped commit: it sets
+the slice's sticky error, writes nothing, and empties the staging register. A core reset empties it. The sticky error stays until a
 ``CFG_CONTROL`` with bit 17 addresses the slice, or a core reset.
 
 Time of day
@@ -571,6 +576,7 @@ The time-of-day stage samples ``tod_count`` on every ``clk_tod`` edge and sends 
 where it is the stamp of every beat formatted after it arrives. The stamp is at most 12 ns behind
 ``tod_count``, measured from the ``clk_tod`` edge that samples a count to the ``clk_core`` edge that
 samples the beat carrying it. Time valid is 1 once a sample taken after both resets ended has arrived.
+Whenever time valid is 0 the stamp is 0.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +585,10 @@ samples the beat carrying it. Time valid is 1 once a sample taken after both res
      - Stamp and time valid
    * - both resets asserted, then released
      - time valid 0 and stamp 0 until the first sample after both releases arrives, at most 40 ns after the
-       later release
+       later release. When ``rst_core_n`` is released well before ``rst_tod_n``, samples taken up to
+       20 ns after the ``rst_tod_n`` assertion can still arrive marked valid, as for ``rst_tod_n`` alone
    * - ``rst_tod_n`` alone
-     - time valid falls within 40 ns of the assertion; the stamp keeps its last value; after release, as above
+     - time valid falls within 40 ns of the assertion; after release, as above
    * - ``rst_core_n`` alone
      - no beats during the reset; after release time valid 0 and stamp 0 until the next sample arrives,
        at most 20 ns later

@@ -23,6 +23,7 @@ module pcu_tod_cross (
   logic        valid_level;
   logic        capture;
   logic        stamp_clk;
+  logic [31:0] stamp_word;
   logic        unused_count_high;
 
   // clk_tod side
@@ -77,23 +78,22 @@ module pcu_tod_cross (
 
   assign capture = toggle_synced != toggle_seen;
 
-  // A sample taken while the time-of-day side was in reset is not loaded, so the stamp stays 0 after a
-  // core reset and keeps its last value during a time-of-day reset.
+  // The stamp loads only together with a valid sample.
   // The held word and the toggle change on the same clk_tod edge and then stay for a whole clk_tod
   // period (6.2 ns). The core loads the word 3 core cycles (2.8 ns) after that edge, or 4 (3.8 ns) when
   // the first synchronizer stage resolves late, which leaves about 2.4 ns for skew on the word bits.
   pcu_clock_gate u_stamp_gate (
     .clk         (clk_core),
-    .enable      ((capture && held_valid) || core_rst),
+    .enable      ((capture && held_valid && valid_level) || core_rst),
     .test_enable (scan_en),
     .gated_clk   (stamp_clk)
   );
 
   always_ff @(posedge stamp_clk) begin
     if (core_rst) begin
-      tod_stamp <= '0;
+      stamp_word <= '0;
     end else begin
-      tod_stamp <= held_word;
+      stamp_word <= held_word;
     end
   end
 
@@ -104,5 +104,8 @@ module pcu_tod_cross (
       tod_valid <= held_valid;
     end
   end
+
+  // A beat without a valid time carries a zero stamp, whichever reset caused it.
+  assign tod_stamp = tod_valid ? stamp_word : '0;
 
 endmodule
