@@ -1,0 +1,96 @@
+{
+  "top": "pcu_slice",
+  "files": [
+    "rtl/pcu_pkg.sv",
+    "rtl/pcu_clock_gate.sv",
+    "rtl/pcu_sram_256x64.sv",
+    "rtl/pcu_sram_64x256.sv",
+    "rtl/pcu_features.sv",
+    "rtl/pcu_squash.sv",
+    "rtl/pcu_enumerator.sv",
+    "rtl/pcu_slice_state.sv",
+    "rtl/pcu_param_staging.sv",
+    "rtl/pcu_forward_buffer.sv",
+    "rtl/pcu_refresh_sweep.sv",
+    "rtl/pcu_write_queue.sv",
+    "rtl/pcu_decision_port.sv",
+    "rtl/pcu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "katydid_tb",
+    "files": [
+      "rtl/pcu_reset_sync.sv",
+      "rtl/pcu_sync.sv",
+      "rtl/pcu_sram_256x128.sv",
+      "rtl/pcu_tod_cross.sv",
+      "rtl/pcu_ingress.sv",
+      "rtl/pcu_dispatch.sv",
+      "rtl/pcu_book_store.sv",
+      "rtl/pcu_template_store.sv",
+      "rtl/pcu_merge.sv",
+      "rtl/pcu_formatter.sv",
+      "rtl/pcu_beat_pipe.sv",
+      "rtl/katydid_pcu.sv",
+      "tb/pcu_ref_model.sv",
+      "tb/katydid_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=refresh",
+      "+test=params",
+      "+test=starve",
+      "+test=reset_core",
+      "+test=reset_tod",
+      "+test=reset_both",
+      "+test=beats",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pcu_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "tb/macros/fakeram7_64x256.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pcu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_candidates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,114 @@
+# katydid_pcu: layout files, modes, the slice view, port budgets, supply and crossings
+
+[files]
+synth = "build/katydid_pcu/synth.v"
+def = "build/katydid_pcu/6_final.def"
+gds = "build/katydid_pcu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/katydid_pcu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/katydid_pcu.shift.sdc"]
+
+[[macro]]
+name = "pcu_slice"
+lef = "build/pcu_slice/pcu_slice.lef"
+gds = "build/pcu_slice/6_final.gds"
+lib = { slow = "build/pcu_slice/pcu_slice.ss.lib", typical = "build/pcu_slice/pcu_slice.tt.lib", fast = "build/pcu_slice/pcu_slice.ff.lib" }
+
+# Scan ports run at the core clock in the functional mode (chain 19 at the
+# time-of-day clock), and every port takes the tester's budget while shifting.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Beats carry the low 32 bits of the time of day, so the upper half of the
+# count is not read.
+[[allow]]
+what = "unread_input"
+names = ["tod_count[32]", "tod_count[33]", "tod_count[34]", "tod_count[35]", "tod_count[36]", "tod_count[37]", "tod_count[38]", "tod_count[39]", "tod_count[40]", "tod_count[41]", "tod_count[42]", "tod_count[43]", "tod_count[44]", "tod_count[45]", "tod_count[46]", "tod_count[47]", "tod_count[48]", "tod_count[49]", "tod_count[50]", "tod_count[51]", "tod_count[52]", "tod_count[53]", "tod_count[54]", "tod_count[55]", "tod_count[56]", "tod_count[57]", "tod_count[58]", "tod_count[59]", "tod_count[60]", "tod_count[61]", "tod_count[62]", "tod_count[63]"]
+reason = "beats carry only the low 32 bits of the time-of-day count"
+
+# Resets enter their own two-flop synchronizers, and the time of day crosses
+# as a held word that the core loads once the synchronized toggle has moved.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tod_n"]
+to = ["u_core_reset_sync.stage1", "u_tod_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tod_cross.held_toggle", "u_tod_cross.held_valid"]
+to = ["u_tod_cross.u_toggle_sync.stage1", "u_tod_cross.u_valid_sync.stage1"]
+reason = "the sample toggle and the valid level of the held time-of-day word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tod_cross.held_word", "u_tod_cross.held_valid"]
+to = ["u_tod_cross.stamp_word", "u_tod_cross.tod_valid", "u_tod_cross.u_stamp_gate.u_icg.ENA"]
+reason = "the held word and its valid bit are loaded only when the synchronized toggle has moved, a whole clk_tod period after they changed"
+
+# Bumps on a 50 um pitch for each rail, VDD on every second VDD strap of M9 in
+# rows 25 um from the south edge and 50 um apart, VSS on the VSS straps midway
+# between them. Each bump feeds its strap at three points 6 um apart, under a
+# pad taken as 16 um across. The notch has no bumps.
+[power]
+sources.VDD = [
+  ["M9", 9.36, 19.0], ["M9", 9.36, 25.0], ["M9", 9.36, 31.0],
+  ["M9", 59.36, 19.0], ["M9", 59.36, 25.0], ["M9", 59.36, 31.0],
+  ["M9", 109.36, 19.0], ["M9", 109.36, 25.0], ["M9", 109.36, 31.0],
+  ["M9", 159.36, 19.0], ["M9", 159.36, 25.0], ["M9", 159.36, 31.0],
+  ["M9", 209.36, 19.0], ["M9", 209.36, 25.0], ["M9", 209.36, 31.0],
+  ["M9", 259.36, 19.0], ["M9", 259.36, 25.0], ["M9", 259.36, 31.0],
+  ["M9", 9.36, 69.0], ["M9", 9.36, 75.0], ["M9", 9.36, 81.0],
+  ["M9", 59.36, 69.0], ["M9", 59.36, 75.0], ["M9", 59.36, 81.0],
+  ["M9", 109.36, 69.0], ["M9", 109.36, 75.0], ["M9", 109.36, 81.0],
+  ["M9", 159.36, 69.0], ["M9", 159.36, 75.0], ["M9", 159.36, 81.0],
+  ["M9", 209.36, 69.0], ["M9", 209.36, 75.0], ["M9", 209.36, 81.0],
+  ["M9", 259.36, 69.0], ["M9", 259.36, 75.0], ["M9", 259.36, 81.0],
+  ["M9", 9.36, 119.0], ["M9", 9.36, 125.0], ["M9", 9.36, 131.0],
+  ["M9", 59.36, 119.0], ["M9", 59.36, 125.0], ["M9", 59.36, 131.0],
+  ["M9", 109.36, 119.0], ["M9", 109.36, 125.0], ["M9", 109.36, 131.0],
+  ["M9", 159.36, 119.0], ["M9", 159.36, 125.0], ["M9", 159.36, 131.0],
+  ["M9", 9.36, 169.0], ["M9", 9.36, 175.0], ["M9", 9.36, 181.0],
+  ["M9", 59.36, 169.0], ["M9", 59.36, 175.0], ["M9", 59.36, 181.0],
+  ["M9", 109.36, 169.0], ["M9", 109.36, 175.0], ["M9", 109.36, 181.0],
+  ["M9", 159.36, 169.0], ["M9", 159.36, 175.0], ["M9", 159.36, 181.0],
+]
+sources.VSS = [
+  ["M9", 31.16, 44.0], ["M9", 31.16, 50.0], ["M9", 31.16, 56.0],
+  ["M9", 81.16, 44.0], ["M9", 81.16, 50.0], ["M9", 81.16, 56.0],
+  ["M9", 131.16, 44.0], ["M9", 131.16, 50.0], ["M9", 131.16, 56.0],
+  ["M9", 181.16, 44.0], ["M9", 181.16, 50.0], ["M9", 181.16, 56.0],
+  ["M9", 231.16, 44.0], ["M9", 231.16, 50.0], ["M9", 231.16, 56.0],
+  ["M9", 281.16, 44.0], ["M9", 281.16, 50.0], ["M9", 281.16, 56.0],
+  ["M9", 31.16, 94.0], ["M9", 31.16, 100.0], ["M9", 31.16, 106.0],
+  ["M9", 81.16, 94.0], ["M9", 81.16, 100.0], ["M9", 81.16, 106.0],
+  ["M9", 131.16, 94.0], ["M9", 131.16, 100.0], ["M9", 131.16, 106.0],
+  ["M9", 181.16, 94.0], ["M9", 181.16, 100.0], ["M9", 181.16, 106.0],
+  ["M9", 31.16, 144.0], ["M9", 31.16, 150.0], ["M9", 31.16, 156.0],
+  ["M9", 81.16, 144.0], ["M9", 81.16, 150.0], ["M9", 81.16, 156.0],
+  ["M9", 131.16, 144.0], ["M9", 131.16, 150.0], ["M9", 131.16, 156.0],
+  ["M9", 181.16, 144.0], ["M9", 181.16, 150.0], ["M9", 181.16, 156.0],
+  ["M9", 31.16, 194.0], ["M9", 31.16, 200.0], ["M9", 31.16, 206.0],
+  ["M9", 81.16, 194.0], ["M9", 81.16, 200.0], ["M9", 81.16, 206.0],
+  ["M9", 131.16, 194.0], ["M9", 131.16, 200.0], ["M9", 131.16, 206.0],
+  ["M9", 181.16, 194.0], ["M9", 181.16, 200.0], ["M9", 181.16, 206.0],
+]

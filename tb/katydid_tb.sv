@@ -1,0 +1,1541 @@
+// Self-checking top-level testbench of Katydid-PCU
+`timescale 1ns/1ps
+
+module katydid_tb;
+  import pcu_ref_model_pkg::*;
+
+  localparam real TOD_PERIOD_NS = 6.206;
+  localparam logic [63:0] TOD_STEP = 64'd6206;
+  localparam real FOREVER_NS = 1.0e15;
+  localparam real WATCHDOG_NS = 2.0e6;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic clk_tod = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_tod_n = 1'b0;
+  logic [63:0] tod_count = '0;
+  logic chg_valid = 1'b0;
+  logic [95:0] chg_data = '0;
+  logic dec_valid;
+  logic [127:0] dec_data;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  katydid_pcu dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_tod    (clk_tod),
+    .rst_tod_n  (rst_tod_n),
+    .tod_count  (tod_count),
+    .chg_valid  (chg_valid),
+    .chg_data   (chg_data),
+    .dec_valid  (dec_valid),
+    .dec_data   (dec_data),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  real core_period_ns = 0.943;
+  string test_name = "workload";
+  int seed = 1;
+  pcu_ref_model model = new(pcu_pkg::TERMS);
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.3;
+    forever #(TOD_PERIOD_NS / 2.0) clk_tod = ~clk_tod;
+  end
+
+  // random numbers
+  logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
+  logic [63:0] junk_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random64() % 64'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic logic [63:0] junk64();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 7;
+    junk_state ^= junk_state << 17;
+    return junk_state;
+  endfunction
+
+  // time of day and reset pin history
+  real tod_times[$];
+  logic [63:0] tod_values[$];
+  real tod_fall[$];
+  real tod_rise[$];
+  real core_fall_time = 0.0;
+  real core_rise_time = FOREVER_NS;
+  real core_released_at = FOREVER_NS;
+
+  always @(negedge clk_tod) begin
+    tod_count = tod_count + TOD_STEP;
+    tod_times.push_back($realtime);
+    tod_values.push_back(tod_count);
+    if (tod_times.size() > 64) begin
+      void'(tod_times.pop_front());
+      void'(tod_values.pop_front());
+    end
+  end
+
+  // engine state
+  longint edge_index = 0;
+  bit core_in_reset = 1'b0;
+  longint reset_edge = -1;
+  longint release_edge = -1;
+  longint first_reset_edge = -1;
+  bit last_taken = 1'b0;
+  logic [95:0] slot_data = '0;
+  bit slot_full = 1'b0;
+  longint sent_edge = -1;
+  bit sent_taken = 1'b0;
+  event cycle_done;
+  pcu_beat_expect expected[longint];
+  logic [127:0] observed[longint];
+  string observed_label[longint];
+  int outcome_count[string];
+  int max_latency = 0;
+  int beats_checked = 0;
+  bit stamp_seen = 1'b0;
+  logic [31:0] last_stamp = '0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    if (finished) return;
+    finished = 1'b1;
+    $display("%0.3f ns, edge %0d: %s", $realtime, edge_index, message);
+    $display("BENCH FAIL %s", message);
+    $error("katydid_tb: %s", message);
+    $finish;
+  endfunction
+
+  // Time valid and stamp of one beat, against the rules for each reset.
+  function automatic string time_fault(logic valid_bit, logic [31:0] stamp, real sample_time);
+    real period, format_low, format_high, release_time;
+    bit required, forbidden, found;
+    period = core_period_ns;
+    format_low = sample_time - 3.0 * period;
+    format_high = sample_time - period;
+    required = 1'b1;
+    forbidden = 1'b0;
+    release_time = core_released_at;
+
+    if (valid_bit !== 1'b0 && valid_bit !== 1'b1) return "time valid is unknown";
+
+    foreach (tod_fall[k]) begin
+      if (tod_fall[k] <= format_high && format_low < tod_rise[k] + 40.0) required = 1'b0;
+      if (tod_fall[k] + 40.0 <= format_low && format_high <= tod_rise[k]) forbidden = 1'b1;
+      if (tod_fall[k] < core_rise_time && tod_rise[k] > core_fall_time &&
+          format_low < (tod_rise[k] > core_rise_time ? tod_rise[k] : core_rise_time) + 40.0) required = 1'b0;
+      if (tod_rise[k] > release_time && tod_rise[k] < FOREVER_NS) release_time = tod_rise[k];
+    end
+    if (format_low < core_rise_time + 20.0) required = 1'b0;
+
+    if (valid_bit && forbidden) return "time valid is set while the time-of-day reset is held";
+    if (!valid_bit && required) return "time valid is clear";
+
+    if (valid_bit) begin
+      // The count is sampled at the clk_tod edge half a period after it changes.
+      found = 1'b0;
+      foreach (tod_values[j]) begin
+        real sampled;
+        sampled = tod_times[j] + TOD_PERIOD_NS / 2.0;
+        if (stamp === tod_values[j][31:0] && sampled < sample_time && sample_time - sampled <= 12.0 + 0.01 &&
+            sampled > release_time) begin
+          found = 1'b1;
+          // A count taken more than 20 ns into a time-of-day reset never arrives marked valid.
+          foreach (tod_fall[k])
+            if (sampled > tod_fall[k] + 20.0 && sampled < tod_rise[k])
+              return $sformatf("stamp %08h was sampled %0.3f ns into a time-of-day reset", stamp,
+                               sampled - tod_fall[k]);
+        end
+      end
+      if (!found) begin
+        string age;
+        age = "";
+        foreach (tod_values[j])
+          if (stamp === tod_values[j][31:0])
+            age = $sformatf(" (it was sampled %0.3f ns before the beat, releases at %0.3f ns)",
+                            sample_time - tod_times[j] - TOD_PERIOD_NS / 2.0, release_time);
+        return $sformatf("stamp %08h is not a count sampled in the last 12 ns%s", stamp, age);
+      end
+      if (stamp_seen && stamp - last_stamp >= 32'h8000_0000)
+        return $sformatf("stamp %08h went back from %08h", stamp, last_stamp);
+      stamp_seen = 1'b1;
+      last_stamp = stamp;
+      return "";
+    end
+
+    if (stamp !== 32'h0) return $sformatf("stamp %08h is not 0 while time valid is clear", stamp);
+    return "";
+  endfunction
+
+  function automatic void check_beat(longint n, real sample_time);
+    pcu_beat_expect beat;
+    int index;
+    string fault, label;
+    logic valid_bit;
+    logic [31:0] stamp;
+
+    if (first_reset_edge < 0 || n < first_reset_edge + 3) return;
+    if (!expected.exists(n)) begin
+      if (dec_valid !== 1'b0)
+        fail($sformatf("unexpected beat (dec_valid %b) %032h", dec_valid, dec_data));
+      return;
+    end
+
+    beat = expected[n];
+    expected.delete(n);
+    if (dec_valid !== 1'b1)
+      fail($sformatf("missing beat for the change %024h sampled at edge %0d\n%s",
+                     beat.change, beat.change_edge, beat.describe()));
+    index = beat.match(dec_data);
+    if (index < 0)
+      fail($sformatf("beat %032h does not match the change %024h sampled at edge %0d; allowed:\n%s",
+                     dec_data, beat.change, beat.change_edge, beat.describe()));
+
+    valid_bit = dec_data[5];
+    stamp = beat.readback ? dec_data[63:32] : dec_data[127:96];
+    fault = time_fault(valid_bit, stamp, sample_time);
+    if (fault != "")
+      fail($sformatf("%s, in beat %032h of the change sampled at edge %0d", fault, dec_data, beat.change_edge));
+
+    label = index < beat.labels.size() ? beat.labels[index] : "loose";
+    observed[beat.change_edge] = dec_data;
+    observed_label[beat.change_edge] = label;
+    if (outcome_count.exists(label)) outcome_count[label]++;
+    else outcome_count[label] = 1;
+    beats_checked++;
+    if (!beat.readback && n - beat.change_edge > max_latency) max_latency = int'(n - beat.change_edge);
+  endfunction
+
+  // One cycle: reset tracking, the beat sampled at the coming edge, and the change for it.
+  always @(negedge clk_core) begin : engine
+    longint n;
+    real sample_time;
+    bit taken;
+    bit [3:0] busy;
+    bit book_used;
+    bit change_valid;
+    logic [95:0] change;
+    pcu_beat_expect beat;
+    longint late[$];
+    logic [127:0] junk;
+
+    late.delete();
+    edge_index++;
+    n = edge_index;
+    sample_time = $realtime + core_period_ns / 2.0;
+
+    if (rst_core_n !== 1'b1) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        reset_edge = n;
+        if (first_reset_edge < 0) first_reset_edge = n;
+        model.reset_begin(n);
+        foreach (expected[key])
+          if (key >= n + 3) late.push_back(key);
+        foreach (late[i]) expected.delete(late[i]);
+        stamp_seen = 1'b0;
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      release_edge = n;
+    end
+
+    check_beat(n, sample_time);
+
+    change_valid = slot_full;
+    change = slot_data;
+    slot_full = 1'b0;
+    chg_valid = change_valid;
+    junk = {junk64(), junk64()};
+    chg_data = change_valid ? change : junk[95:0];
+
+    taken = 1'b0;
+    busy = '0;
+    book_used = 1'b0;
+    if (change_valid) begin
+      if (core_in_reset && n < reset_edge + 2) begin
+        model.forget_writes(change);
+      end else if (!core_in_reset && !(reset_edge >= 0 && n < release_edge + 2)) begin
+        int kind;
+        taken = 1'b1;
+        beat = model.take(n, change);
+        if (beat != null) expected[n + 9] = beat;
+        kind = int'(change[2:0]);
+        if (kind >= KIND_BOOK && kind <= KIND_READ) busy[change[10:9]] = 1'b1;
+        if (kind == KIND_BOOK || (kind == KIND_READ && change[13:11] == 3'(TARGET_BOOK))) book_used = 1'b1;
+      end
+    end
+    last_taken = !core_in_reset && !(reset_edge >= 0 && n < release_edge + 2);
+    sent_edge = n;
+    sent_taken = taken;
+    model.end_cycle(busy, book_used);
+    -> cycle_done;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+  end
+
+  // change builders
+  function automatic logic [95:0] book_change(int instrument, bit move_valid, int candidate, logic [79:0] snapshot);
+    logic [95:0] change;
+    change = '0;
+    change[2:0] = 3'(KIND_BOOK);
+    change[10:3] = 8'(instrument);
+    change[11] = move_valid;
+    change[12] = candidate[3];
+    change[13] = candidate[2];
+    change[15:14] = candidate[1:0];
+    change[95:16] = snapshot;
+    return change;
+  endfunction
+
+  function automatic logic [95:0] param_change(int instrument, int quarter, logic [63:0] data);
+    logic [95:0] change;
+    change = '0;
+    change[2:0] = 3'(KIND_CFG_PARAM);
+    change[10:3] = 8'(instrument);
+    change[12:11] = 2'(quarter);
+    change[79:16] = data;
+    return change;
+  endfunction
+
+  function automatic logic [95:0] template_change(int instrument, logic [63:0] data);
+    logic [95:0] change;
+    change = '0;
+    change[2:0] = 3'(KIND_CFG_TEMPLATE);
+    change[10:3] = 8'(instrument);
+    change[79:16] = data;
+    return change;
+  endfunction
+
+  function automatic logic [95:0] control_change(int slice, bit enable, bit clear);
+    logic [95:0] change;
+    change = '0;
+    change[2:0] = 3'(KIND_CFG_CONTROL);
+    change[10:3] = 8'(slice * 64 + random_range(0, 63));
+    change[16] = enable;
+    change[17] = clear;
+    return change;
+  endfunction
+
+  function automatic logic [95:0] read_change(int address, int target, int quarter, int candidate);
+    logic [95:0] change;
+    change = '0;
+    change[2:0] = 3'(KIND_READ);
+    change[10:3] = 8'(address);
+    change[13:11] = 3'(target);
+    change[15:14] = 2'(quarter);
+    if (target == TARGET_DECISION) change[19:16] = 4'(candidate);
+    return change;
+  endfunction
+
+  // stimulus data
+  function automatic logic [79:0] random_book();
+    logic [79:0] book;
+    logic [127:0] wide;
+    wide = {random64(), random64()};
+    book = wide[79:0];
+    if (chance(10)) book[23:0] = 24'hffffff - 24'(random_range(0, 8));
+    if (chance(40)) book[31:24] = 8'(random_range(0, 3));
+    return book;
+  endfunction
+
+  function automatic logic [255:0] random_params();
+    logic [255:0] params;
+    params = '0;
+    for (int i = 0; i < 18; i++) params[8*i +: 8] = 8'(random_range(-40, 40));
+    params[151:144] = 8'(random_range(-10, 90));
+    params[159:152] = 8'(random_range(-90, 10));
+    params[163:160] = 4'(random_range(0, 6));
+    params[183:168] = 16'(random64());
+    params[191:184] = 8'(random64());
+    params[255:192] = random64();
+    return params;
+  endfunction
+
+  // Every weight 0 but w[0], so the score is squash(weight0) and the action follows the thresholds.
+  function automatic logic [255:0] action_params(int action, int weight0, logic [15:0] size, int offset);
+    logic [255:0] params;
+    params = '0;
+    params[7:0] = 8'(weight0);
+    params[151:144] = action == 1 ? 8'h80 : 8'h7f;
+    params[159:152] = action == 2 ? 8'h7f : 8'h80;
+    params[183:168] = size;
+    params[191:184] = 8'(offset);
+    params[255:192] = random64();
+    return params;
+  endfunction
+
+  function automatic logic [63:0] make_template(logic [15:0] cap, bit enable, bit buy_allowed, bit sell_allowed);
+    logic [63:0] template;
+    template = '0;
+    template[31:0] = 32'(random64());
+    template[47:32] = cap;
+    template[48] = enable;
+    template[49] = buy_allowed;
+    template[50] = sell_allowed;
+    return template;
+  endfunction
+
+  function automatic logic [63:0] random_template();
+    return make_template(chance(50) ? 16'(random64()) : 16'(random_range(0, 300)),
+                         chance(90), chance(85), chance(85));
+  endfunction
+
+  // sequence primitives
+  task automatic send(logic [95:0] change);
+    slot_data = change;
+    slot_full = 1'b1;
+    @(cycle_done);
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(cycle_done);
+  endtask
+
+  task automatic wait_quiet();
+    while (!model.all_idle()) @(cycle_done);
+  endtask
+
+  task automatic wait_clean(int instrument);
+    if (!model.eligible(instrument)) fail($sformatf("test setup: instrument %0d can never be refreshed", instrument));
+    while (!model.clean[instrument]) @(cycle_done);
+  endtask
+
+  task automatic wait_beat(longint change_edge);
+    while (edge_index < change_edge + 9) @(cycle_done);
+  endtask
+
+  task automatic wait_ready();
+    do @(cycle_done); while (!last_taken);
+  endtask
+
+  task automatic case_begin(string name);
+    $display("CASE %s (%0.1f ns, edge %0d)", name, $realtime, edge_index + 1);
+  endtask
+
+  // The last change must have exactly one allowed beat, of this label.
+  function automatic void expect_label(string label);
+    pcu_beat_expect beat;
+    if (!sent_taken || !expected.exists(sent_edge + 9))
+      fail($sformatf("test setup: no beat expected for the change at edge %0d", sent_edge));
+    beat = expected[sent_edge + 9];
+    if (beat.alternatives.size() != 1 || beat.labels[0] != label)
+      fail($sformatf("test setup: the change at edge %0d should give only %s; allowed:\n%s",
+                     sent_edge, label, beat.describe()));
+  endfunction
+
+  function automatic void expect_hit();
+    pcu_beat_expect beat;
+    if (!sent_taken || !expected.exists(sent_edge + 9))
+      fail($sformatf("test setup: no beat expected for the change at edge %0d", sent_edge));
+    beat = expected[sent_edge + 9];
+    if (beat.alternatives.size() != 1 || beat.labels[0].substr(0, 3) != "hit_")
+      fail($sformatf("test setup: the change at edge %0d should give only a hit; allowed:\n%s",
+                     sent_edge, beat.describe()));
+  endfunction
+
+  task automatic write_params(int instrument, logic [255:0] params);
+    for (int quarter = 0; quarter < 4; quarter++)
+      send(param_change(instrument, quarter, params[64*quarter +: 64]));
+  endtask
+
+  task automatic configure(int instrument, logic [255:0] params, logic [63:0] template);
+    write_params(instrument, params);
+    send(template_change(instrument, template));
+  endtask
+
+  // reset pins
+  task automatic assert_core();
+    if (rst_core_n === 1'b0) fail("test setup: core reset asserted twice");
+    rst_core_n = 1'b0;
+    core_fall_time = $realtime;
+    core_rise_time = FOREVER_NS;
+  endtask
+
+  task automatic release_core();
+    rst_core_n = 1'b1;
+    core_rise_time = $realtime;
+    core_released_at = $realtime;
+  endtask
+
+  task automatic assert_tod();
+    if (rst_tod_n === 1'b0) fail("test setup: time-of-day reset asserted twice");
+    rst_tod_n = 1'b0;
+    tod_fall.push_back($realtime);
+    tod_rise.push_back(FOREVER_NS);
+  endtask
+
+  task automatic release_tod();
+    rst_tod_n = 1'b1;
+    tod_rise[tod_rise.size() - 1] = $realtime;
+  endtask
+
+  // The core reset pin moves a fraction of a period after a rising edge, so it is sampled low at
+  // exactly the given number of edges.
+  task automatic pulse_core_reset(int cycles, real fraction);
+    @(posedge clk_core);
+    #(core_period_ns * fraction);
+    assert_core();
+    repeat (cycles) @(posedge clk_core);
+    #(core_period_ns * fraction);
+    release_core();
+  endtask
+
+  task automatic pulse_tod_reset(real length_ns);
+    assert_tod();
+    #(length_ns);
+    release_tod();
+  endtask
+
+  // Both resets are held from time 0; minimum lengths are 8 core and 4 time-of-day cycles.
+  task automatic start_up(bit minimum);
+    tod_fall.push_back(0.0);
+    tod_rise.push_back(FOREVER_NS);
+    fork
+      begin
+        repeat (minimum ? 8 : 12) @(posedge clk_core);
+        #(core_period_ns / 4.0);
+        release_core();
+      end
+      begin
+        #(minimum ? 4.0 * TOD_PERIOD_NS : 6.0 * TOD_PERIOD_NS);
+        release_tod();
+      end
+    join
+    wait_ready();
+  endtask
+
+  // background traffic on configured instruments
+  int configured[$];
+
+  function automatic int any_configured();
+    return configured[random_range(0, configured.size() - 1)];
+  endfunction
+
+  function automatic logic [95:0] traffic_change();
+    int instrument, pick;
+    instrument = any_configured();
+    pick = random_range(0, 99);
+    if (pick < 60) return book_change(instrument, chance(85), random_range(0, 15), random_book());
+    if (pick < 70) return read_change(instrument, TARGET_VERSION, random_range(0, 3), 0);
+    if (pick < 78) return read_change(instrument, TARGET_TEMPLATE, random_range(0, 3), 0);
+    if (pick < 86) return read_change(instrument, TARGET_PARAM, random_range(0, 3), 0);
+    if (pick < 92) return read_change(instrument, TARGET_BOOK, random_range(0, 1), 0);
+    if (pick < 96) return read_change(instrument, TARGET_DECISION, 0, random_range(0, 15));
+    return read_change(instrument, TARGET_CONTROL, 0, 0);
+  endfunction
+
+  task automatic traffic(int cycles);
+    repeat (cycles) send(traffic_change());
+  endtask
+
+  task automatic set_up_instruments(int per_slice, int stride, bit enable_trading);
+    configured.delete();
+    if (enable_trading) send(control_change(random_range(0, 3), 1'b1, 1'b0));
+    for (int slice = 0; slice < 4; slice++)
+      for (int row = 0; row < per_slice; row++) begin
+        int instrument;
+        instrument = slice * 64 + row * stride;
+        configure(instrument, random_params(), random_template());
+        send(book_change(instrument, 1'b0, 0, random_book()));
+        configured.push_back(instrument);
+      end
+  endtask
+
+  // Configured instruments get their valid bits back after a core reset.
+  task automatic reconfigure();
+    send(control_change(random_range(0, 3), 1'b1, 1'b0));
+    foreach (configured[i]) begin
+      configure(configured[i], random_params(), random_template());
+      send(book_change(configured[i], 1'b0, 0, random_book()));
+    end
+  endtask
+
+  task automatic lookup_all_configured();
+    wait_quiet();
+    foreach (configured[i]) begin
+      send(book_change(configured[i], 1'b1, random_range(0, 15), model.book_word[configured[i]]));
+      expect_hit();
+    end
+  endtask
+
+  // Throughput of one slice's refresh sweep, from the ports alone. We bump sixteen refreshed
+  // instruments of the slice with BOOK changes (move valid 0) in sixteen cycles, leave the chip idle for W
+  // cycles, and then read the sixteen version words. W is searched for the least value at which every
+  // word shows neither pending nor a refresh in flight. The count runs from the first BOOK to the last
+  // read, so the figure errs low.
+  int probe_instrument[$];
+
+  task automatic probe_refreshes(output bit done);
+    longint edges[$];
+    foreach (probe_instrument[i]) begin
+      send(read_change(probe_instrument[i], TARGET_VERSION, 0, 0));
+      edges.push_back(sent_edge);
+    end
+    wait_beat(edges[edges.size() - 1]);
+    done = 1'b1;
+    foreach (edges[i])
+      if (!observed.exists(edges[i]) || observed[edges[i]][64 + 13] !== 1'b0 || observed[edges[i]][64 + 16] !== 1'b0)
+        done = 1'b0;
+  endtask
+
+  task automatic settle_probes();
+    bit done;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      probe_refreshes(done);
+      if (done) return;
+      idle(32);
+    end
+    fail("refreshes of the measured slice never completed");
+  endtask
+
+  task automatic measure_candidates(int slice);
+    int low, high, middle, cycles;
+    bit done;
+    probe_instrument.delete();
+    foreach (configured[i])
+      if (configured[i] >> 6 == slice && probe_instrument.size() < 16) probe_instrument.push_back(configured[i]);
+    if (probe_instrument.size() != 16) fail("test setup: sixteen instruments are needed in the measured slice");
+
+    settle_probes();
+    low = 0;
+    high = 1024;
+    while (high - low > 2) begin
+      middle = (low + high) / 2;
+      foreach (probe_instrument[i])
+        send(book_change(probe_instrument[i], 1'b0, 0, random_book()));
+      idle(middle);
+      probe_refreshes(done);
+      if (done) high = middle;
+      else low = middle;
+      settle_probes();
+    end
+    cycles = 16 + high + 16;
+    $display("sweep of slice %0d: 256 candidates within %0d cycles", slice, cycles);
+    $display("FIGURE candidates_per_kcycle %0d", 256 * 1000 / cycles);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    start_up(1'b0);
+    case_begin("workload_configure");
+    set_up_instruments(16, 4, 1'b1);
+    wait_quiet();
+
+    case_begin("workload_sustained");
+    $display("FIGURE sustained_start_ns %0d", longint'($realtime));
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < 80) send(book_change(any_configured(), chance(90), random_range(0, 15), random_book()));
+      else if (pick < 92) send(traffic_change());
+      else if (pick < 96) send(template_change(any_configured(), random_template()));
+      else send(book_change(random_range(0, 255), 1'b1, random_range(0, 15), random_book()));
+    end
+    $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+    idle(12);
+
+    case_begin("workload_sweep_throughput");
+    wait_quiet();
+    measure_candidates(1);
+    $display("FIGURE lookup_latency_cycles %0d", max_latency);
+  endtask
+
+  // Fixed scores for each squash segment: acc = w[0] + 127 * (w[5] + w[7] + w[8]) with a book of
+  // spread 127 and both sizes 65535, so every candidate sees the same acc.
+  task automatic squash_segments();
+    int targets[$] = '{0, 31, 32, 2047, 2048, 2111, 4095, 4096, 4160, 5119, 5120, 5376, 8191, 8192, 9216,
+                       12287, 12288, 30000, 40000, -1, -32, -33, -2048, -2049, -4097, -5121, -8193,
+                       -12289, -40000};
+    logic [79:0] book;
+    int instruments[$];
+    book = '0;
+    book[23:0] = 24'h123456;
+    book[31:24] = 8'd127;
+    book[47:32] = 16'hffff;
+    book[63:48] = 16'hffff;
+    foreach (targets[t]) begin
+      logic [255:0] params;
+      int remaining, instrument;
+      int weights[3];
+      remaining = targets[t];
+      for (int w = 0; w < 3; w++) begin
+        weights[w] = remaining / 127;
+        if (weights[w] > 127) weights[w] = 127;
+        if (weights[w] < -128) weights[w] = -128;
+        remaining -= weights[w] * 127;
+      end
+      params = random_params();
+      params[143:0] = '0;
+      params[7:0] = 8'(remaining);
+      params[47:40] = 8'(weights[0]);
+      params[63:56] = 8'(weights[1]);
+      params[71:64] = 8'(weights[2]);
+      params[163:160] = 4'd0;
+      instrument = (t % 4) * 64 + 40 + t / 4;
+      configure(instrument, params, random_template());
+      send(book_change(instrument, 1'b0, 0, book));
+      instruments.push_back(instrument);
+    end
+    wait_quiet();
+    foreach (instruments[i])
+      for (int candidate = 0; candidate < 16; candidate += 5)
+        send(read_change(instruments[i], TARGET_DECISION, random_range(0, 3), candidate));
+  endtask
+
+  task automatic read_every_version();
+    for (int instrument = 0; instrument < 256; instrument++)
+      send(read_change(instrument, TARGET_VERSION, random_range(0, 3), 0));
+  endtask
+
+  task automatic test_config();
+    start_up(1'b0);
+
+    case_begin("config_version_words_after_reset");
+    read_every_version();
+
+    case_begin("config_write_and_read_next_cycle");
+    for (int instrument = 0; instrument < 256; instrument++) begin
+      logic [255:0] params;
+      params = random_params();
+      write_params(instrument, params);
+      if (instrument % 4 == 0) send(read_change(instrument, TARGET_PARAM, random_range(0, 3), 0));
+      send(template_change(instrument, random_template()));
+      if (instrument % 4 == 1) send(read_change(instrument, TARGET_TEMPLATE, random_range(0, 3), 0));
+      send(book_change(instrument, 1'b0, random_range(0, 15), random_book()));
+      if (instrument % 4 == 2) send(read_change(instrument, TARGET_BOOK, random_range(0, 1), 0));
+      if (instrument % 4 == 3) send(read_change(instrument, TARGET_VERSION, random_range(0, 3), 0));
+    end
+
+    case_begin("config_read_every_target");
+    for (int instrument = 0; instrument < 256; instrument++) begin
+      for (int quarter = 0; quarter < 4; quarter++) send(read_change(instrument, TARGET_PARAM, quarter, 0));
+      send(read_change(instrument, TARGET_TEMPLATE, random_range(0, 3), 0));
+      send(read_change(instrument, TARGET_BOOK, 0, 0));
+      send(read_change(instrument, TARGET_BOOK, 1, 0));
+      send(read_change(instrument, TARGET_VERSION, random_range(0, 3), 0));
+    end
+
+    case_begin("config_bad_target_and_quarter");
+    for (int i = 0; i < 16; i++) begin
+      send(read_change(random_range(0, 255), TARGET_BOOK, 2 + i % 2, 0));
+      send(read_change(random_range(0, 255), 6 + i % 2, i % 4, 0));
+      send(read_change(random_range(0, 255), TARGET_CONTROL, i % 4, 0));
+    end
+
+    case_begin("config_decision_and_version_words");
+    wait_quiet();
+    for (int instrument = 0; instrument < 256; instrument += 9) begin
+      for (int candidate = 0; candidate < 16; candidate++)
+        send(read_change(instrument, TARGET_DECISION, random_range(0, 3), candidate));
+      send(read_change(instrument, TARGET_VERSION, random_range(0, 3), 0));
+    end
+
+    case_begin("config_bump_keeps_cold_clear");
+    for (int instrument = 0; instrument < 256; instrument++) begin
+      send(book_change(instrument, 1'b1, random_range(0, 15), model.book_word[instrument]));
+      expect_hit();
+      send(read_change(instrument, TARGET_VERSION, 0, 0));
+    end
+
+    case_begin("config_squash_segments");
+    squash_segments();
+
+    case_begin("config_control_and_sticky");
+    for (int slice = 0; slice < 4; slice++) begin
+      send(control_change(slice, 1'b1, 1'b0));
+      send(read_change(slice * 64 + 5, TARGET_CONTROL, 0, 0));
+      send(param_change(slice * 64 + 7, 3, random64()));
+      send(read_change((slice ^ 1) * 64 + 9, TARGET_CONTROL, 0, 0));
+      send(read_change(slice * 64 + 9, TARGET_CONTROL, 0, 0));
+      send(read_change(slice * 64 + 9, TARGET_TEMPLATE, 0, 0));
+      send(control_change(slice, 1'b0, 1'b1));
+      send(read_change(slice * 64 + 11, TARGET_CONTROL, 0, 0));
+    end
+
+    case_begin("config_cold_after_core_reset");
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    read_every_version();
+    idle(12);
+  endtask
+
+  int wrap_gaps[2] = '{3, 18};
+
+  task automatic test_refresh();
+    logic [79:0] book_a, book_b;
+    int instrument;
+    longint probe;
+    start_up(1'b0);
+    send(control_change(0, 1'b1, 1'b0));
+
+    case_begin("R1_commit_before_any_book");
+    instrument = 38;
+    write_params(instrument, action_params(1, 100, 16'd50, 3));
+    send(template_change(instrument, make_template(16'd1000, 1, 1, 1)));
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    idle(60);
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    book_a = random_book();
+    send(book_change(instrument, 1'b1, 5, book_a));
+    expect_label("cold");
+    idle(40);
+    send(book_change(instrument, 1'b1, 9, book_a));
+    expect_label("hit_order");
+
+    case_begin("R1_commit_on_refreshed_instrument");
+    instrument = 37;
+    configure(instrument, action_params(1, 100, 16'd70, -2), make_template(16'd1000, 1, 1, 1));
+    wait_quiet();
+    send(book_change(instrument, 1'b0, 0, random_book()));
+    idle(40);
+    send(book_change(instrument, 1'b1, 2, model.book_word[instrument]));
+    expect_label("hit_order");
+    idle(40);
+    write_params(instrument, action_params(1, 90, 16'd71, 17));
+    idle(40);
+    send(book_change(instrument, 1'b1, 14, model.book_word[instrument]));
+    expect_label("hit_order");
+
+    case_begin("A_book_then_idle_uses_new_word");
+    for (int gap = 1; gap <= 3; gap++) begin
+      instrument = 40 + gap;
+      configure(instrument, action_params(1, 60, 16'd9, 0), make_template(16'hffff, 1, 1, 1));
+      book_a = random_book();
+      send(book_change(instrument, 1'b0, 0, book_a));
+      wait_quiet();
+      book_b = random_book();
+      book_b[23:0] = book_a[23:0] + 24'd1000;
+      send(book_change(instrument, 1'b0, 0, book_b));
+      for (int i = 1; i < gap; i++) send(read_change(130 + i, TARGET_VERSION, 0, 0));
+      idle(41 - gap);
+      send(book_change(instrument, 1'b1, 7, book_b));
+      expect_label("hit_order");
+    end
+
+    case_begin("E_no_move_gives_one_beat");
+    for (int i = 0; i < 3; i++) begin
+      send(book_change(37, 1'b0, random_range(0, 15), random_book()));
+      expect_label("no_move");
+      send(book_change(100, 1'b0, random_range(0, 15), random_book()));
+      expect_label("no_move");
+      send(read_change(37, TARGET_BOOK, 0, 0));
+    end
+
+    case_begin("same_instrument_in_consecutive_cycles");
+    instrument = 37;
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, 1, model.book_word[instrument]));
+    expect_label("hit_order");
+    send(book_change(instrument, 1'b1, 2, model.book_word[instrument]));
+    expect_label("stale");
+    send(book_change(instrument, 1'b1, 3, model.book_word[instrument]));
+
+    case_begin("R4_book_on_the_pick_edge");
+    instrument = 9;
+    begin
+      logic [255:0] params;
+      params = action_params(1, 10, 16'd33, 1);
+      params[63:56] = 8'd20;
+      params[71:64] = -8'sd12;
+      configure(instrument, params, make_template(16'hffff, 1, 1, 1));
+    end
+    send(book_change(instrument, 1'b0, 0, random_book()));
+    wait_clean(instrument);
+    for (int offset = 1; offset <= 16; offset++) begin
+      book_a = model.book_word[instrument];
+      book_a[47:32] = 16'(random64());
+      send(book_change(instrument, 1'b0, 0, book_a));
+      idle(offset - 1);
+      book_b = book_a;
+      book_b[63:48] = 16'(random64());
+      send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
+      wait_clean(instrument);
+      send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
+      expect_label("hit_order");
+      wait_clean(instrument);
+    end
+
+    case_begin("R5_refresh_stalled_across_version_wrap");
+    instrument = 20;
+    configure(instrument, action_params(1, 100, 16'd40, 0), make_template(16'hffff, 1, 1, 1));
+    send(book_change(instrument, 1'b0, 0, random_book()));
+    wait_clean(instrument);
+    foreach (wrap_gaps[variant]) begin
+      book_a = random_book();
+      send(book_change(instrument, 1'b0, 0, book_a));
+      for (int i = 0; i < 40; i++) send(book_change(48 + i % 8, 1'b1, random_range(0, 15), random_book()));
+      send(read_change(instrument, TARGET_VERSION, 0, 0));
+      probe = sent_edge;
+      book_b = book_a;
+      for (int i = 0; i < 4096; i++) begin
+        book_b[23:0] = book_a[23:0] + 24'(i + 1);
+        send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
+        if (i == 4095) expect_label("cold");
+      end
+      $display("refresh of instrument %0d %s in flight when the wrap burst began", instrument,
+               observed[probe][64 + 16] ? "was" : "was not");
+      idle(wrap_gaps[variant]);
+      send(book_change(instrument, 1'b1, 6, book_b));
+      wait_clean(instrument);
+      send(book_change(instrument, 1'b1, 11, book_b));
+      expect_label("hit_order");
+      wait_clean(instrument);
+    end
+
+    // Commits on instruments whose forwarded words were pushed out of the slice's buffer need book
+    // reads, and quarters interleaved over the slices make the four requests wait together.
+    case_begin("book_read_refreshes_in_every_slice");
+    begin
+      int rows[3] = '{6'h15, 6'h2a, 6'h3f};
+      foreach (rows[r])
+        for (int slice = 0; slice < 4; slice++)
+          configure(slice * 64 + rows[r], action_params(1, 100, 16'd80, r), make_template(16'hffff, 1, 1, 1));
+      foreach (rows[r])
+        for (int slice = 0; slice < 4; slice++)
+          send(book_change(slice * 64 + rows[r], 1'b0, 0, random_book()));
+      for (int i = 0; i < 8; i++)
+        for (int slice = 0; slice < 4; slice++)
+          send(book_change(slice * 64 + 48 + i, 1'b0, 0, random_book()));
+      wait_quiet();
+      foreach (rows[r]) begin
+        logic [255:0] params[4];
+        for (int slice = 0; slice < 4; slice++) params[slice] = action_params(1, 90 - r, 16'd81 + 16'(slice), -r - slice);
+        for (int quarter = 0; quarter < 4; quarter++)
+          for (int slice = 0; slice < 4; slice++)
+            send(param_change(slice * 64 + rows[r], quarter, params[slice][64*quarter +: 64]));
+      end
+      wait_quiet();
+      foreach (rows[r])
+        for (int slice = 0; slice < 4; slice++) begin
+          send(book_change(slice * 64 + rows[r], 1'b1, random_range(0, 15), model.book_word[slice * 64 + rows[r]]));
+          expect_label("hit_order");
+        end
+    end
+
+    // The same, held to the bound: one commit in a quiet chip, then four in consecutive cycles.
+    case_begin("book_read_refresh_within_the_bound");
+    for (int slice = 0; slice < 4; slice++) begin
+      instrument = slice * 64 + 6'h15;
+      for (int i = 0; i < 8; i++) send(book_change(slice * 64 + 48 + i, 1'b0, 0, random_book()));
+      wait_quiet();
+      write_params(instrument, action_params(1, 70, 16'd90, slice));
+      idle(40);
+      send(book_change(instrument, 1'b1, random_range(0, 15), model.book_word[instrument]));
+      expect_label("hit_order");
+    end
+    for (int i = 0; i < 8; i++)
+      for (int slice = 0; slice < 4; slice++) send(book_change(slice * 64 + 48 + i, 1'b0, 0, random_book()));
+    wait_quiet();
+    begin
+      logic [255:0] params[4];
+      for (int slice = 0; slice < 4; slice++) params[slice] = action_params(1, 60, 16'd91, -slice);
+      for (int quarter = 0; quarter < 4; quarter++)
+        for (int slice = 0; slice < 4; slice++)
+          send(param_change(slice * 64 + 6'h2a, quarter, params[slice][64*quarter +: 64]));
+    end
+    idle(44);
+    for (int slice = 0; slice < 4; slice++) begin
+      send(book_change(slice * 64 + 6'h2a, 1'b1, random_range(0, 15), model.book_word[slice * 64 + 6'h2a]));
+      expect_label("hit_order");
+    end
+
+    case_begin("B_unconfigured_instruments_never_order");
+    for (int i = 0; i < 6; i++) begin
+      send(book_change(200, 1'b1, random_range(0, 15), random_book()));
+      expect_label("cold");
+      idle(i * 20);
+    end
+    instrument = 201;
+    write_params(instrument, action_params(1, 100, 16'd5, 0));
+    send(book_change(instrument, 1'b0, 0, random_book()));
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, 4, model.book_word[instrument]));
+    expect_label("hit_disabled");
+
+    case_begin("B_old_tags_after_core_reset");
+    instrument = 202;
+    configure(instrument, action_params(1, 100, 16'd5, 0), make_template(16'hffff, 1, 1, 1));
+    send(book_change(instrument, 1'b0, 0, random_book()));
+    wait_clean(instrument);
+    send(read_change(instrument, TARGET_DECISION, 0, 4));
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(1, 1'b1, 1'b0));
+    for (int i = 0; i < 4; i++) begin
+      send(book_change(instrument, 1'b1, 4, model.book_word[instrument]));
+      expect_label("cold");
+      idle(50);
+    end
+    send(read_change(instrument, TARGET_DECISION, 0, 4));
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+  endtask
+
+
+  task automatic test_params();
+    logic [255:0] old_word, new_word, other_word;
+    int first, second;
+    start_up(1'b0);
+    send(control_change(0, 1'b1, 1'b0));
+    first = 3;
+    second = 6;
+    configure(first, random_params(), random_template());
+    configure(second, random_params(), random_template());
+    idle(12);
+
+    case_begin("R7_sequence_cut_by_core_reset");
+    new_word = random_params();
+    send(param_change(first, 0, new_word[63:0]));
+    send(param_change(first, 1, new_word[127:64]));
+    fork
+      pulse_core_reset(8, 0.2);
+    join_none
+    traffic_during_reset(first);
+    send(param_change(first, 2, new_word[191:128]));
+    send(param_change(first, 3, new_word[255:192]));
+    for (int quarter = 0; quarter < 4; quarter++) send(read_change(first, TARGET_PARAM, quarter, 0));
+    send(read_change(first, TARGET_VERSION, 0, 0));
+    send(read_change(first, TARGET_CONTROL, 0, 0));
+    send(read_change(64 + first, TARGET_CONTROL, 0, 0));
+    send(control_change(1, 1'b1, 1'b1));
+    send(read_change(first, TARGET_TEMPLATE, 0, 0));
+    send(control_change(0, 1'b1, 1'b1));
+    send(read_change(first, TARGET_CONTROL, 0, 0));
+
+    case_begin("R7_interleaved_sequences_in_one_slice");
+    old_word = random_params();
+    other_word = random_params();
+    write_params(first, old_word);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      send(param_change(first, quarter, new_word[64*quarter +: 64]));
+      send(param_change(second, quarter, other_word[64*quarter +: 64]));
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      send(read_change(first, TARGET_PARAM, quarter, 0));
+      send(read_change(second, TARGET_PARAM, quarter, 0));
+    end
+    send(read_change(first, TARGET_VERSION, 0, 0));
+    send(read_change(second, TARGET_VERSION, 0, 0));
+    send(read_change(200, TARGET_CONTROL, 0, 0));
+    send(control_change(0, 1'b1, 1'b0));
+    send(read_change(first, TARGET_CONTROL, 0, 0));
+    send(control_change(0, 1'b1, 1'b1));
+
+    case_begin("interleaved_sequences_in_two_slices");
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      send(param_change(first, quarter, new_word[64*quarter +: 64]));
+      send(param_change(128 + second, quarter, other_word[64*quarter +: 64]));
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      send(read_change(first, TARGET_PARAM, quarter, 0));
+      send(read_change(128 + second, TARGET_PARAM, quarter, 0));
+    end
+    send(read_change(first, TARGET_CONTROL, 0, 0));
+    send(read_change(128, TARGET_CONTROL, 0, 0));
+
+    case_begin("repeated_quarter_and_any_order");
+    new_word = random_params();
+    send(param_change(second, 1, random64()));
+    send(param_change(second, 0, new_word[63:0]));
+    send(param_change(second, 1, new_word[127:64]));
+    send(param_change(second, 2, new_word[191:128]));
+    send(param_change(second, 3, new_word[255:192]));
+    send(read_change(second, TARGET_PARAM, 1, 0));
+    new_word = random_params();
+    send(param_change(first, 2, new_word[191:128]));
+    send(param_change(first, 0, new_word[63:0]));
+    send(param_change(first, 1, new_word[127:64]));
+    send(param_change(first, 3, new_word[255:192]));
+    for (int quarter = 0; quarter < 4; quarter++) send(read_change(first, TARGET_PARAM, quarter, 0));
+    send(read_change(first, TARGET_VERSION, 0, 0));
+
+    case_begin("another_instrument_restarts_staging");
+    new_word = random_params();
+    other_word = random_params();
+    send(param_change(first, 0, new_word[63:0]));
+    send(param_change(first, 1, new_word[127:64]));
+    send(param_change(first, 2, new_word[191:128]));
+    send(param_change(second, 0, other_word[63:0]));
+    send(param_change(first, 3, new_word[255:192]));
+    send(param_change(second, 1, other_word[127:64]));
+    send(param_change(second, 2, other_word[191:128]));
+    send(param_change(second, 3, other_word[255:192]));
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      send(read_change(first, TARGET_PARAM, quarter, 0));
+      send(read_change(second, TARGET_PARAM, quarter, 0));
+    end
+    send(read_change(first, TARGET_CONTROL, 0, 0));
+
+    case_begin("lone_quarter_3_and_sticky_per_slice");
+    for (int slice = 0; slice < 4; slice++) send(control_change(slice, 1'b1, 1'b1));
+    send(param_change(192 + 17, 3, random64()));
+    for (int slice = 0; slice < 4; slice++) send(read_change(slice * 64 + 1, TARGET_CONTROL, 0, 0));
+    send(control_change(2, 1'b1, 1'b1));
+    send(read_change(192 + 2, TARGET_BOOK, 0, 0));
+    send(control_change(3, 1'b1, 1'b0));
+    send(read_change(192 + 3, TARGET_PARAM, 2, 0));
+    send(control_change(3, 1'b1, 1'b1));
+    send(read_change(192 + 3, TARGET_VERSION, 0, 0));
+
+    case_begin("commit_changes_decisions");
+    send(template_change(first, make_template(16'hffff, 1, 1, 1)));
+    send(book_change(first, 1'b0, 0, random_book()));
+    write_params(first, action_params(2, 100, 16'd12, -7));
+    wait_clean(first);
+    send(book_change(first, 1'b1, 10, model.book_word[first]));
+    expect_label("hit_order");
+    idle(12);
+  endtask
+
+  // Traffic across a core reset that is already under way, up to the first cycles it takes again.
+  task automatic traffic_during_reset(int instrument);
+    do begin
+      send(read_change(instrument, TARGET_VERSION, 0, 0));
+    end while (!(sent_taken && sent_edge == release_edge + 2));
+  endtask
+
+  task automatic test_starve();
+    int hits, lookups, target;
+    longint probe;
+    bit waited;
+    start_up(1'b0);
+    set_up_instruments(8, 8, 1'b1);
+    wait_quiet();
+
+    case_begin("R6_full_rate_spread_over_slices");
+    begin
+      int before_hits, before_all;
+      before_hits = outcome_count.exists("hit_order") ? outcome_count["hit_order"] : 0;
+      for (int cycle = 0; cycle < 1500; cycle++)
+        send(book_change(any_configured(), 1'b1, random_range(0, 15), random_book()));
+      idle(12);
+      hits = 0;
+      lookups = 0;
+      foreach (observed_label[change_edge])
+        if (change_edge > sent_edge - 1520) begin
+          lookups++;
+          if (observed_label[change_edge].substr(0, 3) == "hit_") hits++;
+        end
+      $display("full-rate spread load: %0d fresh hits in %0d lookups", hits, lookups);
+      $display("FIGURE fresh_hit_pct %0d", lookups > 0 ? hits * 100 / lookups : 0);
+    end
+
+    case_begin("R6_burst_on_slice0_refresh_on_slice1");
+    wait_quiet();
+    target = configured[8];
+    for (int cycle = 0; cycle < 120; cycle++) begin
+      if (cycle == 10) send(book_change(target, 1'b0, 0, random_book()));
+      else if (cycle == 51) begin
+        send(book_change(target, 1'b1, random_range(0, 15), model.book_word[target]));
+        expect_hit();
+      end else send(book_change(configured[random_range(0, 7)], 1'b1, random_range(0, 15), random_book()));
+    end
+
+    case_begin("D_book_read_refresh_waits_for_the_burst");
+    target = configured[9];
+    for (int i = 0; i < 8; i++) send(book_change(64 + 48 + i, 1'b0, 0, random_book()));
+    wait_quiet();
+    write_params(target, action_params(2, 100, 16'd21, 4));
+    for (int cycle = 0; cycle < 200; cycle++)
+      send(book_change(configured[random_range(0, 7)], 1'b1, random_range(0, 15), random_book()));
+    send(read_change(target, TARGET_VERSION, 0, 0));
+    probe = sent_edge;
+    wait_beat(probe);
+    waited = observed[probe][64 + 13] || observed[probe][64 + 16];
+    if (waited) $display("refresh of instrument %0d after its commit waited through the BOOK burst", target);
+    else $display("refresh of instrument %0d after its commit did not wait for the BOOK burst", target);
+    wait_clean(target);
+    send(book_change(target, 1'b1, 3, model.book_word[target]));
+    expect_hit();
+
+    case_begin("R6_recovery_after_load");
+    lookup_all_configured();
+    idle(12);
+  endtask
+
+  task automatic test_reset_core();
+    start_up(1'b1);
+    set_up_instruments(4, 13, 1'b1);
+    lookup_all_configured();
+    for (int round = 0; round < 6; round++) begin
+      int length;
+      length = round < 2 ? 8 : random_range(8, 20);
+      case_begin($sformatf("core_reset_%0d_cycles_round_%0d", length, round));
+      idle(random_range(0, 7));
+      fork
+        pulse_core_reset(length, 0.1 + 0.06 * round);
+      join_none
+      while (!core_in_reset) send(traffic_change());
+      do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+      send(read_change(configured[0], TARGET_VERSION, 0, 0));
+      send(read_change(configured[1], TARGET_CONTROL, 0, 0));
+      send(book_change(configured[2], 1'b1, 0, random_book()));
+      expect_label("cold");
+      if (round == 1) read_every_version();
+      traffic(30);
+      if (round == 3) begin
+        case_begin("template_valid_cleared_by_core_reset");
+        send(control_change(0, 1'b1, 1'b0));
+        write_params(configured[3], random_params());
+        send(book_change(configured[3], 1'b0, 0, random_book()));
+        wait_clean(configured[3]);
+        for (int candidate = 0; candidate < 16; candidate += 3)
+          send(read_change(configured[3], TARGET_DECISION, 0, candidate));
+        for (int candidate = 0; candidate < 16; candidate++)
+          if (model.hit_word(configured[3], candidate)[1:0] != 2'd0) begin
+            send(book_change(configured[3], 1'b1, candidate, model.book_word[configured[3]]));
+            expect_label("hit_disabled");
+            break;
+          end
+      end
+      reconfigure();
+      lookup_all_configured();
+    end
+    idle(12);
+  endtask
+
+  task automatic test_reset_tod();
+    start_up(1'b1);
+    set_up_instruments(2, 21, 1'b1);
+
+    // The assertion walks over two time-of-day periods in 0.4 ns steps, so it lands in every
+    // cycle of a transfer to the core.
+    case_begin("tod_reset_phase_sweep");
+    for (int step = 0; step < 32; step++) begin
+      fork
+        begin
+          automatic int phase_step = step;
+          @(posedge clk_tod);
+          #(0.4 * phase_step);
+          pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+        end
+      join_none
+      traffic(110);
+    end
+
+    case_begin("tod_reset_long");
+    fork
+      pulse_tod_reset(300.0);
+    join_none
+    traffic(420);
+
+    case_begin("tod_reset_twice_in_quick_succession");
+    fork
+      begin
+        pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+        #10.0;
+        pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+      end
+    join_none
+    traffic(150);
+  endtask
+
+  task automatic test_reset_both();
+    start_up(1'b1);
+    set_up_instruments(2, 17, 1'b1);
+    for (int round = 0; round < 5; round++) begin
+      case_begin($sformatf("both_resets_round_%0d", round));
+      traffic(random_range(3, 20));
+      fork
+        case (round)
+          0: fork
+               pulse_core_reset(8, 0.25);
+               begin @(posedge clk_core); #(core_period_ns * 0.25); pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+             join
+          1: fork
+               pulse_core_reset(8, 0.3);
+               begin #5.0; pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+             join
+          2: fork
+               pulse_tod_reset(4.0 * TOD_PERIOD_NS + 12.0);
+               begin #10.0; pulse_core_reset(8, 0.15); end
+             join
+          3: fork
+               pulse_tod_reset(100.0);
+               begin #30.0; pulse_core_reset(8, 0.35); end
+             join
+          default: fork
+               pulse_core_reset(60, 0.2);
+               begin #20.0; pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+             join
+        endcase
+      join_none
+      while (!core_in_reset) send(traffic_change());
+      do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+      send(read_change(configured[0], TARGET_VERSION, 0, 0));
+      traffic(120);
+      reconfigure();
+      lookup_all_configured();
+    end
+    idle(12);
+  endtask
+
+  task automatic test_beats();
+    int base;
+    logic [79:0] book;
+    start_up(1'b0);
+
+    case_begin("beats_set_up");
+    configured.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      base = slice * 64;
+      configure(base + 1, action_params(1, 100, 16'd500, 3), make_template(16'hffff, 1, 1, 1));
+      configure(base + 2, action_params(2, 100, 16'd500, -3), make_template(16'd600, 1, 1, 1));
+      configure(base + 3, action_params(0, 100, 16'd500, 0), make_template(16'hffff, 1, 1, 1));
+      configure(base + 4, action_params(1, 100, 16'd500, 0), make_template(16'hffff, 0, 1, 1));
+      configure(base + 5, action_params(1, 100, 16'd500, 0), make_template(16'hffff, 1, 0, 1));
+      configure(base + 6, action_params(2, 100, 16'd500, 0), make_template(16'hffff, 1, 1, 0));
+      write_params(base + 7, action_params(1, 100, 16'd500, 0));
+      configure(base + 8, action_params(1, 100, 16'd500, 0), make_template(16'd499, 1, 1, 1));
+      configure(base + 9, action_params(2, 100, 16'd500, 0), make_template(16'd0, 1, 0, 1));
+      configure(base + 10, random_params(), random_template());
+      for (int row = 1; row <= 10; row++) begin
+        book = random_book();
+        if (row == 1) book[23:0] = 24'hfffffe;
+        if (row == 2) book[23:0] = 24'h000001;
+        send(book_change(base + row, 1'b0, 0, book));
+        configured.push_back(base + row);
+      end
+    end
+
+    case_begin("beats_trading_disabled");
+    wait_quiet();
+    foreach (configured[i]) begin
+      send(book_change(configured[i], 1'b1, random_range(0, 15), model.book_word[configured[i]]));
+      if (configured[i] % 64 <= 2) expect_label("hit_disabled");
+    end
+
+    case_begin("beats_every_reason");
+    send(control_change(3, 1'b1, 1'b0));
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet();
+      foreach (configured[i]) begin
+        send(book_change(configured[i], 1'b1, (round * 5 + i) % 16, model.book_word[configured[i]]));
+        case (configured[i] % 64)
+          1, 2, 8, 9: expect_label("hit_order");
+          3: expect_label("hit_declined");
+          4, 5, 6, 7: expect_label("hit_disabled");
+          default: ;
+        endcase
+      end
+      send(book_change(configured[round], 1'b1, round, model.book_word[configured[round]]));
+      send(book_change(configured[round], 1'b1, round, model.book_word[configured[round]]));
+      expect_label("stale");
+      send(book_change(configured[round + 4], 1'b0, round, random_book()));
+      expect_label("no_move");
+      send(book_change(50 + round * 64, 1'b1, round, random_book()));
+      expect_label("cold");
+    end
+
+    case_begin("beats_trading_enable_is_chip_wide");
+    wait_quiet();
+    send(control_change(2, 1'b0, 1'b0));
+    send(book_change(1, 1'b1, 0, model.book_word[1]));
+    expect_label("hit_disabled");
+    send(read_change(64, TARGET_CONTROL, 0, 0));
+    send(control_change(1, 1'b1, 1'b0));
+    send(book_change(65, 1'b1, 15, model.book_word[65]));
+    expect_label("hit_order");
+
+    // One instrument of each group of sixteen keeps an unwritten template while every other
+    // instrument's template is written, so a template-valid bit set by another instrument's write shows.
+    case_begin("beats_template_valid_per_instrument");
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(0, 1'b1, 1'b0));
+    for (int instrument = 0; instrument < 256; instrument++)
+      if ((instrument & 15) != ((instrument >> 4) * 5 + 3) % 16)
+        send(template_change(instrument, make_template(16'hffff, 1, 1, 1)));
+    for (int group = 0; group < 16; group++) begin
+      base = group * 16 + (group * 5 + 3) % 16;
+      write_params(base, action_params(1, 100, 16'd50, 0));
+      send(book_change(base, 1'b0, 0, random_book()));
+      write_params(base ^ 1, action_params(2, 100, 16'd50, 0));
+      send(book_change(base ^ 1, 1'b0, 0, random_book()));
+    end
+    wait_quiet();
+    for (int group = 0; group < 16; group++) begin
+      base = group * 16 + (group * 5 + 3) % 16;
+      send(book_change(base, 1'b1, group, model.book_word[base]));
+      expect_label("hit_disabled");
+      send(book_change(base ^ 1, 1'b1, group, model.book_word[base ^ 1]));
+      expect_label("hit_order");
+    end
+
+    case_begin("beats_ignored_kinds");
+    for (int kind = 0; kind < 8; kind += (kind == 0 ? 6 : 1)) begin
+      logic [95:0] change;
+      change = '0;
+      change[2:0] = 3'(kind);
+      change[10:3] = 8'(random_range(0, 255));
+      send(change);
+      send(read_change(int'(change[10:3]), TARGET_VERSION, 0, 0));
+    end
+    idle(12);
+  endtask
+
+  // random mix
+  task automatic random_param_sequence();
+    int instrument, kind_of_sequence, order[3];
+    logic [255:0] word;
+    instrument = chance(70) ? any_configured() : random_range(0, 255);
+    word = random_params();
+    kind_of_sequence = random_range(0, 99);
+    order = '{0, 1, 2};
+    if (kind_of_sequence < 60) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        send(param_change(instrument, quarter, word[64*quarter +: 64]));
+        if (chance(30)) send(read_change(random_range(0, 255) ^ 8'h40, TARGET_VERSION, 0, 0));
+      end
+    end else if (kind_of_sequence < 75) begin
+      for (int i = 2; i > 0; i--) begin
+        int j, swap;
+        j = random_range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i]) send(param_change(instrument, order[i], word[64*order[i] +: 64]));
+      send(param_change(instrument, 3, word[255:192]));
+    end else if (kind_of_sequence < 85) begin
+      send(param_change(instrument, random_range(0, 2), random64()));
+      send(param_change(instrument, random_range(0, 2), random64()));
+    end else if (kind_of_sequence < 95) begin
+      if (!model.quarter3_ambiguous(instrument)) send(param_change(instrument, 3, random64()));
+    end else begin
+      int other;
+      other = (instrument & 8'hc0) | ((instrument + 1) & 8'h3f);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        send(param_change(instrument, quarter, word[64*quarter +: 64]));
+        if (quarter < 3) send(param_change(other, quarter, random64()));
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int cycles;
+    start_up(1'b0);
+    set_up_instruments(6, 10, 1'b1);
+    cycles = 0;
+    while (cycles < 5000) begin
+      int pick;
+      pick = random_range(0, 999);
+      if (pick < 560) send(book_change(chance(85) ? any_configured() : random_range(0, 255), chance(80),
+                                       random_range(0, 15), random_book()));
+      else if (pick < 690) send(read_change(random_range(0, 255), random_range(0, 7), random_range(0, 3),
+                                            random_range(0, 15)));
+      else if (pick < 750) random_param_sequence();
+      else if (pick < 790) send(template_change(chance(80) ? any_configured() : random_range(0, 255),
+                                                random_template()));
+      else if (pick < 810) send(control_change(random_range(0, 3), chance(90), chance(30)));
+      else if (pick < 820) begin
+        logic [95:0] change;
+        change = '0;
+        change[2:0] = chance(50) ? 3'd0 : 3'(random_range(6, 7));
+        change[10:3] = 8'(random_range(0, 255));
+        send(change);
+      end else if (pick < 960) idle(random_range(1, 20));
+      else if (pick < 986) idle(random_range(45, 130));
+      else if (pick < 990) begin
+        wait_quiet();
+        for (int i = 0; i < 6; i++) begin
+          int instrument;
+          instrument = any_configured();
+          if (model.clean[instrument]) send(book_change(instrument, 1'b1, random_range(0, 15), random_book()));
+        end
+      end
+      else if (rst_core_n !== 1'b1 || rst_tod_n !== 1'b1) idle(1);
+      else if (pick < 994) begin
+        case_begin("random_core_reset");
+        fork
+          pulse_core_reset(random_range(8, 24), 0.1 + 0.3 * real'(random_range(0, 9)) / 9.0);
+        join_none
+        while (!core_in_reset) send(traffic_change());
+        do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+        reconfigure();
+      end else if (pick < 998) begin
+        case_begin("random_tod_reset");
+        fork
+          pulse_tod_reset(4.0 * TOD_PERIOD_NS + real'(random_range(0, 200)));
+        join_none
+      end else begin
+        case_begin("random_both_resets");
+        fork
+          pulse_core_reset(random_range(8, 30), 0.2);
+          pulse_tod_reset(4.0 * TOD_PERIOD_NS + real'(random_range(0, 60)));
+        join_none
+        while (!core_in_reset) send(traffic_change());
+        do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+        reconfigure();
+      end
+      cycles = int'(edge_index);
+    end
+    idle(12);
+  endtask
+
+  // run
+  initial begin : stimulus
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    repeat (8) void'(random64());
+    tod_count = random64();
+    tod_times.push_back(0.0);
+    tod_values.push_back(tod_count);
+    $display("katydid_tb: test %s, seed %0d, clk_core %0.3f ns, %0d terms", test_name, seed, core_period_ns,
+             pcu_pkg::TERMS);
+
+    case (test_name)
+      "workload": test_workload();
+      "config": test_config();
+      "refresh": test_refresh();
+      "params": test_params();
+      "starve": test_starve();
+      "reset_core": test_reset_core();
+      "reset_tod": test_reset_tod();
+      "reset_both": test_reset_both();
+      "beats": test_beats();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    idle(12);
+    if (expected.num() != 0) fail($sformatf("%0d beats never arrived", expected.num()));
+    foreach (outcome_count[label]) $display("outcome %-14s %0d", label, outcome_count[label]);
+    $display("%0d beats checked in %0d cycles", beats_checked, edge_index);
+    if (beats_checked == 0) fail("no beat was checked");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
