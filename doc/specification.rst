@@ -398,8 +398,10 @@ The valid bit is cleared by ``rst_tod_n`` and set with the first sample after it
 the held word and also as a level through a second ``pcu_sync``. Without the level, a time-of-day reset
 would clear time valid or not depending on the phase in which the toggle stopped. The core clears its
 time valid while the synchronized level is 0 and sets it again only from a loaded word, so an old word
-cannot be marked valid again when the level rises ahead of the toggle. The core reset clears the copy
-and both synchronizers. The stamp and time valid for each reset case are given in "Katydid-PCU
+cannot be marked valid again when the level rises ahead of the toggle. The core loads a word only
+together with its valid bit, and a beat with time valid 0 carries a zero stamp, which keeps the field
+defined while the two resets overlap in any order. The core reset clears the copy and both
+synchronizers. The stamp and time valid for each reset case are given in "Katydid-PCU
 interface", section Time of day.
 
 Enumerator and sizing
