@@ -472,7 +472,7 @@ from the book and parameter words current at the move.
 
 Under sustained change traffic a slice's refreshes wait for free port cycles, and lookups in the meantime
 return stale. Each slice keeps up to four book words, one per instrument, from forwarded ``BOOK`` words
-and book reads. A new instrument's word takes a free entry, or else the entries in turn. A refresh
+and book reads. A word for an instrument already held updates its entry in place. A new instrument's word takes a free entry, or else replaces the entry that was filled longest ago. A refresh
 needs a book read when its instrument's word is not among them, for example after a parameter commit
 on an instrument whose last ``BOOK`` was four or more instruments ago. A refresh that
 needs a book read waits for a cycle in which no change uses the book, so a
@@ -681,7 +681,8 @@ top registers its side too.
 data. ``CFG_CONTROL`` carries its ``chg_data[17:16]`` in data bits ``[1:0]``.
 
 ``ans_data``: ``[63:0]`` the decision word of a lookup or the read data, ``[64]`` cold, ``[65]`` stale
-(tag differs from version), ``[66]`` sticky parameter error, ``[67]`` 0. The slice answers every ``BOOK``
+(tag differs from version), ``[66]`` sticky parameter error, ``[67]`` 0. Bit 65 is 0 for a ``READ`` and
+for a ``BOOK`` with move valid 0, and bit 64 is 0 for a ``READ``. The slice answers every ``BOOK``
 and every ``READ`` dispatched to it, whatever the target, and answers nothing else. For targets held in
 the top it returns data 0, and bit 66 always carries its sticky error.
 

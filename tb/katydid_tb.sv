@@ -789,12 +789,100 @@ module katydid_tb;
     idle(12);
   endtask
 
-  int wrap_gaps[2] = '{3, 18};
+  // A refresh held across a version wrap. Lookups on candidates 0 to 3 (bid, up) take decision macro 0
+  // in every cycle, so the refresh's four writes to that macro stay queued while 4,096 bumps bring the
+  // version back to the captured one. Each version READ lets one queued write through, so we probe only
+  // twice during the hold. With poll set we read the version word in every cycle after the hold,
+  // otherwise a single lookup follows after gap idle cycles.
+  localparam int HOLD_LEAD = 8;
+  localparam int POLL_CYCLES = 60;
+
+  task automatic hold_refresh_across_wrap(int instrument, int other, bit poll, int gap);
+    logic [79:0] book_a, book_b;
+    logic [63:0] word;
+    longint first_probe, last_probe;
+    longint polls[$];
+    longint after_wrap[$];
+    int drained, cleared, wrap_index;
+    bit unmarked_seen;
+
+    wait_quiet();
+    book_a = random_book();
+    send(book_change(instrument, 1'b1, random_range(0, 3), book_a));
+    expect_hit();
+    wrap_index = 4096 - int'(model.version[instrument]);
+    for (int i = 0; i < HOLD_LEAD; i++) send(book_change(other, 1'b1, random_range(0, 3), random_book()));
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    first_probe = sent_edge;
+
+    book_b = book_a;
+    for (int i = 0; i < 4096; i++) begin
+      send(book_change(other, 1'b1, random_range(0, 3), random_book()));
+      book_b[23:0] = book_a[23:0] + 24'(i + 1);
+      send(book_change(instrument, 1'b1, random_range(0, 3), book_b));
+      if (i >= wrap_index) after_wrap.push_back(sent_edge);
+    end
+    send(book_change(other, 1'b1, random_range(0, 3), random_book()));
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    last_probe = sent_edge;
+
+    if (poll) begin
+      for (int i = 0; i < POLL_CYCLES; i++) begin
+        send(read_change(instrument, TARGET_VERSION, 0, 0));
+        polls.push_back(sent_edge);
+      end
+    end else begin
+      idle(gap);
+      send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
+    end
+    wait_beat(sent_edge);
+
+    word = observed[first_probe][127:64];
+    if (word[16] !== 1'b1)
+      fail($sformatf("test setup: the refresh of instrument %0d was not in flight before the bumps", instrument));
+    if (word[17] !== 1'b0)
+      fail($sformatf("refresh of instrument %0d is marked before any bump during it (version word %016h)",
+                     instrument, word));
+    word = observed[last_probe][127:64];
+    if (word[16] !== 1'b1)
+      fail($sformatf("test setup: the refresh of instrument %0d was not held across the wrap", instrument));
+    if (word[17] !== 1'b1 || word[12] !== 1'b1 || word[13] !== 1'b1)
+      fail($sformatf("held refresh of instrument %0d after the wrap: version word %016h, expected marked, cold and pending",
+                     instrument, word));
+
+    // While the refresh is held nothing can clear cold, so every lookup after the wrap is cold.
+    foreach (after_wrap[i])
+      if (observed_label[after_wrap[i]] != "cold")
+        fail($sformatf("lookup of instrument %0d at edge %0d, after the wrap with its refresh held, gave %s: %032h",
+                       instrument, after_wrap[i], observed_label[after_wrap[i]], observed[after_wrap[i]]));
+
+    // Cold may clear only when a refresh picked after the last bump, and so unmarked, completes.
+    drained = -1;
+    cleared = -1;
+    unmarked_seen = 1'b0;
+    foreach (polls[i]) begin
+      word = observed[polls[i]][127:64];
+      if (drained < 0 && !(word[16] && word[17])) drained = i;
+      if (word[16] && !word[17]) unmarked_seen = 1'b1;
+      if (word[12] === 1'b0) begin
+        if (!unmarked_seen)
+          fail($sformatf("instrument %0d: cold cleared %0d cycles after the hold with no unmarked refresh (version word %016h)",
+                         instrument, i, word));
+        if (cleared < 0) cleared = i;
+      end
+    end
+    if (poll)
+      $display("instrument %0d: held refresh ended %0d cycles after the hold, cold cleared after %0d", instrument,
+               drained, cleared);
+
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
+    expect_hit();
+  endtask
 
   task automatic test_refresh();
     logic [79:0] book_a, book_b;
     int instrument;
-    longint probe;
     start_up(1'b0);
     send(control_change(0, 1'b1, 1'b0));
 
@@ -885,32 +973,13 @@ module katydid_tb;
       wait_clean(instrument);
     end
 
-    case_begin("R5_refresh_stalled_across_version_wrap");
+    case_begin("R5_refresh_held_across_version_wrap");
     instrument = 20;
     configure(instrument, action_params(1, 100, 16'd40, 0), make_template(16'hffff, 1, 1, 1));
     send(book_change(instrument, 1'b0, 0, random_book()));
-    wait_clean(instrument);
-    foreach (wrap_gaps[variant]) begin
-      book_a = random_book();
-      send(book_change(instrument, 1'b0, 0, book_a));
-      for (int i = 0; i < 40; i++) send(book_change(48 + i % 8, 1'b1, random_range(0, 15), random_book()));
-      send(read_change(instrument, TARGET_VERSION, 0, 0));
-      probe = sent_edge;
-      book_b = book_a;
-      for (int i = 0; i < 4096; i++) begin
-        book_b[23:0] = book_a[23:0] + 24'(i + 1);
-        send(book_change(instrument, 1'b1, random_range(0, 15), book_b));
-        if (i == 4095) expect_label("cold");
-      end
-      $display("refresh of instrument %0d %s in flight when the wrap burst began", instrument,
-               observed[probe][64 + 16] ? "was" : "was not");
-      idle(wrap_gaps[variant]);
-      send(book_change(instrument, 1'b1, 6, book_b));
-      wait_clean(instrument);
-      send(book_change(instrument, 1'b1, 11, book_b));
-      expect_label("hit_order");
-      wait_clean(instrument);
-    end
+    hold_refresh_across_wrap(instrument, 60, 1'b1, 0);
+    hold_refresh_across_wrap(instrument, 60, 1'b0, 3);
+    hold_refresh_across_wrap(instrument, 60, 1'b0, 24);
 
     // Commits on instruments whose forwarded words were pushed out of the slice's buffer need book
     // reads, and quarters interleaved over the slices make the four requests wait together.
@@ -1114,6 +1183,25 @@ module katydid_tb;
     wait_clean(first);
     send(book_change(first, 1'b1, 10, model.book_word[first]));
     expect_label("hit_order");
+
+    // After a BOOK on every row, commits walk the rows downwards, one row in each slice at a time. Most
+    // of these refreshes wait for a book read and start below the row refreshed before them. We read
+    // the result back rather than look it up, because a lookup would bump the row again.
+    case_begin("descending_commits_refresh_every_row");
+    for (int instrument = 0; instrument < 256; instrument++) send(book_change(instrument, 1'b0, 0, random_book()));
+    wait_quiet();
+    for (int row = 63; row >= 0; row--) begin
+      logic [255:0] params[4];
+      for (int slice = 0; slice < 4; slice++) params[slice] = random_params();
+      for (int quarter = 0; quarter < 4; quarter++)
+        for (int slice = 0; slice < 4; slice++)
+          send(param_change(slice * 64 + row, quarter, params[slice][64*quarter +: 64]));
+      wait_quiet();
+      for (int slice = 0; slice < 4; slice++) begin
+        send(read_change(slice * 64 + row, TARGET_VERSION, 0, 0));
+        send(read_change(slice * 64 + row, TARGET_DECISION, 0, random_range(0, 15)));
+      end
+    end
     idle(12);
   endtask
 
@@ -1180,7 +1268,67 @@ module katydid_tb;
 
     case_begin("R6_recovery_after_load");
     lookup_all_configured();
+
+    // Four new rows in every slice push the configured words out of the buffers. In each round one
+    // slice first takes a book read alone, and then all four slices ask at once while READs of the
+    // book hold it, so the four requests are served in turn from the slice after that one.
+    case_begin("book_reads_served_in_turn");
+    for (int first = 0; first < 4; first++) begin
+      int single, row;
+      logic [255:0] params[4];
+      for (int slice = 0; slice < 4; slice++)
+        for (int i = 1; i <= 4; i++) send(book_change(slice * 64 + 8 * first + i, 1'b0, 0, random_book()));
+      wait_quiet();
+      single = first * 64 + 16 * first;
+      write_params(single, random_params());
+      wait_quiet();
+
+      row = 16 * first + 8;
+      for (int slice = 0; slice < 4; slice++) params[slice] = random_params();
+      for (int quarter = 0; quarter < 4; quarter++)
+        for (int slice = 0; slice < 4; slice++)
+          send(param_change(slice * 64 + row, quarter, params[slice][64*quarter +: 64]));
+      for (int i = 0; i < 12; i++) send(read_change(random_range(0, 255), TARGET_BOOK, random_range(0, 1), 0));
+      wait_quiet();
+      send(book_change(single, 1'b1, random_range(0, 15), model.book_word[single]));
+      expect_hit();
+      for (int slice = 0; slice < 4; slice++) begin
+        send(book_change(slice * 64 + row, 1'b1, random_range(0, 15), model.book_word[slice * 64 + row]));
+        expect_hit();
+      end
+    end
+
+    case_begin("R6_commit_refreshes_use_forwarded_words");
+    commits_on_forwarded_words(3);
+    commits_on_forwarded_words(0);
     idle(12);
+  endtask
+
+  // After a core reset the buffers are empty, and one BOOK on each of four rows fills every slice's
+  // buffer but the burst slice's. Commits on those rows need no book read, so their refreshes complete
+  // during a full-rate burst into the burst slice, which keeps the book busy throughout.
+  task automatic commits_on_forwarded_words(int burst_slice);
+    int rows[4] = '{3, 17, 31, 45};
+    int tested[$];
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    for (int slice = 0; slice < 4; slice++)
+      if (slice != burst_slice) tested.push_back(slice * 64);
+    foreach (rows[r])
+      foreach (tested[t]) write_params(tested[t] + rows[r], random_params());
+    foreach (rows[r])
+      foreach (tested[t]) send(book_change(tested[t] + rows[r], 1'b0, 0, random_book()));
+    wait_quiet();
+
+    foreach (rows[r])
+      foreach (tested[t]) write_params(tested[t] + rows[r], random_params());
+    for (int cycle = 0; cycle < 4 * REFRESH_BOUND + 10; cycle++)
+      send(book_change(burst_slice * 64 + random_range(0, 63), 1'b1, random_range(0, 15), random_book()));
+    foreach (rows[r])
+      foreach (tested[t]) begin
+        send(book_change(tested[t] + rows[r], 1'b1, random_range(0, 15), model.book_word[tested[t] + rows[r]]));
+        expect_hit();
+      end
   endtask
 
   task automatic test_reset_core();
@@ -1220,6 +1368,27 @@ module katydid_tb;
       end
       reconfigure();
       lookup_all_configured();
+    end
+
+    // The row that each slice refreshed last must still read cold after the reset.
+    case_begin("cold_after_reset_on_the_last_refreshed_row");
+    for (int row = 5; row < 64; row += 19) begin
+      wait_quiet();
+      for (int slice = 0; slice < 4; slice++) begin
+        configure(slice * 64 + row, random_params(), random_template());
+        send(book_change(slice * 64 + row, 1'b0, 0, random_book()));
+      end
+      wait_quiet();
+      idle(4);
+      pulse_core_reset(8, 0.3);
+      wait_ready();
+      for (int slice = 0; slice < 4; slice++) send(read_change(slice * 64 + row, TARGET_VERSION, 0, 0));
+      for (int slice = 0; slice < 4; slice++) begin
+        send(book_change(slice * 64 + row, 1'b1, random_range(0, 15), random_book()));
+        expect_label("cold");
+      end
+      idle(50);
+      for (int slice = 0; slice < 4; slice++) send(read_change(slice * 64 + row, TARGET_VERSION, 0, 0));
     end
     idle(12);
   endtask
@@ -1323,6 +1492,10 @@ module katydid_tb;
         book = random_book();
         if (row == 1) book[23:0] = 24'hfffffe;
         if (row == 2) book[23:0] = 24'h000001;
+        if (row == 10) begin
+          book[47:32] = 16'h0000;
+          book[63:48] = 16'hffff;
+        end
         send(book_change(base + row, 1'b0, 0, book));
         configured.push_back(base + row);
       end

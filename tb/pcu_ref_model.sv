@@ -212,6 +212,10 @@ package pcu_ref_model_pkg;
     int work_book[4];
     int progress[4];
     bit sticky[4];
+    // Instruments whose forwarded words the slice's buffer is known to hold. Tracking stops at the
+    // first eviction or book read, after which the ports no longer tell the contents for certain.
+    int buffer_instruments[4][$];
+    bit buffer_known[4];
     bit staging_active[4];
     int staging_instrument[4];
     bit [3:0] staging_mask[4];
@@ -286,6 +290,8 @@ package pcu_ref_model_pkg;
         staging_mask[s] = '0;
         after_commit[s] = 0;
         after_commit_mask[s] = '0;
+        buffer_instruments[s].delete();
+        buffer_known[s] = 1;
       end
       trading_enable = 0;
     endfunction
@@ -318,6 +324,28 @@ package pcu_ref_model_pkg;
         cold[instrument] = COLD_MAYBE;
     endfunction
 
+    function bit buffered(int instrument);
+      int s;
+      s = instrument >> 6;
+      if (!buffer_known[s]) return 0;
+      foreach (buffer_instruments[s][i])
+        if (buffer_instruments[s][i] == instrument) return 1;
+      return 0;
+    endfunction
+
+    // A forwarded word rewrites its own entry, fills a free one, or evicts some other word.
+    function bit forward_evicts(int instrument);
+      int s;
+      s = instrument >> 6;
+      if (buffered(instrument)) return 0;
+      if (!buffer_known[s] || buffer_instruments[s].size() >= 4) begin
+        buffer_known[s] = 0;
+        return 1;
+      end
+      buffer_instruments[s].push_back(instrument);
+      return 0;
+    endfunction
+
     function bit other_slices_read_book(int slice);
       for (int s = 0; s < 4; s++)
         if (s != slice && work_book[s] > 0) return 1;
@@ -334,6 +362,7 @@ package pcu_ref_model_pkg;
       clean[instrument] = 0;
       last_bump[instrument] = edge_index;
       if (!eligible(instrument)) return;
+      if (needs_book_read) buffer_known[s] = 0;
 
       // Progress before a bump may have gone to a refresh that this bump wastes, so only free cycles
       // after the slice's last bump count.
@@ -558,7 +587,7 @@ package pcu_ref_model_pkg;
         param_word[instrument] = {change[79:16], staging_data[s][2], staging_data[s][1], staging_data[s][0]};
         param_known[instrument] = 1;
         param_valid[instrument] = 1;
-        bump(edge_index, instrument, 1);
+        bump(edge_index, instrument, !buffered(instrument));
         after_commit[s] = 1;
         after_commit_mask[s] = '0;
       end else begin
@@ -589,12 +618,13 @@ package pcu_ref_model_pkg;
         KIND_BOOK: begin
           expect_beat = lookup(edge_index, change);
           // a newer forwarded word may push an older one out of the slice's buffer
-          for (int i = s * 64; i < s * 64 + 64; i++)
-            if (i != instrument && entries[i] > 0) begin
-              work_book[s] += work_plain[s];
-              work_plain[s] = 0;
-              break;
-            end
+          if (forward_evicts(instrument))
+            for (int i = s * 64; i < s * 64 + 64; i++)
+              if (i != instrument && entries[i] > 0) begin
+                work_book[s] += work_plain[s];
+                work_plain[s] = 0;
+                break;
+              end
           book_word[instrument] = change[95:16];
           book_known[instrument] = 1;
           book_valid[instrument] = 1;
