@@ -106,7 +106,7 @@ early-top: $(TOP_NETLIST)
 	$(call early_run,katydid_pcu,$(TOP_NETLIST),$(TOP_PLACED_DEF))
 
 # Testbench, design descriptions and the lock
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench: bench-slice bench-top
 
@@ -138,9 +138,26 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level
+# Full rebuild and sign-off of every level: the slice to GDS and its views, the top on them to GDS,
+# then a whole sign-off run of each level, slice first, and the project's own checks.
+# Every run goes ahead, so that one failure does not hide the next.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LEVELS := pcu_slice katydid_pcu
+
+# The project's own checks read the routed netlists and the parasitics that sign-off extracted.
+FINAL_CHECK_INPUTS := CHECK_SLICE_NETLIST=$(SLICE_DIR)/6_final.v CHECK_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+  CHECK_SLICE_SPEF=build/signoff/pcu_slice/parasitics/CORNER.spef \
+  CHECK_TOP_SPEF=build/signoff/katydid_pcu/parasitics/CORNER.spef
+
 signoff:
-	@echo "signoff: the clock tree, routing and GDS stages are not in the flow yet, so no level can be signed off" >&2
-	@exit 1
+	$(MAKE) --no-print-directory gds-slice slice-views
+	$(MAKE) --no-print-directory gds-top
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 FORCE:

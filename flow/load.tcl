@@ -12,6 +12,16 @@ array set cfg [array get $level]
 
 set_thread_count $::env(THREADS)
 
+# Settings of the layout tool's own, kept outside the flow
+proc tool_hook {name} {
+  if {[info exists ::env(PNR_HOOKS)]} {
+    set hook [file join $::env(PNR_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
 proc slice_view {kind} {
   return [file join $::env(SLICE_DIR) pcu_slice.$kind]
 }
@@ -30,28 +40,63 @@ proc read_physical_libraries {} {
   }
 }
 
+# The kit ships a second, later FF view of the RVT simple cells. Sign-off
+# reads the first release of every group, so the flow does too.
+proc cell_liberty {group vt corner} {
+  global lib_dir
+  set release [dict get {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} $group]
+  return [file join $lib_dir asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release]
+}
+
 proc read_timing_libraries {corner} {
   global lib_dir vt_tags sram_masters level
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach file [glob [file join $lib_dir asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*]] {
-        read_liberty $file
-      }
+      read_liberty [cell_liberty $group $tag $corner]
     }
   }
   foreach master $sram_masters {
     read_liberty [file join $lib_dir $master.lib]
   }
   if {$level eq "katydid_pcu"} {
-    read_liberty [slice_view lib]
+    read_liberty [slice_view [string tolower $corner].lib]
   }
 }
 
-# SDC, wire values and barred cells; the SDC carries the derates
-proc setup_timing {} {
+# Both corners in one session: SS for setup, FF for hold. The SRAMs have one
+# typical view, which serves in both, and the slice its own view per corner.
+proc read_corner_libraries {} {
+  global lib_dir vt_tags sram_masters level
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $vt_tags {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [cell_liberty $group $vt $tag]
+      }
+    }
+    foreach master $sram_masters {
+      read_liberty -corner $corner [file join $lib_dir $master.lib]
+    }
+    if {$level eq "katydid_pcu"} {
+      read_liberty -corner $corner [slice_view [string tolower $tag].lib]
+    }
+  }
+}
+
+# Wire values, parasitics, SDC and barred cells; the SDC carries the derates.
+# Behind the tree the SDC counts port budgets from the registers' mean clock
+# arrival, so the parasitics it is measured on come first: placement or
+# global_routing estimates, or a SPEF file.
+proc setup_timing {{parasitics ""}} {
   global platform_dir dont_use_cells
-  read_sdc $::env(SDC)
   source [file join $platform_dir setRC.tcl]
+  switch -- $parasitics {
+    "" {}
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default { read_spef $parasitics }
+  }
+  read_sdc $::env(SDC)
 
   set barred {}
   foreach pattern $dont_use_cells {
@@ -78,7 +123,7 @@ proc utilization {} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cells [expr {$cells + $area}]
     }
   }
@@ -97,7 +142,7 @@ proc report_summary {stage} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]} {
+    if {[string match *_ASAP7_75t_* $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       incr cells
       if {[string match *_SL $name]} {
         incr slvt
@@ -107,6 +152,10 @@ proc report_summary {stage} {
   set line [format "%s: cells %d, area %.1f um2, utilization %.1f%%, SLVT %.1f%%, worst slack %.1f ps, TNS %.1f ps" \
     $stage $cells $area [expr {100 * $ratio}] [expr {100.0 * $slvt / max($cells, 1)}] \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    append line [format ", hold %.1f ps, hold TNS %.1f ps" \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  }
   puts $line
   set file [open [file join $reports_dir $stage.summary] w]
   puts $file $line

@@ -24,6 +24,32 @@ report_summary 3_2_global
 # row enables, cost 145 ps before timing repair and left 400 more cells,
 # while scan_en gets its tree from the slew and load limits alone.
 repair_design
+
+# Every switching input gets a buffer of its own before any gate, register or
+# block, so that nothing behind it sees the outside driver. Clock ports and
+# inputs that already drive buffers alone stay as they are. Repair would take
+# the new buffer out again unless it is kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock 1
+    } elseif {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare && !$clock} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_summary 3_3_repair_design

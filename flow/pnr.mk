@@ -11,6 +11,7 @@ SLICE_PLACED_DEF := $(SLICE_DIR)/3_place.def
 SLICE_PLACED_NETLIST := $(SLICE_DIR)/3_place.v
 OPEN_LAYOUT ?= openroad
 IMAGE_CONVERT ?= convert
+KLAYOUT ?= klayout
 
 FLOW_COMMON := flow/settings.tcl flow/units.tcl flow/load.tcl flow/scan.tcl flow/keepout.tcl
 SLICE_SDC ?= constraints/pcu_slice.func.sdc
@@ -25,7 +26,8 @@ define pnr_stage
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl \
 	  > $(PNR_DIR)/logs/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/$(2).log; exit 1; }
-	@grep -h '^floorplan:\|^scan: chain\|^3_4_repair_timing:\|^4_groute:\|^groute:' $(PNR_DIR)/logs/$(1)/$(2).log || true
+	@grep -h '^floorplan:\|^scan: chain\|^3_4_repair_timing:\|^4_groute:\|^groute:\|^clock:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
+	  $(PNR_DIR)/logs/$(1)/$(2).log || true
 endef
 
 .PHONY: floorplan-slice place-slice slice-views floorplan-top place-top groute-top check-floorplan pictures
@@ -43,10 +45,31 @@ $(SLICE_DIR)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice_floorplan
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)
 	$(call pnr_stage,pcu_slice,place,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/pcu_slice.lef: $(SLICE_DIR)/3_place.odb flow/slice_views.tcl
-	$(call pnr_stage,pcu_slice,slice_views,$(SLICE_NETLIST),$(SLICE_SDC))
+# The top is laid out on views of the routed slice. SLICE_VIEW_STAGE=3_place
+# gives views of the placed slice for an early look at the top, and a stamp of
+# the stage and its files makes a change either way rebuild the views.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/pcu_slice.lef $(SLICE_DIR)/pcu_slice.lib flow/top_floorplan.tcl \
+$(SLICE_DIR)/views.inputs: FORCE
+	$(call stamp,$@,$(SLICE_VIEW_INPUTS),$(SLICE_VIEW_STAGE))
+
+# One session a corner: with several loaded, every view gets the slow clock-to-output.
+# $(call level_view,LEVEL,STAGE,CORNER)
+define level_view
+	@echo "layout: $(1) views at $(3) from $(2)"
+	@mkdir -p $(PNR_DIR)/logs/$(1)
+	@LEVEL=$(1) SDC=constraints/$(1).func.sdc RESULTS_DIR=build/$(1) REPORTS_DIR=$(PNR_DIR)/reports/$(1) \
+	  SLICE_DIR=$(SLICE_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(3) VIEW_STAGE=$(2) \
+	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/$(1)/views_$(3).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/views_$(3).log; exit 1; }
+
+endef
+
+$(SLICE_DIR)/pcu_slice.lef: $(SLICE_DIR)/views.inputs $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/views.tcl
+	$(foreach corner,SS TT FF,$(call level_view,pcu_slice,$(SLICE_VIEW_STAGE),$(corner)))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/pcu_slice.lef $(SLICE_DIR)/pcu_slice.ss.lib flow/top_floorplan.tcl \
     flow/top_grid.tcl flow/top_geometry.tcl $(FLOW_COMMON)
 	$(call pnr_stage,katydid_pcu,top_floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
@@ -58,7 +81,7 @@ $(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_place.odb flow/top_groute.tcl
 
 # Each stage writes its DEF and netlist with its database
 $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb ;
-$(SLICE_DIR)/pcu_slice.lib: $(SLICE_DIR)/pcu_slice.lef ;
+$(SLICE_DIR)/pcu_slice.ss.lib $(SLICE_DIR)/pcu_slice.tt.lib $(SLICE_DIR)/pcu_slice.ff.lib: $(SLICE_DIR)/pcu_slice.lef ;
 $(TOP_DIR)/3_place.def: $(TOP_DIR)/3_place.odb ;
 
 # A level whose placement is missing fails its check
@@ -89,7 +112,7 @@ check-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	exit $$status
 
-pictures: runs/pcu_slice_placed.png runs/katydid_pcu_placed.png
+pictures: runs/pcu_slice_placed.png runs/katydid_pcu_placed.png runs/pcu_slice_routed.png runs/katydid_pcu_routed.png
 
 # The picture is cut to 16 colors to keep it small in the repository
 runs/%_placed.png: build/%/3_place.def flow/picture.tcl
@@ -98,3 +121,96 @@ runs/%_placed.png: build/%/3_place.def flow/picture.tcl
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*/picture.log 2>&1
 	$(IMAGE_CONVERT) $@ -colors 16 $@
+
+runs/%_routed.png: build/%/6_final.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/logs/$*
+	LEVEL=$* PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=480 SLICE_LEF=$(SLICE_DIR)/pcu_slice.lef \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*/picture_routed.log 2>&1
+	$(IMAGE_CONVERT) $@ -colors 16 $@
+
+# Clock tree, routing and GDS for both levels
+.PHONY: cts-slice groute-slice route-slice eco-slice final-slice gds-slice cts-top route-top eco-top final-top gds-top
+
+cts-slice: $(SLICE_DIR)/4_cts.odb
+groute-slice: $(SLICE_DIR)/5_groute.odb
+route-slice: $(SLICE_DIR)/5_route.odb
+eco-slice: $(SLICE_DIR)/5_eco.odb
+final-slice: $(SLICE_DIR)/6_final.odb
+gds-slice: $(SLICE_DIR)/6_final.gds
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+eco-top: $(TOP_DIR)/5_eco.odb
+final-top: $(TOP_DIR)/6_final.odb
+gds-top: $(TOP_DIR)/6_final.gds
+
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,cts,build/$*/synth.v,constraints/$*.func.sdc)
+
+build/%/5_groute.odb: build/%/4_cts.odb flow/groute.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,groute,build/$*/synth.v,constraints/$*.func.sdc)
+
+build/%/5_route.odb: build/%/5_groute.odb flow/droute.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,droute,build/$*/synth.v,constraints/$*.func.sdc)
+
+build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,eco,build/$*/synth.v,constraints/$*.func.sdc)
+
+build/%/6_final.odb: build/%/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call pnr_stage,$*,final,build/$*/synth.v,constraints/$*.func.sdc)
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
+
+# Stage outputs made by pattern rules are kept, never removed as intermediates
+.SECONDARY:
+
+# GDS: the kit's cells and, at the top, the slice's own GDS. The SRAMs have no
+# drawn layout and stay empty cells.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x64 fakeram7_64x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(ram).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY = fakeram.*
+
+$(TOP_DIR)/6_final.gds: GDS_LEFS += $(SLICE_DIR)/pcu_slice.lef
+$(TOP_DIR)/6_final.gds: GDS_CELLS += $(SLICE_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef
+
+build/%/6_final.gds: build/%/6_final.def flow/gds.py
+	@mkdir -p $(PNR_DIR)/logs/$*
+	@echo "gds: $* -> $@"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
+	  > $(PNR_DIR)/logs/$*/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*/gds.log; exit 1; }
+	@grep -h '^gds:' $(PNR_DIR)/logs/$*/gds.log | tail -n 3
+
+# Views of the routed top for chip integration
+.PHONY: top-views handoff
+top-views: $(TOP_DIR)/katydid_pcu.lef
+
+$(TOP_DIR)/katydid_pcu.lef: $(TOP_DIR)/6_final.odb flow/views.tcl
+	$(foreach corner,SS TT FF,$(call level_view,katydid_pcu,6_final,$(corner)))
+
+$(TOP_DIR)/katydid_pcu.ss.lib $(TOP_DIR)/katydid_pcu.tt.lib $(TOP_DIR)/katydid_pcu.ff.lib: $(TOP_DIR)/katydid_pcu.lef ;
+
+# Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both modes for each level
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS = $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef $(TOP_DIR)/6_final.gds $(TOP_DIR)/katydid_pcu.lef \
+  $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
+
+# $(call hand_off,LEVEL)
+define hand_off
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp build/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	cp $(foreach corner,ss tt ff,build/$(1)/$(1).$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp build/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+
+endef
+
+handoff: $(HANDOFF_VIEWS)
+	$(call hand_off,pcu_slice)
+	$(call hand_off,katydid_pcu)
+	@ls -l $(HANDOFF_DIR)/*

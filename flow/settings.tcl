@@ -43,6 +43,10 @@ set pcu_slice(edge_fill) 6.0
 set pcu_slice(pin_room_width) 3.0
 set pcu_slice(pin_room_density) 40
 
+# Stacked SRAMs stand apart by this much (M4 pitches), because a wire on the
+# lowest read pin of the upper one came too near the obstruction of the lower.
+set pcu_slice(sram_stack_gap) 0.24
+
 # Slice: pins, rows, grid
 set pcu_slice(pin_edge) right
 set pcu_slice(pin_layers) {M4 M6}
@@ -59,6 +63,9 @@ set pcu_slice(supply_pin_layer) M6
 
 # Slice: scan chains, one list of scan_in bits per clock port
 set pcu_slice(scan_chains) {clk_core {0 1 2 3}}
+
+# Placement, both levels
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Slice: placement
 set pcu_slice(place_density) 0.62
@@ -98,6 +105,23 @@ set katydid_pcu(clock_layers) M4-M7
 set katydid_pcu(supply_pin_layer) M9
 set katydid_pcu(bump_pitch) 50.0
 
+# The M8 and M9 mesh. Sign-off gives both layers 0.4 ohm a square, so straps
+# of 1.6 um on a 25 um pitch dropped 6.9% under 183 mW. Straps of the widest
+# 2 um at the 1 um that wide metal must keep, one VDD and one VSS every 6 um,
+# cover two thirds of both layers.
+set katydid_pcu(mesh_width) 2.0
+set katydid_pcu(mesh_spacing) 1.0
+set katydid_pcu(mesh_pitch) 6.0
+set katydid_pcu(mesh_offset) 2.0
+set katydid_pcu(mesh_via_cuts) 6
+
+# M7 straps land on the slices' M6 pins. Sign-off draws a slice's current from
+# the middle of each pin, and 6 um of a 0.288 um pin there dropped 11 mV, so
+# the M7 pitch is a ninth of the slot step (99.648 um) and a VSS and VDD pair
+# stands 0.4 um either side of the middle of every slice.
+set katydid_pcu(m7_pitch) 11.072
+set katydid_pcu(m7_offset) 0.96
+
 # Top: scan chains
 set katydid_pcu(scan_chains) {clk_core {16 17 18} clk_tod {19}}
 
@@ -107,3 +131,38 @@ set katydid_pcu(setup_margin) 0
 set katydid_pcu(scan_en_fanout) 64
 set katydid_pcu(utilization_band) {0.0 0.40}
 set katydid_pcu(route_adjustment) 0.25
+
+# Clock tree, both levels. Sign-off holds the clock pins to 60 ps of slew at
+# TT and the port registers to 30 ps of the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 50
+set clock_max_skew 25
+
+# Repair after the tree. The platform bars the HB delay cells with its tiny
+# cells, and hold repair gets them back, because one delay cell there saves two
+# or three buffers on the SRAM inputs and port registers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set pcu_slice(hold_margin) 0
+set pcu_slice(cts_setup_margin) 10
+set katydid_pcu(hold_margin) 5
+set katydid_pcu(cts_setup_margin) 10
+
+# Routing, both levels
+set pcu_slice(route_adjustment) 0.25
+set pcu_slice(route_setup_margin) 5
+set katydid_pcu(route_setup_margin) 5
+
+# Routed ECO. The top's time-of-day input registers met hold by 5 ps on
+# routed estimates and missed by 2 ps at sign-off.
+set pcu_slice(eco_hold_margin) 0
+set katydid_pcu(eco_hold_margin) 5
+# Fillers come in every threshold flavour, because a gap takes the implant of
+# its neighbours.
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${base}_ASAP7_75t_$vt
+  }
+}

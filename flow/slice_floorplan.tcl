@@ -98,7 +98,7 @@ if {[llength $decision] != 4} {
 set east_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $sram_width - $core_x0}] $site_width]}]
 set west_x [expr {$core_x0 + [snap_down [expr {$east_x - $cfg(lookup_width) - $sram_width - $core_x0}] $site_width]}]
 set north_y [snap_down [expr {$core_y1 - $sram_height}] $macro_step]
-set south_y [expr {$north_y - $sram_height}]
+set south_y [expr {$north_y - $sram_height - $cfg(sram_stack_gap)}]
 set slots [list \
   [list $west_x $south_y MY] [list $east_x $south_y R0] \
   [list $west_x $north_y MY] [list $east_x $north_y R0]]

@@ -1,13 +1,18 @@
 Layout runs
 ===========
 
-Each level is laid out by ``make place-slice``, ``make slice-views``, ``make place-top`` and
-``make groute-top`` (``flow/pnr.mk``), and ``make check-floorplan`` holds the placed databases to
-the floorplan and scan targets. The runs below are on the synthesized base netlists (slice 10,760
-cells with 16 MAC lanes, top 4,242 cells). Timing is at the slow corner with the derates of the
-constraints and ideal clocks, so the SRAM delays rest on their typical view and every slack here
-is an estimate. Hold is not timed before the clock tree, and nothing is routed in detail yet, so
-the hold and DRC columns are empty.
+Each level is laid out by ``flow/pnr.mk``: ``make place-slice``, ``cts-slice``, ``route-slice``,
+``eco-slice``, ``final-slice`` and ``gds-slice``, then ``make slice-views`` for the top's views of
+the routed slice, and the same targets ending in ``-top`` for the top. ``make check-floorplan``
+holds the placed databases to the floorplan and scan targets. The runs are on the synthesized
+base netlists (slice 10,760 cells with 16 MAC lanes, top 4,242 cells and 4,243 from top-4 on). Up
+to global route, timing is at the slow corner with the derates of the constraints. From the clock
+tree on, repair and timing run with SS for setup and FF for hold. The SRAM delays rest on their
+typical view, so every slack that involves them is an estimate.
+
+Worst slack and hold are sign-off's where a sign-off run was made, and else the flow's own figure
+after extraction, or its estimate before routing. Overflow is in tracks over the real capacity of
+global route. DRC counts the markers that sign-off judges.
 
 Runs
 ----
@@ -85,16 +90,102 @@ Runs
      - not routed
      - 1,108.2 (8.4%)
      - `Top cuts <top_cuts.rst>`_
+   * - slice-4
+     - ``pcu_slice``
+     - GDS
+     - +37.9
+     - 0
+     - +4.6
+     - 0
+     - 2 (routing)
+     - 2,202.6 (54.2%)
+     - `Slice route <slice_route.rst>`_
+   * - slice-5
+     - ``pcu_slice``
+     - GDS
+     - +46.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,232.8 (54.9%)
+     - `Slice route <slice_route.rst>`_
+   * - slice-6
+     - ``pcu_slice``
+     - GDS, sign-off
+     - +39.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,248.1 (55.3%)
+     - `Slice sign-off <signoff_pcu_slice.rst>`_
+   * - top-4
+     - ``katydid_pcu``
+     - detailed route
+     - +87.7 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - not run
+     - 1,385.1 (10.5%)
+     - `Top route <top_route.rst>`_
+   * - top-6
+     - ``katydid_pcu``
+     - GDS
+     - +81.4
+     - 0
+     - +1.7
+     - 0
+     - not run
+     - 1,130.0 (8.6%)
+     - `Top route <top_route.rst>`_
+   * - top-7
+     - ``katydid_pcu``
+     - GDS
+     - +81.0
+     - 0
+     - -1.8
+     - 0
+     - not run
+     - 1,122.6 (8.5%)
+     - `Top route <top_route.rst>`_
+   * - top-8
+     - ``katydid_pcu``
+     - routed ECO, GDS
+     - +90.4
+     - 0
+     - +9.2
+     - 0
+     - left out
+     - 1,128.0 (8.6%)
+     - `Top route <top_route.rst>`_
+   * - top-9
+     - ``katydid_pcu``
+     - GDS, sign-off
+     - +63.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,129.3 (8.6%)
+     - `Top sign-off <signoff_katydid_pcu.rst>`_
 
 Cell area counts standard cells and taps, and the percentage is the utilization over the core less
 the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720 x 98.280 um). The
-top die of top-3 is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um, 52,771 um2
-in all. Slice-3 and top-3 are the current flow. The check of the placed design is recorded in
-`Floorplan check <check_floorplan.rst>`_.
+top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
+52,771 um2 in all. Slice-6 and top-9 are the current flow. Top-4 to top-9 were laid out on views
+of slice-5 or slice-6, whose abstract and pins are the same. The check of the placed design is
+recorded in `Floorplan check <check_floorplan.rst>`_.
+
+The router leaves 258 markers at the top in every run, on the decision pins of the notch's inner
+edges (`Top route <top_route.rst>`_). Sign-off's routing check finds none there. DRC was left out
+of the top's sign-off runs until the other checks passed on top-9, and then run alone.
 
 Pictures
 --------
 
-``pcu_slice_placed.png`` and ``katydid_pcu_placed.png`` show the placed levels (``make pictures``).
-At the top's scale the standard cells are smaller than a pixel, so its picture shows the outline,
-the slices, the SRAMs and the pin groups.
+``pcu_slice_placed.png`` and ``katydid_pcu_placed.png`` show the placed levels, and
+``pcu_slice_routed.png`` and ``katydid_pcu_routed.png`` the routed ones (``make pictures``). At the
+top's scale the standard cells are smaller than a pixel, so its pictures show the outline, the
+slices, the SRAMs, the pin groups and the wires in the top's own area.

@@ -46,12 +46,21 @@ own-checks:
 KIT_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_FILES := $(addprefix $(KIT_CELL_DIR)/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
-CHECK_CELLS := $(foreach vt,R L SL,$(CHECK_DIR)/cells/asap7_$(vt).v)
+CHECK_CELLS := $(foreach vt,R L SL,$(CHECK_DIR)/cells/asap7_$(vt).v) $(CHECK_DIR)/cells/physical.v
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 $(CHECK_DIR)/cells/asap7_%.v: $(KIT_CELL_FILES)
 	@mkdir -p $(dir $@)
 	@cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Fill, decap and tap cells of the final netlists carry no logic and have no model, so each
+# gets an empty module, listed from the kit's cell LEFs.
+KIT_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(CHECK_DIR)/cells/physical.v: $(KIT_CELL_LEFS)
+	@mkdir -p $(dir $@)
+	@grep -h '^MACRO \(DECAP\|FILLER\|TAPCELL\)' $^ | awk '{print "module " $$2 " ();\nendmodule"}' > $@
+	@test -s $@ || { echo "no physical cells found in the kit's LEFs"; rm -f $@; exit 1; }
 
 # Judge a simulation by its exit and its summary line
 # $(call judge,LOG,PREFIX)

@@ -1,0 +1,41 @@
+# Timing ECO on the routed design: repair on extracted parasitics, then
+# route the touched nets again. A level that already meets its margins on
+# extracted wires passes through unchanged.
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_corner_libraries
+read_db [file join $results_dir 5_route.odb]
+tool_hook settings
+
+set rules [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+set spef [file join $results_dir 5_route.spef]
+write_spef $spef
+set ::clock_tree_built 1
+setup_timing $spef
+report_summary 5_3_extracted
+
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$setup < 0 || $hold < $cfg(eco_hold_margin)} {
+  puts [format "eco: setup %.1f ps, hold %.1f ps against a margin of %.1f ps, repairing" \
+    $setup $hold $cfg(eco_hold_margin)]
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $cfg(eco_hold_margin)
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+
+  lassign [split $cfg(signal_layers) -] bottom_layer top_layer
+  detailed_route -output_drc [file join $reports_dir 5_eco_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+} else {
+  puts [format "eco: setup %.1f ps, hold %.1f ps, nothing to repair" $setup $hold]
+}
+
+save_stage 5_eco
