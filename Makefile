@@ -106,7 +106,7 @@ early-top: $(TOP_NETLIST)
 	$(call early_run,katydid_pcu,$(TOP_NETLIST),$(TOP_PLACED_DEF))
 
 # Testbench, design descriptions and the lock
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: bench-slice bench-top
 
@@ -121,8 +121,10 @@ model:
 	$(MAKE) -C model run
 
 # Every step runs, so that one failure does not hide the next.
-CI_STEPS ?= bench-slice bench-top synth-slice place-slice eq-placed synth-top place-top early-slice early-top \
-  check-floorplan
+# CI places the slice, the main partition. The top is placed on the routed slice's views, so its
+# placement and floorplan check run in make signoff.
+CI_STEPS ?= bench-slice bench-top synth-slice place-slice eq-placed synth-top early-slice early-top \
+  check-floorplan-slice
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -157,6 +159,7 @@ signoff:
 	  echo "=== signoff run signoff/$$level.toml"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
