@@ -880,6 +880,270 @@ module katydid_tb;
     expect_hit();
   endtask
 
+  // Counterexamples of the protocol models. Each row of the findings table in "Protocol model" is
+  // replayed at the change pins after a core reset, with the changes after the first commit moved 0 to
+  // 4 cycles later, because the RTL's pipeline is not the model's. Only the trading enable and the
+  // templates are written before the first change, as the models leave them out. With a 12-bit
+  // version none of these sequences wraps, so the wrap is left to the long holds of R5 above and of
+  // the pick edge below.
+  typedef struct {
+    int cycle;
+    logic [95:0] change;
+  } planned_change_t;
+
+  planned_change_t plan[$];
+  logic [79:0] plan_books[$];
+  logic [255:0] plan_words[$];
+  logic [23:0] plan_price;
+
+  function automatic void plan_change(int cycle, logic [95:0] change);
+    planned_change_t item;
+    item.cycle = cycle;
+    item.change = change;
+    plan.push_back(item);
+  endfunction
+
+  // Bid prices 1,000 ticks apart give every snapshot of the case its own price for candidate 0.
+  function automatic void plan_book(int cycle, int instrument, bit move_valid, int candidate);
+    logic [79:0] book;
+    book = random_book();
+    plan_price += 24'd1000;
+    book[23:0] = plan_price;
+    plan_books.push_back(book);
+    plan_change(cycle, book_change(instrument, move_valid, candidate, book));
+  endfunction
+
+  function automatic void plan_quarter(int cycle, int instrument, int quarter, logic [255:0] word);
+    plan_change(cycle, param_change(instrument, quarter, word[64*quarter +: 64]));
+  endfunction
+
+  function automatic void plan_params(int cycle, int instrument, logic [255:0] word);
+    for (int quarter = 0; quarter < 4; quarter++) plan_quarter(cycle + quarter, instrument, quarter, word);
+  endfunction
+
+  // A hit computed from any other snapshot or parameter word of the case, or from the book word that
+  // the macro kept over the reset, must give another ORDER than the current one.
+  function automatic void check_plan_decisions(int instrument);
+    logic [79:0] books[$];
+    logic [49:0] seen[$];
+    books = plan_books;
+    books.push_back(model.book_word[instrument]);
+    foreach (books[i])
+      foreach (plan_words[p]) begin
+        logic [63:0] word;
+        word = decision_word(books[i], plan_words[p], 0, 12'd0, model.terms);
+        if (word[1:0] != 2'd1) fail("test setup: a decision of the case does not buy");
+        foreach (seen[k])
+          if (seen[k] == word[49:0]) fail("test setup: two snapshots of the case give the same decision");
+        seen.push_back(word[49:0]);
+      end
+  endfunction
+
+  longint plan_origin;
+  longint plan_lookups[$];
+
+  task automatic replay_plan(string name, int instruments[$]);
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(0, 1'b1, 1'b0));
+    foreach (instruments[i]) send(template_change(instruments[i], make_template(16'hffff, 1, 1, 1)));
+    check_plan_decisions(instruments[0]);
+
+    case_begin(name);
+    plan_origin = edge_index + 1;
+    plan_lookups.delete();
+    foreach (plan[i]) begin
+      while (edge_index + 1 < plan_origin + plan[i].cycle) @(cycle_done);
+      send(plan[i].change);
+      if (sent_edge != plan_origin + plan[i].cycle)
+        fail($sformatf("test setup: change %0d of %s is at cycle %0d, planned for %0d", i, name,
+                       sent_edge - plan_origin, plan[i].cycle));
+      if (plan[i].change[2:0] == 3'(KIND_BOOK) && plan[i].change[11]) plan_lookups.push_back(sent_edge);
+    end
+  endtask
+
+  task automatic report_plan();
+    string text;
+    if (plan_lookups.size() == 0) return;
+    wait_beat(plan_lookups[plan_lookups.size() - 1]);
+    text = "";
+    foreach (plan_lookups[i])
+      text = {text, $sformatf(" %0d %s", plan_lookups[i] - plan_origin, observed_label[plan_lookups[i]])};
+    $display("  lookups at cycle:%s", text);
+  endtask
+
+  // Once the changes stop, every configured instrument must end with pending and cold clear and
+  // current decisions.
+  task automatic settle_plan(int instrument);
+    if (model.eligible(instrument)) wait_clean(instrument);
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    if (model.eligible(instrument)) begin
+      send(book_change(instrument, 1'b1, 0, model.book_word[instrument]));
+      expect_hit();
+    end
+  endtask
+
+  // The last lookup of a case bumps its instrument and so restarts a refresh that a fault has lost.
+  // With then_idle set it is left out, and the version word is read once the refresh must be done.
+  task automatic replay_counterexample(int index, int shift, bit then_idle);
+    int a, b, others[5];
+    logic [255:0] first_word, second_word;
+    string name, outcome;
+    int instruments[$];
+
+    a = 12;
+    b = 44;
+    others = '{50, 51, 52, 53, 54};
+    first_word = action_params(1, 100, 16'd50, 3);
+    second_word = action_params(1, 90, 16'd71, 17);
+    plan.delete();
+    plan_books.delete();
+    plan_words.delete();
+    plan_words.push_back(first_word);
+    instruments = '{a};
+    outcome = "";
+
+    case (index)
+      0: begin
+        name = "R4_set_wins";
+        plan_book(0, a, 1'b1, 1);
+        plan_params(1, a, first_word);
+        plan_book(5 + shift, a, 1'b0, 0);
+        plan_book(56 + shift, a, 1'b1, 0);
+      end
+      1: begin
+        name = "R5_mark_on_bump";
+        plan_book(0, a, 1'b1, 1);
+        plan_params(1, a, first_word);
+        for (int cycle = 6; cycle <= 9; cycle++) plan_book(cycle + shift, a, 1'b0, 0);
+        plan_book(10 + shift, a, 1'b1, 0);
+      end
+      2: begin
+        name = "pick_edge_mark";
+        plan_book(0, a, 1'b0, 0);
+        plan_book(1, a, 1'b1, 0);
+        plan_params(2, a, first_word);
+        plan_book(6 + shift, a, 1'b0, 0);
+        for (int cycle = 9; cycle <= 11; cycle++) plan_book(cycle + shift, a, 1'b0, 0);
+        plan_book(12 + shift, a, 1'b1, 0);
+      end
+      3: begin
+        name = "wrap_wins_over_last_write";
+        plan_book(0, a, 1'b1, 1);
+        for (int quarter = 0; quarter < 3; quarter++) plan_quarter(1 + quarter, a, quarter, first_word);
+        plan_book(4, a, 1'b0, 0);
+        plan_quarter(5, a, 3, first_word);
+        for (int cycle = 9; cycle <= 12; cycle++) plan_book(cycle + shift, a, 1'b0, 0);
+        plan_book(13 + shift, a, 1'b1, 0);
+      end
+      4: begin
+        name = "A_port_register_rule";
+        plan_quarter(0, a, 0, first_word);
+        plan_book(1, a, 1'b1, 1);
+        plan_quarter(2, a, 1, first_word);
+        plan_quarter(3, a, 2, first_word);
+        plan_quarter(4, a, 3, first_word);
+        plan_book(8 + shift, a, 1'b0, 0);
+        plan_book(54 + shift, a, 1'b1, 0);
+      end
+      5: begin
+        name = "R1_commit_sets_pending";
+        plan_words.push_back(second_word);
+        plan_params(0, a, first_word);
+        plan_book(4 + shift, a, 1'b0, 0);
+        plan_params(45 + shift, a, second_word);
+        plan_book(94 + shift, a, 1'b1, 0);
+        outcome = "hit";
+      end
+      6: begin
+        name = "R1_book_valid_gate";
+        plan_params(0, a, first_word);
+        plan_book(49 + shift, a, 1'b1, 0);
+        outcome = "cold";
+      end
+      7: begin
+        name = "B_never_configured";
+        plan_book(0, a, 1'b0, 0);
+        plan_book(46 + shift, a, 1'b1, 0);
+        outcome = "cold";
+      end
+      8: begin
+        name = "full_write_queue";
+        plan_book(0, a, 1'b1, 1);
+        plan_params(1, a, first_word);
+        plan_book(7 + shift, a, 1'b1, 0);
+        plan_book(53 + shift, a, 1'b1, 0);
+      end
+      default: begin
+        // The slice buffers four words, so four other rows push b's word out before its commit, and
+        // the BOOK changes after it take five rows in turn, each evicting the oldest entry.
+        name = "dropped_response";
+        instruments = '{b};
+        plan_book(0, b, 1'b0, 0);
+        for (int i = 0; i < 4; i++) plan_book(1 + i, others[i], 1'b0, 0);
+        plan_params(5, b, first_word);
+        for (int i = 0; i < 20; i++) plan_book(9 + shift + 2 * i, others[(i + 4) % 5], 1'b0, 0);
+        plan_book(89 + shift, b, 1'b1, 0);
+        outcome = "hit";
+      end
+    endcase
+
+    if (then_idle) begin
+      void'(plan.pop_back());
+      name = {name, "_then_idle"};
+      outcome = "";
+    end
+    replay_plan($sformatf("%s_shift_%0d", name, shift), instruments);
+    if (outcome == "hit") expect_hit();
+    else if (outcome != "") expect_label(outcome);
+    report_plan();
+    settle_plan(instruments[0]);
+  endtask
+
+  // The bump on the pick edge wraps the version to 0. Eight idle cycles let the refresh picked there
+  // write macro 0, and lookups of an unconfigured row then hold the macro, so the next refresh cannot
+  // overwrite those words. Left unmarked, that refresh would clear cold, and 4,096 bumps later its
+  // decisions would hit again.
+  task automatic pick_edge_across_wrap(int instrument, int other);
+    logic [79:0] book;
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(0, 1'b1, 1'b0));
+    configure(instrument, action_params(1, 100, 16'd60, 5), make_template(16'hffff, 1, 1, 1));
+    book = random_book();
+    while (model.version[instrument] != 12'd4094) begin
+      book[23:0] = book[23:0] + 24'd1;
+      send(book_change(instrument, 1'b0, 0, book));
+    end
+    wait_clean(instrument);
+
+    case_begin("pick_edge_mark_across_wrap");
+    for (int i = 0; i < 2; i++) begin
+      book[23:0] = book[23:0] + 24'd1000;
+      send(book_change(instrument, 1'b0, 0, book));
+    end
+    idle(8);
+    for (int i = 0; i < 30; i++) send(book_change(other, 1'b1, random_range(0, 3), random_book()));
+    for (int i = 0; i < 4096; i++) begin
+      send(book_change(other, 1'b1, random_range(0, 3), random_book()));
+      book[23:0] = book[23:0] + 24'd1;
+      send(book_change(instrument, 1'b1, random_range(0, 3), book));
+    end
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, random_range(0, 15), book));
+    expect_hit();
+  endtask
+
+  task automatic replay_counterexamples();
+    plan_price = 24'(random64());
+    for (int index = 0; index < 10; index++)
+      for (int then_idle = 0; then_idle < 2; then_idle++)
+        for (int shift = 0; shift <= 4; shift++) replay_counterexample(index, shift, 1'(then_idle));
+    pick_edge_across_wrap(24, 61);
+  endtask
+
   task automatic test_refresh();
     logic [79:0] book_a, book_b;
     int instrument;
@@ -914,7 +1178,7 @@ module katydid_tb;
     send(book_change(instrument, 1'b1, 14, model.book_word[instrument]));
     expect_label("hit_order");
 
-    case_begin("A_book_then_idle_uses_new_word");
+    case_begin("A_port_register_rule");
     for (int gap = 1; gap <= 3; gap++) begin
       instrument = 40 + gap;
       configure(instrument, action_params(1, 60, 16'd9, 0), make_template(16'hffff, 1, 1, 1));
@@ -1068,6 +1332,8 @@ module katydid_tb;
     end
     send(read_change(instrument, TARGET_DECISION, 0, 4));
     send(read_change(instrument, TARGET_VERSION, 0, 0));
+
+    replay_counterexamples();
   endtask
 
 
