@@ -176,7 +176,8 @@ the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720
 top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
 52,771 um2 in all. Slice-6 and top-9 are the current flow. Top-4 to top-9 were laid out on views
 of slice-5 or slice-6, whose abstract and pins are the same. The check of the placed design is
-recorded in `Floorplan check <check_floorplan.rst>`_.
+recorded in `Floorplan check <check_floorplan.rst>`_. The enumerator's lane count was set from the first synthesis
+(`Multiply lanes <sizing.rst>`_).
 
 The router leaves 258 markers at the top in every run, on the decision pins of the notch's inner
 edges (`Top route <top_route.rst>`_). Sign-off's routing check finds none there. DRC was left out
