@@ -181,7 +181,8 @@ recorded in `Floorplan check <check_floorplan.rst>`_. The enumerator's lane coun
 
 The router leaves 258 markers at the top in every run, on the decision pins of the notch's inner
 edges (`Top route <top_route.rst>`_). Sign-off's routing check finds none there. DRC was left out
-of the top's sign-off runs until the other checks passed on top-9, and then run alone.
+of the top's sign-off runs until the other checks passed on top-9, then run alone, and then with
+every other check in one whole run, which passed.
 
 Pictures
 --------

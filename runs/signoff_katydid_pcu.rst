@@ -69,3 +69,27 @@ Once the rest had passed, DRC ran alone on the same GDS (``--only drc``) and pas
 
 The deck read a fifth of the die, so the M6 to M7 and M8 to M9 via arrays of the new mesh were seen
 in the windows that it drew, not everywhere.
+
+Whole run
+---------
+
+A whole run on the same layout then failed two items, both because the slice's last run was
+older than the bench:
+
+.. code-block:: text
+
+   fail pcu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 20.353, recorded as 183.09 (within 3.66)
+
+The level check matches the slice's run by all of its inputs, the bench among them, and without
+that run the top counts no power for the slices. After a new whole run of the slice on the current
+bench (SIGNOFF PASS, 28 checks, record within 2%), the whole run of the top passed in 21.6 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1290 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS katydid_pcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A change to the bench or the RTL therefore needs the slice's whole run before the top's.
