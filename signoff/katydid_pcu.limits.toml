@@ -69,3 +69,18 @@ max = 11
 [[goal]]
 figure = "bench_candidates_per_kcycle"
 min = 500
+
+# Outline, fixed at RTL freeze: the L of a 294.912 x 212.136 um box less the
+# northeast notch of 92.736 x 105.576 um. The die figures are the bounding box.
+# The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 62561.5
+
+[[goal]]
+figure = "die_width_um"
+max = 294.92
+
+[[goal]]
+figure = "die_height_um"
+max = 212.14

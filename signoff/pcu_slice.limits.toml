@@ -25,3 +25,17 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline, fixed at RTL freeze from the base netlist at 51% utilization:
+# die 89.856 x 98.280 um. The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 8831.1
+
+[[goal]]
+figure = "die_width_um"
+max = 89.86
+
+[[goal]]
+figure = "die_height_um"
+max = 98.29
