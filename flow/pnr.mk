@@ -112,6 +112,20 @@ check-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	exit $$status
 
+# The check must fail on a placed slice whose die is one site wider than the
+# frozen outline.
+.PHONY: check-floorplan-changed-outline
+check-floorplan-changed-outline: $(SLICE_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/negative
+	@sed -e 's/^DIEAREA ( 0 0 ) ( 89856 98280 ) ;/DIEAREA ( 0 0 ) ( 89910 98280 ) ;/' $< > $(PNR_DIR)/negative/changed_outline.def
+	@grep -q '^DIEAREA ( 0 0 ) ( 89910 98280 ) ;' $(PNR_DIR)/negative/changed_outline.def \
+	  || { echo "check-floorplan-changed-outline: could not change the outline"; exit 1; }
+	@LEVEL=pcu_slice CHECK_DEF=$(PNR_DIR)/negative/changed_outline.def FLOW_HOME=$(FLOW_HOME) \
+	  $(OPEN_LAYOUT) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_changed.log 2>&1 \
+	  && { echo "check-floorplan-changed-outline: the check passed a changed outline"; exit 1; } || true
+	@grep '^FAIL  outline' $(PNR_DIR)/logs/check_floorplan_changed.log \
+	  || { echo "check-floorplan-changed-outline: no outline failure"; tail -n 5 $(PNR_DIR)/logs/check_floorplan_changed.log; exit 1; }
+
 pictures: runs/pcu_slice_placed.png runs/katydid_pcu_placed.png runs/pcu_slice_routed.png runs/katydid_pcu_routed.png
 
 # The picture is cut to 16 colors to keep it small in the repository

@@ -221,6 +221,10 @@ proc remove_dangling {net} {
 
 # Drive a scan output port from the end of a chain. The chain inverts at
 # every flop, so an odd chain ends on an inverter to keep its ends in phase.
+# An AND gate with scan_en holds the port at a known value while scan_en is 0,
+# since a chain may end on a register that reset does not set: without it the
+# port reads unknown after reset. The gate's name marks it for the chain
+# tracers, which pass through its A input.
 proc drive_scan_out {port source location invert} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -236,12 +240,21 @@ proc drive_scan_out {port source location invert} {
     set net [odb::dbNet_create $block $port]
   }
   $bterm connect $net
+  lassign $location x y
+  set suffix [string map {[ _ ] {}} $port]
+
+  set hold [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_hold_$suffix"]
+  set held [odb::dbNet_create $block "scan_out_held_$suffix"]
+  [$hold findITerm A] connect $source
+  [$hold findITerm B] connect [port_net scan_en]
+  [$hold findITerm Y] connect $held
+  $hold setLocation $x $y
+  $hold setPlacementStatus PLACED
 
   set master [$db findMaster [expr {$invert ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
-  set cell [odb::dbInst_create $block $master "scan_out_drive_[string map {[ _ ] {}} $port]"]
-  [$cell findITerm A] connect $source
+  set cell [odb::dbInst_create $block $master "scan_out_drive_$suffix"]
+  [$cell findITerm A] connect $held
   [$cell findITerm Y] connect $net
-  lassign $location x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }

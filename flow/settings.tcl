@@ -29,7 +29,11 @@ set pcu_slice(utilization) 0.51
 set pcu_slice(utilization_band) {0.49 0.53}
 # Placement repair grew the cell area by 1.057 in every run so far
 set pcu_slice(repair_growth) 1.05
-set pcu_slice(die_size) {}
+# The outline is frozen with the RTL (commit 34136b0): the floorplan takes
+# it from here and no longer sizes it from the cell area. The utilization
+# and growth figures above only document how it was first found.
+set pcu_slice(die_size) {89.856 98.280}
+set pcu_slice(core_box) {1.080 1.080 88.776 97.200}
 set pcu_slice(core_margin) 1.08
 set pcu_slice(snap) {0.432 0.54}
 
@@ -79,6 +83,13 @@ set katydid_pcu(edge_margin) 2.88
 set katydid_pcu(core_margin) 2.16
 set katydid_pcu(notch_step) 5.4
 set katydid_pcu(slice_master) pcu_slice
+# Frozen outline: the bounding box and the northeast notch cut from it. The
+# slots are still derived from the slice's size and the channels, and the
+# floorplan stops if they no longer give exactly this outline.
+set katydid_pcu(die_size) {294.912 212.136}
+set katydid_pcu(notch_size) {92.736 105.576}
+# Core bounding box after initialize_floorplan snaps it to whole sites and rows
+set katydid_pcu(core_box) {2.160 2.160 292.734 209.790}
 set katydid_pcu(slice_slots) {
   0 {0 1 R0}
   1 {1 1 R0}

@@ -15,6 +15,11 @@ setup_timing
 set geometry [top_geometry_from_block]
 initialize_floorplan -site $site -die_area [dict get $geometry die] -core_area [dict get $geometry core]
 source [file join $platform_dir openRoad make_tracks.tcl]
+set core [[ord::get_db_block] getCoreArea]
+if {[format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+    ne [format "%.3f %.3f %.3f %.3f" {*}$cfg(core_box)]} {
+  error "floorplan: core differs from the frozen $cfg(core_box)"
+}
 puts [format "floorplan: die %.3f x %.3f um, notch corner (%.3f, %.3f)" \
   [dict get $geometry die_width] [dict get $geometry die_height] \
   [dict get $geometry notch_x] [dict get $geometry notch_y]]

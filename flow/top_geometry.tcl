@@ -24,6 +24,16 @@ proc top_geometry {slice_width slice_height} {
   set notch_x [lindex $columns 2]
   set notch_y [expr {[lindex $rows 0] + $slice_height + $katydid_pcu(notch_step)}]
 
+  lassign $katydid_pcu(die_size) frozen_width frozen_height
+  lassign $katydid_pcu(notch_size) frozen_notch_width frozen_notch_height
+  foreach {name have want} [list die_width $die_width $frozen_width die_height $die_height $frozen_height \
+      notch_width [expr {$die_width - $notch_x}] $frozen_notch_width \
+      notch_height [expr {$die_height - $notch_y}] $frozen_notch_height] {
+    if {abs($have - $want) > 0.0005} {
+      error [format "top outline: %s %.3f um, frozen at %.3f um" $name $have $want]
+    }
+  }
+
   set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
   set core_x0 $core_margin
   set core_y0 $core_margin

@@ -61,6 +61,11 @@ proc output_of {inst} {
   return NULL
 }
 
+# The AND gate that holds a scan output at 0 while scan_en is 0
+proc is_scan_hold {inst} {
+  return [expr {[string match scan_out_hold_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]}]
+}
+
 # What a net reaches through buffers and inverters: a list of
 # {kind object inversions}, kind being si, port or block
 proc scan_reach {net} {
@@ -85,7 +90,7 @@ proc scan_reach {net} {
         lappend found [list block $iterm $parity]
       } elseif {[is_flop $master] && $pin eq "SI"} {
         lappend found [list si $inst $parity]
-      } elseif {[is_repeater $master]} {
+      } elseif {[is_repeater $master] || ([is_scan_hold $inst] && $pin eq "A")} {
         set output [output_of $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           set invert [string match INV* [$master getName]]
@@ -189,6 +194,46 @@ if {[catch {
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set tolerance 0.01
+
+  # Outline: the die polygon and the core against the frozen settings
+  set file [open $def]
+  set head [read $file 4096]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $head -> def_units] \
+      || ![regexp {DIEAREA ([^;]*);} $head -> die_text]} {
+    error "no UNITS or DIEAREA in $def"
+  }
+  set die_points {}
+  foreach {x y} [regexp -all -inline {[-0-9]+} $die_text] {
+    lappend die_points [list [expr {double($x) / $def_units}] [expr {double($y) / $def_units}]]
+  }
+  lassign $cfg(die_size) want_width want_height
+  if {$level eq "pcu_slice"} {
+    set want_points [list [list 0 0] [list $want_width $want_height]]
+  } else {
+    lassign $cfg(notch_size) notch_width notch_height
+    set notch_x [expr {$want_width - $notch_width}]
+    set notch_y [expr {$want_height - $notch_height}]
+    set want_points [list {0 0} [list 0 $want_height] [list $notch_x $want_height] \
+      [list $notch_x $notch_y] [list $want_width $notch_y] [list $want_width 0]]
+  }
+  set outline_ok [expr {[llength $die_points] == [llength $want_points]}]
+  if {$outline_ok} {
+    foreach have $die_points want $want_points {
+      if {abs([lindex $have 0] - [lindex $want 0]) > 0.0005 || abs([lindex $have 1] - [lindex $want 1]) > 0.0005} {
+        set outline_ok 0
+      }
+    }
+  }
+  set want_core $cfg(core_box)
+  set have_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  foreach have $have_core want $want_core {
+    if {abs($have - $want) > 0.0005} {
+      set outline_ok 0
+    }
+  }
+  result outline $outline_ok [format "die %s, core %s (frozen die %s)" \
+    [join $die_points " "] [join [lmap v $have_core {format %.3f $v}] " "] $cfg(die_size)]
 
   # Utilization
   set cells 0.0
@@ -429,6 +474,34 @@ if {[catch {
     }
     if {$length + $blocks == 0} {
       lappend chain_faults "chain $bit is empty"
+    }
+  }
+  # Every scan output comes through buffers from a hold gate fed by scan_en
+  foreach bit [lsort -integer $expected] {
+    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    set gate NULL
+    for {set depth 0} {$depth < 16 && $net ne "NULL" && $gate eq "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[is_output $iterm]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[is_scan_hold $driver]} {
+        set gate $driver
+      } elseif {[is_repeater [$driver getMaster]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$gate eq "NULL"} {
+      lappend chain_faults "scan_out\[$bit\] is not held by scan_en"
+    } elseif {![driven_by_port [$gate findITerm B] scan_en]} {
+      lappend chain_faults "[$gate getName] is not fed by scan_en"
     }
   }
   if {$chained != $flops} {

@@ -186,6 +186,11 @@ def is_scan_flop(master):
     return master.startswith("SDFH")
 
 
+def is_scan_hold(master, name):
+    """The AND gate with scan_en that holds a scan output at 0 outside shift."""
+    return master.startswith("AND2") and name.lstrip("\\").startswith("scan_out_hold_")
+
+
 def repeater_inverts(master):
     if master == "assign":
         return 0
@@ -254,6 +259,8 @@ class Tracer:
                     found.append(("flop", name, parity))
                 elif repeater_inverts(master) is not None and pin == "A":
                     queue.append((self.pin_net(module, name, "Y"), parity ^ repeater_inverts(master)))
+                elif is_scan_hold(master, name) and pin == "A":
+                    queue.append((self.pin_net(module, name, "Y"), parity))
         if len(found) != 1:
             where = f"{module.name} after {path[-1] if path else 'the input'}"
             raise NetlistError(f"{where}: {len(found)} scan endpoints "
