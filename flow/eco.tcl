@@ -5,7 +5,15 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_corner_libraries
-read_db [file join $results_dir 5_route.odb]
+
+# The final revision's top starts from the base's routed and filled top, on
+# the final slice's timing views
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
+  read_db $::env(ECO_START)
+  remove_fillers
+} else {
+  read_db [file join $results_dir 5_route.odb]
+}
 tool_hook settings
 
 set rules [file join $platform_dir rcx_patterns.rules]

@@ -165,3 +165,27 @@ proc report_summary {stage} {
 if {$level eq "katydid_pcu"} {
   source [file join $flow_dir top_geometry.tcl]
 }
+
+# Digest of every supply wire and via, to show that a grid was kept
+proc grid_digest {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [[$box getTechLayer] getName]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set layer [[$box getTechVia] getName]
+        } else {
+          set layer [[$box getBlockVia] getName]
+        }
+        lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set text [join [lsort $shapes] "\n"]
+  return "[llength $shapes]-[format %08x [zlib crc32 $text]]"
+}

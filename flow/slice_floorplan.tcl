@@ -56,6 +56,12 @@ foreach layer $cfg(pin_layers) {
 set slots_per_um [expr {$slots_per_um * (1.0 - $cfg(pin_strap_share))}]
 set pin_band [expr {$cfg(pin_start) + $port_count / $slots_per_um + 1.0}]
 
+# The final revision replays the base's routed floorplan
+set frozen [expr {[info exists ::env(FROZEN_FLOORPLAN)] && $::env(FROZEN_FLOORPLAN) ne ""}]
+if {$frozen} {
+  source $::env(FROZEN_FLOORPLAN)
+}
+
 if {[llength $cfg(die_size)] == 2} {
   lassign $cfg(die_size) die_width die_height
 } else {
@@ -74,10 +80,20 @@ if {[llength $cfg(die_size)] == 2} {
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d ports, die %.3f x %.3f um" \
   $cell_area $macro_area $port_count $die_width $die_height]
 
+if {$frozen && [format "%.3f %.3f" $die_width $die_height] ne [format "%.3f %.3f" {*}[lrange $frozen_die 2 3]]} {
+  error "floorplan: die $die_width x $die_height differs from the frozen $frozen_die"
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
+
+set core [[ord::get_db_block] getCoreArea]
+if {[format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+    ne [format "%.3f %.3f %.3f %.3f" {*}$cfg(core_box)]} {
+  error "floorplan: core differs from the frozen $cfg(core_box)"
+}
 
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [um [$core xMin]]
@@ -117,6 +133,23 @@ set height [um [[$parameter getMaster] getHeight]]
 set y [snap_down [expr {($core_y0 + $core_y1 - $height) / 2}] $macro_step]
 place_macro -macro_name [$parameter getName] -location [list $core_x0 $y] -orientation MY -exact
 
+# Frozen SRAM places win over the computed ones, and a difference is reported
+if {$frozen} {
+  foreach {name location orient} $frozen_macros {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "floorplan: frozen SRAM $name is not in the netlist"
+    }
+    lassign [$inst getLocation] x y
+    if {abs([um $x] - [lindex $location 0]) > 0.0005 || abs([um $y] - [lindex $location 1]) > 0.0005 \
+        || [$inst getOrient] ne $orient} {
+      puts "floorplan: $name moved to its frozen place $location $orient"
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name $name -location $location -orientation $orient -exact
+    }
+  }
+}
+
 foreach inst [concat $decision [list $parameter]] {
   $inst setPlacementStatus FIRM
 }
@@ -132,6 +165,9 @@ tapcell -distance $cfg(tap_distance) -tapcell_master $tap_master -endcap_master 
   -halo_width_x $cfg(macro_halo) -halo_width_y $cfg(macro_halo)
 
 source [file join $flow_dir slice_grid.tcl]
+if {$frozen && [grid_digest] ne $frozen_grid_digest} {
+  error "floorplan: grid [grid_digest] differs from the frozen $frozen_grid_digest"
+}
 
 # Port group at the south end of the east edge, below the decision SRAMs
 set pin_low $cfg(pin_start)
@@ -142,12 +178,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend ports [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $ports -region $cfg(pin_edge):$pin_low-$pin_high
+if {$frozen} {
+  # Pin shapes as the base drew them
+  set tech [[ord::get_db] getTech]
+  foreach {name layer box} $frozen_pins {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: frozen pin $name is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    $bpin setPlacementStatus FIRM
+  }
+  if {[llength $frozen_pins] != 3 * [llength $ports]} {
+    error "floorplan: [expr {[llength $frozen_pins] / 3}] frozen pin shapes for [llength $ports] ports"
+  }
+} else {
+  set_io_pin_constraint -pin_names $ports -region $cfg(pin_edge):$pin_low-$pin_high
 
-# The supply straps on M6 reach the edge, so their rows are closed to pins
-place_pins -hor_layers $cfg(pin_layers) -ver_layers M5 \
-  -min_distance $cfg(pin_pitch_tracks) -min_distance_in_tracks \
-  {*}[strap_exclusions $cfg(pin_edge) $pin_low $pin_high $cfg(supply_pin_layer)]
+  # The supply straps on M6 reach the edge, so their rows are closed to pins
+  place_pins -hor_layers $cfg(pin_layers) -ver_layers M5 \
+    -min_distance $cfg(pin_pitch_tracks) -min_distance_in_tracks \
+    {*}[strap_exclusions $cfg(pin_edge) $pin_low $pin_high $cfg(supply_pin_layer)]
+}
 
 scan_swap
 

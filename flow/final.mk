@@ -1,0 +1,121 @@
+# Final revision layout: the slice's new netlist in the base's frozen floorplan, and the top's timing
+# ECO on the base's routed top with the final slice's views. Included by the Makefile after
+# flow/pnr.mk and eco/eco.mk.
+
+FINAL_DIR := build/final
+FINAL_SRC_DIR ?= $(FINAL_DIR)/src
+FINAL_SLICE_DIR := $(FINAL_DIR)/pcu_slice
+FINAL_TOP_DIR := $(FINAL_DIR)/katydid_pcu
+FINAL_SLICE_RTL = $(patsubst rtl/%,$(FINAL_SRC_DIR)/rtl/%,$(SLICE_RTL))
+
+# $(call final_stage,LEVEL,SCRIPT,RESULTS,SLICE_VIEWS,ENVIRONMENT)
+define final_stage
+	@mkdir -p $(PNR_DIR)/logs/final_$(1)
+	@echo "layout: final $(1) $(2)"
+	@LEVEL=$(1) NETLIST=$(3)/synth.v SDC=constraints/$(1).func.sdc RESULTS_DIR=$(3) \
+	  REPORTS_DIR=$(PNR_DIR)/reports/final_$(1) SLICE_DIR=$(4) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(5) \
+	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/final_$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/$(2).log; exit 1; }
+	@grep -h '^floorplan:\|^freeze:\|^scan: chain\|^3_4_repair_timing:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
+	  $(PNR_DIR)/logs/final_$(1)/$(2).log || true
+endef
+
+# $(call final_view,LEVEL,RESULTS,SLICE_VIEWS,CORNER)
+define final_view
+	@echo "layout: final $(1) views at $(4)"
+	@mkdir -p $(PNR_DIR)/logs/final_$(1)
+	@LEVEL=$(1) SDC=constraints/$(1).func.sdc RESULTS_DIR=$(2) REPORTS_DIR=$(PNR_DIR)/reports/final_$(1) \
+	  SLICE_DIR=$(3) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(4) VIEW_STAGE=6_final \
+	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/final_$(1)/views_$(4).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/views_$(4).log; exit 1; }
+
+endef
+
+.PHONY: synth-slice-final gds-slice-final slice-views-final gds-top-final top-views-final revision-final
+
+synth-slice-final: $(FINAL_SLICE_DIR)/synth.v
+gds-slice-final: $(FINAL_SLICE_DIR)/6_final.gds
+slice-views-final: $(FINAL_SLICE_DIR)/pcu_slice.lef
+gds-top-final: $(FINAL_TOP_DIR)/6_final.gds
+top-views-final: $(FINAL_TOP_DIR)/katydid_pcu.lef
+revision-final: gds-slice-final slice-views-final gds-top-final
+
+# Synthesis of the patched slice
+$(FINAL_SLICE_DIR)/synth.inputs: $(FINAL_SOURCES) FORCE
+	$(call stamp,$@,$(FINAL_SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(FINAL_SLICE_DIR)/synth.v: $(FINAL_SLICE_DIR)/synth.inputs
+	@rm -f $@
+	$(call synthesize,pcu_slice,$(FINAL_SLICE_DIR)/synth,$@,$(FINAL_SLICE_RTL),$(SLICE_SDC),,rst_core_n)
+
+# Slice: the base's routed floorplan, then the usual stages
+$(FINAL_SLICE_DIR)/frozen.tcl: $(SLICE_DIR)/6_final.odb flow/freeze.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,freeze,$(FINAL_SLICE_DIR),,FREEZE_DB=$< FREEZE_FILE=$@)
+
+$(FINAL_SLICE_DIR)/2_floorplan.odb: $(FINAL_SLICE_DIR)/synth.v $(FINAL_SLICE_DIR)/frozen.tcl $(SLICE_SDC) \
+    flow/slice_floorplan.tcl flow/slice_grid.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,slice_floorplan,$(FINAL_SLICE_DIR),,FROZEN_FLOORPLAN=$(FINAL_SLICE_DIR)/frozen.tcl)
+
+$(FINAL_SLICE_DIR)/3_place.odb: $(FINAL_SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,place,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/4_cts.odb: $(FINAL_SLICE_DIR)/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,cts,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/5_groute.odb: $(FINAL_SLICE_DIR)/4_cts.odb flow/groute.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,groute,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/5_route.odb: $(FINAL_SLICE_DIR)/5_groute.odb flow/droute.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,droute,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/5_eco.odb: $(FINAL_SLICE_DIR)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,eco,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/6_final.odb: $(FINAL_SLICE_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,final,$(FINAL_SLICE_DIR))
+
+$(FINAL_SLICE_DIR)/pcu_slice.lef: $(FINAL_SLICE_DIR)/6_final.odb flow/views.tcl
+	$(foreach corner,SS TT FF,$(call final_view,pcu_slice,$(FINAL_SLICE_DIR),,$(corner)))
+
+$(FINAL_SLICE_DIR)/pcu_slice.ss.lib $(FINAL_SLICE_DIR)/pcu_slice.tt.lib $(FINAL_SLICE_DIR)/pcu_slice.ff.lib: \
+  $(FINAL_SLICE_DIR)/pcu_slice.lef ;
+
+# Top: the base's routed top on the final slice's views. Its netlist is the base's, since the
+# change stays inside the slice.
+$(FINAL_TOP_DIR)/synth.v: $(TOP_DIR)/synth.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL_TOP_DIR)/5_eco.odb: $(TOP_DIR)/6_final.odb $(FINAL_SLICE_DIR)/pcu_slice.lef $(FINAL_TOP_DIR)/synth.v \
+    flow/eco.tcl $(FLOW_COMMON)
+	$(call final_stage,katydid_pcu,eco,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),ECO_START=$(TOP_DIR)/6_final.odb)
+
+$(FINAL_TOP_DIR)/6_final.odb: $(FINAL_TOP_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call final_stage,katydid_pcu,final,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR))
+
+$(FINAL_TOP_DIR)/katydid_pcu.lef: $(FINAL_TOP_DIR)/6_final.odb flow/views.tcl
+	$(foreach corner,SS TT FF,$(call final_view,katydid_pcu,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),$(corner)))
+
+$(FINAL_TOP_DIR)/katydid_pcu.ss.lib $(FINAL_TOP_DIR)/katydid_pcu.tt.lib $(FINAL_TOP_DIR)/katydid_pcu.ff.lib: \
+  $(FINAL_TOP_DIR)/katydid_pcu.lef ;
+
+$(FINAL_SLICE_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_final.v $(FINAL_SLICE_DIR)/6_final.spef: $(FINAL_SLICE_DIR)/6_final.odb ;
+$(FINAL_TOP_DIR)/6_final.def $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final.spef: $(FINAL_TOP_DIR)/6_final.odb ;
+
+# GDS
+$(FINAL_SLICE_DIR)/6_final.gds: $(FINAL_SLICE_DIR)/6_final.def flow/gds.py
+	@mkdir -p $(PNR_DIR)/logs/final_pcu_slice
+	@echo "gds: final pcu_slice -> $@"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
+	  > $(PNR_DIR)/logs/final_pcu_slice/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_pcu_slice/gds.log; exit 1; }
+	@grep -h '^gds:' $(PNR_DIR)/logs/final_pcu_slice/gds.log | tail -n 3
+
+$(FINAL_TOP_DIR)/6_final.gds: $(FINAL_TOP_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_final.gds $(FINAL_SLICE_DIR)/pcu_slice.lef flow/gds.py
+	@mkdir -p $(PNR_DIR)/logs/final_katydid_pcu
+	@echo "gds: final katydid_pcu -> $@"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS) $(FINAL_SLICE_DIR)/pcu_slice.lef" -rd gds="$(GDS_CELLS) $(FINAL_SLICE_DIR)/6_final.gds" \
+	  -rd empty='$(GDS_EMPTY)' \
+	  > $(PNR_DIR)/logs/final_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_katydid_pcu/gds.log; exit 1; }
+	@grep -h '^gds:' $(PNR_DIR)/logs/final_katydid_pcu/gds.log | tail -n 3
