@@ -206,25 +206,3 @@ $(TOP_DIR)/katydid_pcu.lef: $(TOP_DIR)/6_final.odb flow/views.tcl
 	$(foreach corner,SS TT FF,$(call level_view,katydid_pcu,6_final,$(corner)))
 
 $(TOP_DIR)/katydid_pcu.ss.lib $(TOP_DIR)/katydid_pcu.tt.lib $(TOP_DIR)/katydid_pcu.ff.lib: $(TOP_DIR)/katydid_pcu.lef ;
-
-# Hand-off: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both modes for each level
-HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS = $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef $(TOP_DIR)/6_final.gds $(TOP_DIR)/katydid_pcu.lef \
-  $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
-
-# $(call hand_off,LEVEL)
-define hand_off
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	cp build/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp build/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	cp $(foreach corner,ss tt ff,build/$(1)/$(1).$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp build/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp build/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
-
-endef
-
-handoff: $(HANDOFF_VIEWS)
-	$(call hand_off,pcu_slice)
-	$(call hand_off,katydid_pcu)
-	@ls -l $(HANDOFF_DIR)/*
