@@ -25,6 +25,17 @@ in flight).
 The pick is split in two messages so that a bump can fall between the capture of the version and
 the pending clear, which is how the message model sees the shared edge of finding R4.
 
+A snapshot word has reached the slice port register once it and every word ahead of it in the
+channel is a response or a bumped forward. The sweep may pick any eligible instrument whose word has
+arrived or is buffered, and it takes the newest arrived word ahead of the buffer's copy, as the RTL
+does. It picks an instrument without a word on hand, and requests its word, only when no eligible
+instrument has one and no request is open.
+
+The message model has no clock. It cannot tell two events on one edge from two on consecutive edges
+except at the split pick, so the rules for a wrap on the last write, for a bump on the pick edge and
+for a full write queue are checked only in the pipeline model. The sweep's choice among instruments
+with a word on hand is free, where the RTL takes the port register's instrument first.
+
 Pipeline model
 --------------
 
@@ -52,16 +63,22 @@ for the edge is the one that the top writes to the book at edge 2, and the stage
 
 The tables are the version, cold, pending, book-valid and parameter-valid bits of each instrument,
 the refresh context with its mark, the write queue and the one-word buffer. A queued write lands only
-at an edge 4 with no lookup. The sweep picks an instrument that is pending, book valid and parameter
-valid, and whose word is not in the slice port register. It prefers an instrument whose word is
-buffered and sends a request for any other only when none is open. The request goes through the
-slice request register and the top's hold register to a free book read. The parameter word is read
-at the pick edge or at the first later edge with no commit. The enumerator queues one candidate per
-edge and waits while the queue is full.
+at an edge 4 with no lookup.
+
+The sweep picks an instrument that is pending, book valid and parameters valid, in the order of the
+RTL's source select. An instrument whose word is in the slice port register comes first, then the
+one whose word is in the buffer, and the word is taken from that same place. The port register's
+word therefore wins over an older copy of the same instrument in the buffer
+(``PORT_REGISTER_FIRST``). Any other eligible instrument may be picked when neither holds one, and
+the sweep then sends a request if none is open. The request goes through the slice request register
+and the top's hold register to a free book read. The parameter word is read at the pick edge or at
+the first later edge with no commit. The enumerator queues one candidate per edge and waits while the
+queue is full.
 
 Two parameter commits of a slice are at least four cycles apart, because each needs its three
 earlier quarters, and the model keeps three idle cycles before every commit for them. Another slice
-can win the book read port at any edge, which stands in for the round-robin.
+can win the book read port at any edge, which stands in for the top's round-robin. A pick with no
+word on hand may choose any eligible instrument, which stands in for the sweep's own round-robin.
 
 Checks
 ------
@@ -119,36 +136,36 @@ Size and what the models leave out
      - 12 bits
      - 2 bits, so wrap-around is reached
    * - forward buffer
-     - a few words
+     - 4 words
      - 1 word, so a second instrument drops the first
    * - write queue
-     - set in the RTL
+     - 4
      - 2 (message model), 1 (pipeline model)
    * - changes per run
      - unbounded
      - 8 in all
 
-The budget of eight changes is the cut that keeps each run near a minute. It is enough for a version
-to wrap with a refresh in flight (seven changes on one instrument), and every counterexample that the
-models found needs at most eight.
+The budget of eight changes is the cut that keeps each run within two minutes. It is enough for a
+version to wrap with a refresh in flight (seven changes on one instrument), and every counterexample
+that the models found needs at most eight.
 
 The models leave out ``READ``, ``CFG_TEMPLATE``, ``CFG_CONTROL``, the templates and the trading
 enable. A ``READ`` of a decision takes the port like a lookup, and one of the book takes the book
 port like a ``BOOK``, but neither bumps a version. Parameter staging is reduced to the commit, so
 interleaved quarters and a reset in the middle of a sequence (finding R7) are not covered, and the
-message model even allows commits in consecutive cycles. Only the reset at power-up is modeled. The
-other three slices appear only as the choice of who wins the book read port. Decisions have no
-values, only ghost tags, and the enumerator arithmetic, the squash and the stages after edge 5 are
-not modeled. The enumerator takes one cycle per candidate with no further depth, which only delays
-the writes as lookups already do. The 40-cycle refresh bound of the specification is not checked,
-only that the refresh comes.
+message model even allows commits in consecutive cycles. Only the reset at power-up is modeled.
+Decisions have no values, only ghost tags, and the enumerator arithmetic, the squash and the stages
+after edge 5 are not modeled. The enumerator takes one cycle per candidate with no further depth,
+which only delays the writes as lookups already do. The 40-cycle refresh bound of the specification
+is not checked, only that the refresh comes.
 
 Findings
 --------
 
 Every protective rule is a constant in the models. We switched each off in turn, and every one
 except ``CAPTURE_ON_ARRIVAL`` in the pipeline model gave a counterexample. With all of them on,
-every check holds in both models.
+every check holds in both models, so the RTL's way of taking the word from the port register shows
+no counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -159,70 +176,77 @@ every check holds in both models.
      - Pipeline model
    * - ``SET_WINS``
      - R4, the pick's clear beats a bump on the same edge
-     - deadlock, 132,674 states
-     - deadlock, 5,709 states
+     - deadlock, 212,358 states
+     - deadlock, 7,433 states
    * - ``MARK_ON_BUMP``
      - R5, a refresh in flight across a wrap clears cold
-     - stale hit, 902,759 states
-     - stale hit, 244,422 states
+     - stale hit, 1,302,673 states
+     - stale hit, 172,020 states
    * - ``PICK_EDGE_MARK``
      - a bump on the pick edge does not mark the new refresh
      - no such rule
-     - stale hit, 246,426 states
+     - stale hit, 443,213 states
    * - ``WRAP_WINS``
      - the refresh's cold clear beats a wrap on the same edge
      - no such rule
-     - stale hit, 629,897 states
-   * - ``PORT_REGISTER_RULE``
-     - case (a), the sweep uses the previous buffered word right after a ``BOOK``
-     - stale hit, 69,674 states
-     - deadlock on an old word, 53,838 states
+     - stale hit, 565,238 states
+   * - ``PORT_REGISTER_FIRST``
+     - case (a), the sweep takes the previous word from the buffer while the port register holds the
+       new one
+     - stale hit, 147,694 states
+     - deadlock on an old word, 39,972 states
    * - ``COMMIT_SETS_PENDING``
      - R1, a commit leaves the instrument stale
-     - deadlock, 122,810 states
-     - deadlock, 38,930 states
+     - deadlock, 201,438 states
+     - deadlock, 40,111 states
    * - ``BOOK_VALID_GATE``
      - R1, a refresh from a book word never written
-     - stale hit, 452,729 states
-     - stale hit, 1,347,177 states
+     - stale hit, 262,724 states
+     - stale hit, 1,384,564 states
    * - ``PARAMETER_VALID_GATE``
      - case (b), a never-configured instrument clears cold
-     - 157 states
-     - 11,145 states
+     - 6,812 states
+     - 11,256 states
    * - ``CAPTURE_ON_ARRIVAL``
      - a response is dropped from the buffer before the waiting refresh reads it
-     - deadlock, 549,674 states
-     - none, 1,654,850 states
+     - deadlock, 186,750 states
+     - none, 1,588,454 states
    * - ``ENUMERATOR_STALL``
      - a write pushed out of a full queue takes the port from a lookup
      - no such rule
-     - ownership, 24,050 states
+     - ownership, 22,369 states
 
-The counts are from runs without symmetry reduction, so that the traces name the instruments
-plainly, and each took from under a second to 115 seconds. A deadlock in the pipeline model on an old word
-means that the refresh completed with a word that is no longer current, so the instrument never
-settles. ``CAPTURE_ON_ARRIVAL`` fails only in the message model, where the sweep may look at the
-buffer later than two arrivals. In the pipeline model the waiting sweep reads the buffer at every
-edge and always sees the response, but we keep the rule so that the design does not depend on that.
+The counts are from runs with one thread and without symmetry reduction, so that they repeat and the
+traces name the instruments plainly (``make -C model check-pipeline OFF=WRAP_WINS THREADS=1
+SYMMETRY=off``). The three deadlocks of the message model were run with ``CHANGES=5``, because its
+liveness check starts only after the whole state space is stored, and at eight changes that takes
+longer than the limit. Each run took from under a second to 161 seconds of checking, except the
+complete pipeline run with ``CAPTURE_ON_ARRIVAL`` off, which took 284 seconds with ``LIMIT`` raised.
+
+A deadlock in the pipeline model on an old word means that the refresh completed with a word that is
+no longer current, so the instrument never settles. ``CAPTURE_ON_ARRIVAL`` fails only in the message
+model, where the sweep may look at the buffer later than two arrivals. In the pipeline model the
+waiting sweep reads the buffer at every edge and always sees the response, but we keep the rule so
+that the design does not depend on that.
 
 Bench cases
 ~~~~~~~~~~~
 
-Each counterexample, replayed at the change pins, is a testbench case. A and B are two instruments of
-one slice, ``M`` is a ``BOOK`` with a valid move on candidate 0, ``M1`` one on candidate 1, ``B`` a
-``BOOK`` without a move, and ``Q0`` to ``Q3`` the four ``CFG_PARAM`` quarters, all for A unless
+Each counterexample, replayed at the change pins, is a testbench case. A and B are two instruments
+of one slice, ``M`` is a ``BOOK`` with a valid move on candidate 0, ``M1`` one on candidate 1, ``B``
+a ``BOOK`` without a move, and ``Q0`` to ``Q3`` the four ``CFG_PARAM`` quarters, all for A unless
 marked. Numbers are the cycles in which the change is on the pins, counted from the first change of
 the case after reset, and no other change is sent. Every ``BOOK`` should carry a snapshot that
-changes the decision of candidate 0, so that a decision from an old book differs from the reference.
-The pipeline of the RTL may differ from the model's by a cycle or two, so each case should also be run
-with the changes after the first commit shifted by one to four cycles.
+changes the decision of the candidate looked up last, so that a decision from an old book differs
+from the reference. The pipeline of the RTL may differ from the model's by a cycle or two, so each
+case should also be run with the changes after the first commit shifted by one to four cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Changes
-     - Expected beat for the last ``M``
+     - Expected beat for the last lookup
      - With the rule off
    * - R4
      - 0 ``M1``, 1 to 3 ``Q0`` to ``Q2``, 4 ``Q3``, 5 ``B``, 56 ``M``
@@ -237,7 +261,7 @@ with the changes after the first commit shifted by one to four cycles.
      - ``NO_DECISION`` cold
      - a hit computed from the book of cycle 1
    * - wrap and last write
-     - 0 ``M1``, 1 to 3 ``Q0`` to ``Q2``, 4 ``B``, 5 ``Q3``, 9 to 12 ``B``, 13 ``M``
+     - 0 ``M1``, 1 to 3 ``Q0`` to ``Q2``, 4 ``B``, 5 ``Q3``, 9 to 12 ``B``, 13 ``M1``
      - ``NO_DECISION`` cold
      - a hit computed from the book of cycle 4
    * - case (a)
@@ -266,23 +290,22 @@ with the changes after the first commit shifted by one to four cycles.
      - a hit computed from the book of cycle 0
      - ``NO_DECISION`` cold (message model only)
 
-For the dropped response, the slice's buffer must first lose B's word, so with a buffer of more than
-one word, ``BOOK`` changes on that many other instruments of the slice go between cycles 0 and 5.
-The expected beats in the table come from the pipeline model run along each sequence with all rules
-on.
+The wrap case looks up candidate 1, because before that lookup the next refresh, picked from the
+port register, has already rewritten candidate 0 with a stale tag. For the dropped response, the
+slice's buffer must first lose B's word, so with a buffer of more than one word, ``BOOK`` changes on
+that many other instruments of the slice go between cycles 0 and 5. The expected beats in the table
+come from the pipeline model run along each sequence with all rules on.
 
 Differences from the RTL
 ------------------------
 
-The RTL closes case (a) in another way. Its sweep may pick an instrument whose word is in the slice
-port register and then takes the word from that register, which is newer than the buffer's copy. The
-models check the rule that the sweep waits one edge instead, so the RTL's variant is not model
-checked. It rests on the bench's case (a) in the refresh run, which fails when the sweep is made to
-take the buffered word. The RTL also closes a snapshot request as soon as the buffer holds the
-instrument, whether by a forward or by the response, and lets a later response update the buffer
-harmlessly, where the models keep the request open until its own response. Queued writes in the RTL
-wait only for a lookup or read-back of their own decision macro, where the models let them land
-only at an edge with no lookup at all.
+The slice in the RTL keeps no open request. Its sweep stops waiting as soon as any word of its
+instrument reaches the port register or the buffer, whether a forward or the response, and a later
+response only updates the buffer. A new pick may therefore send a request while an older one is
+still held in the top, which keeps the newest. The models keep the request open until its own
+response, and a pick that needs a request waits while one is open. Queued writes in the RTL wait
+only for a lookup or read-back of their own decision macro, where the models let them land only at
+an edge with no lookup at all.
 
 Decisions
 ---------
@@ -306,8 +329,13 @@ the design with these choices.
   brought the word. A forward reaches the slice port register exactly at the bump edge of its
   ``BOOK``, so the slice can tell it from a response, and the top never holds two requests from one
   slice.
-* A waiting refresh loads its book word at the edge that writes it into the buffer
-  (``CAPTURE_ON_ARRIVAL``).
+* A waiting refresh loads its book word from the port register, at the edge that writes it into the
+  buffer (``CAPTURE_ON_ARRIVAL``).
+* A ``BOOK`` of the instrument can bump at the edge at which the sweep picks it from the port
+  register, when it follows the ``BOOK`` of the word in the register by one cycle. The sweep takes
+  the word that is in the register, which the version before the bump stands for. The new word
+  enters the register at that edge, the bump marks the refresh and keeps pending set, and the new
+  word is used at a later pick.
 * The enumerator holds its result while the write queue is full (``ENUMERATOR_STALL``), which
   matters whenever the queue is shorter than the 16 candidates of a refresh. A write can leave and
   another enter the queue at the same edge.
@@ -320,8 +348,8 @@ Running the models
 ``-O2 -mcx16`` and runs it with two threads for at most 300 seconds. It fails when a check fails,
 when a cover is never reached or when a run is cut off. ``OFF`` switches off protective rules by
 name and ``CHANGES`` sets the budget, for example ``make -C model check-pipeline OFF=SET_WINS
-SYMMETRY=off``. A name that a model does not contain stops the run. With ``OFF=MARK_ON_BUMP`` the
-target failed after 11 seconds on the stale hit.
+SYMMETRY=off``. A name that a model does not contain stops the run. With ``OFF=MARK_ON_BUMP``,
+``make -C model run`` stopped after 7 seconds of checking, on the stale hit in the message model.
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +359,18 @@ target failed after 11 seconds on the stale hit.
      - Rules fired
      - Check time
    * - message model
-     - 2,895,604
-     - 10,990,020
-     - 78 s
+     - 4,109,076
+     - 16,156,528
+     - 118 s
    * - pipeline model
-     - 757,560
-     - 4,772,508
-     - 57 s
+     - 719,690
+     - 4,479,036
+     - 64 s
 
-Compiling the two checkers takes about another minute. The checks that no protective rule exercises
-were each seen to fail once on a deliberately broken copy: a second request while one is open, a
-last-in first-out write queue, a pick without pending, a forward matched to the wrong change, cold
-cleared after the first write, a slice that closes its request on a forward, a book read at an edge
-with a ``BOOK`` write, and a forward one edge late. The errors for an unexpected dispatch kind or
-snapshot kind cannot be reached, and the pipeline model's write-order check cannot fail with a queue
-of one.
+Generating and compiling the two checkers takes about another minute, and the whole of
+``make model`` took 248 seconds on two cores. The checks that no protective rule exercises were each seen
+to fail once on a deliberately broken copy: a second request while one is open, a last-in first-out
+write queue, a pick without pending, a forward matched to the wrong change, cold cleared after the
+first write, a slice that closes its request on a forward, a book read at an edge with a ``BOOK``
+write, and a forward one edge late. The errors for an unexpected dispatch kind or snapshot kind
+cannot be reached, and the pipeline model's write-order check cannot fail with a queue of one.

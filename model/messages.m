@@ -12,7 +12,7 @@ const
   -- protective rules, switched off one at a time to see their counterexamples
   SET_WINS : true;
   MARK_ON_BUMP : true;
-  PORT_REGISTER_RULE : true;
+  PORT_REGISTER_FIRST : true;
   COMMIT_SETS_PENDING : true;
   BOOK_VALID_GATE : true;
   PARAMETER_VALID_GATE : true;
@@ -241,24 +241,49 @@ begin
   return count;
 end;
 
+-- A word has reached the slice's port register once it and every word ahead
+-- of it in the channel is a response or a bumped forward.
+function Arrived(n : 0..SNAPSHOT_DEPTH-1) : boolean;
+begin
+  return forall m : 0..SNAPSHOT_DEPTH-1 do
+    m > n | (m < snapshot_count & (snapshot[m].kind = RESPONSE | snapshot[m].bumped))
+  end;
+end;
+
 function InPortRegister(i : Instrument) : boolean;
 begin
   return exists n : 0..SNAPSHOT_DEPTH-1 do
-    n < snapshot_count & snapshot[n].instrument = i & snapshot[n].bumped
+    Arrived(n) & snapshot[n].instrument = i
   end;
+end;
+
+-- the newest word of the instrument that has arrived
+function PortWord(i : Instrument) : Ghost;
+var word : Ghost;
+begin
+  for n : 0..SNAPSHOT_DEPTH-1 do
+    if Arrived(n) & snapshot[n].instrument = i then
+      word := snapshot[n].word;
+    end;
+  end;
+  return word;
 end;
 
 function Eligible(i : Instrument) : boolean;
 begin
   return pending[i]
        & (book_valid[i] | !BOOK_VALID_GATE)
-       & (param_valid[i] | !PARAMETER_VALID_GATE)
-       & !(PORT_REGISTER_RULE & InPortRegister(i));
+       & (param_valid[i] | !PARAMETER_VALID_GATE);
 end;
 
 function Buffered(i : Instrument) : boolean;
 begin
   return buffer.valid & buffer.instrument = i;
+end;
+
+function OnHand(i : Instrument) : boolean;
+begin
+  return InPortRegister(i) | Buffered(i);
 end;
 
 procedure PushSnapshot(kind : SnapshotKind; i : Instrument; word : Ghost);
@@ -530,7 +555,7 @@ end;
 ruleset i : Instrument do
   rule "pick"
     sweep.state = SWEEP_IDLE & !pick.valid & Eligible(i)
-    & (Buffered(i) | (!request_open & !(exists j : Instrument do Eligible(j) & Buffered(j) end)))
+    & (OnHand(i) | (!request_open & !(exists j : Instrument do Eligible(j) & OnHand(j) end)))
   ==>
   begin
     undefine sweep;
@@ -541,7 +566,14 @@ ruleset i : Instrument do
     sweep.next := 0;
     sweep.landed := 0;
     sweep.have_param := false;
-    if Buffered(i) then
+    -- The port register's word is newer than the buffer's copy.
+    if InPortRegister(i) & (PORT_REGISTER_FIRST | !Buffered(i)) then
+      sweep.have_book := true;
+      sweep.book := PortWord(i);
+      if Buffered(i) then
+        cover "pick passes over the buffered word" true;
+      end;
+    elsif Buffered(i) then
       sweep.have_book := true;
       sweep.book := buffer.word;
     else

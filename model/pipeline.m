@@ -13,7 +13,7 @@ const
   MARK_ON_BUMP : true;
   PICK_EDGE_MARK : true;
   WRAP_WINS : true;
-  PORT_REGISTER_RULE : true;
+  PORT_REGISTER_FIRST : true;
   COMMIT_SETS_PENDING : true;
   BOOK_VALID_GATE : true;
   PARAMETER_VALID_GATE : true;
@@ -225,8 +225,12 @@ function Eligible(s : State; i : Instrument) : boolean;
 begin
   return s.pending[i]
        & (s.book_valid[i] | !BOOK_VALID_GATE)
-       & (s.param_valid[i] | !PARAMETER_VALID_GATE)
-       & !(PORT_REGISTER_RULE & s.port.valid & s.port.instrument = i);
+       & (s.param_valid[i] | !PARAMETER_VALID_GATE);
+end;
+
+function InPortRegister(s : State; i : Instrument) : boolean;
+begin
+  return s.port.valid & s.port.instrument = i;
 end;
 
 function Buffered(s : State; i : Instrument) : boolean;
@@ -234,16 +238,39 @@ begin
   return s.buffer.valid & s.buffer.instrument = i;
 end;
 
+-- The port register holds a word that reaches the buffer only at the next
+-- edge, while the buffer may still hold the previous word of the same
+-- instrument, so the port register is read first.
+function FromPortRegister(s : State; i : Instrument) : boolean;
+begin
+  return InPortRegister(s, i) & (PORT_REGISTER_FIRST | !Buffered(s, i));
+end;
+
+-- The instrument that the sweep takes from a word on hand, if any. Each
+-- source holds one word, so at most one instrument qualifies.
+function OnHand(s : State; i : Instrument) : boolean;
+var
+  from_port : boolean;
+  from_buffer : boolean;
+begin
+  from_port := s.port.valid & Eligible(s, s.port.instrument);
+  from_buffer := s.buffer.valid & Eligible(s, s.buffer.instrument);
+  if from_port & (PORT_REGISTER_FIRST | !from_buffer) then
+    return s.port.instrument = i;
+  end;
+  return from_buffer & s.buffer.instrument = i;
+end;
+
 function Pickable(s : State; i : Instrument) : boolean;
 begin
   if s.sweep.state != SWEEP_IDLE | !Eligible(s, i) then
     return false;
   end;
-  if Buffered(s, i) then
+  if OnHand(s, i) then
     return true;
   end;
   return !s.request_open
-       & !(exists j : Instrument do Eligible(s, j) & Buffered(s, j) end);
+       & !(exists j : Instrument do OnHand(s, j) end);
 end;
 
 -- reset
@@ -416,11 +443,6 @@ begin
       cover "buffer drops a word" true;
     end;
     n.buffer := o.port;
-    if CAPTURE_ON_ARRIVAL & o.sweep.state = SWEEP_LOAD & !o.sweep.have_book
-       & o.sweep.instrument = o.port.instrument then
-      n.sweep.have_book := true;
-      n.sweep.book := o.port.word;
-    end;
   end;
   n.port := o.bus;
   n.port.forward := o.bus.valid & o.bus.forward;
@@ -477,7 +499,16 @@ begin
       if bump & bumped = choice then
         cover "bump on the pick edge" true;
       end;
-      if Buffered(o, choice) then
+      if FromPortRegister(o, choice) then
+        n.sweep.have_book := true;
+        n.sweep.book := o.port.word;
+        if Buffered(o, choice) then
+          cover "pick passes over the buffered word" true;
+        end;
+        if bump & bumped = choice then
+          cover "pick from the port register meets a bump" true;
+        end;
+      elsif Buffered(o, choice) then
         n.sweep.have_book := true;
         n.sweep.book := o.buffer.word;
       else
@@ -499,9 +530,14 @@ begin
       n.sweep.have_param := true;
       n.sweep.param := o.param[o.sweep.instrument];
     end;
-    if !CAPTURE_ON_ARRIVAL & !o.sweep.have_book & Buffered(o, o.sweep.instrument) then
-      n.sweep.have_book := true;
-      n.sweep.book := o.buffer.word;
+    if !o.sweep.have_book then
+      if CAPTURE_ON_ARRIVAL & FromPortRegister(o, o.sweep.instrument) then
+        n.sweep.have_book := true;
+        n.sweep.book := o.port.word;
+      elsif Buffered(o, o.sweep.instrument) then
+        n.sweep.have_book := true;
+        n.sweep.book := o.buffer.word;
+      end;
     end;
     if o.sweep.have_book & o.sweep.have_param & (room | forced) then
       n.queue[n.queue_count].instrument := o.sweep.instrument;
