@@ -18,6 +18,11 @@ if {[file exists $spef]} {
   setup_timing placement
 }
 
+# The views serve the level above in both modes, and the functional mode's
+# case analysis on scan_en would leave the scan outputs with no arc, since
+# each is held by an AND with scan_en.
+unset_case_analysis [get_ports scan_en]
+
 set name [string tolower $corner]
 write_timing_model -library_name ${level}_$name [file join $results_dir $level.$name.lib]
 if {$corner eq "SS"} {
