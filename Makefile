@@ -26,6 +26,9 @@ TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 
 -include flow/pnr.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include flow/final.mk
+-include flow/handoff.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
@@ -123,8 +126,8 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-top synth-slice place-slice eq-placed synth-top early-slice early-top \
-  check-floorplan-slice
+CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final synth-slice place-slice eq-placed \
+  synth-top early-slice early-top check-floorplan-slice check-floorplan-changed-outline pin-table-off-edge
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -32,6 +32,7 @@ define final_view
 endef
 
 .PHONY: synth-slice-final gds-slice-final slice-views-final gds-top-final top-views-final revision-final
+.PHONY: check-floorplan-final check-final-abstract
 
 synth-slice-final: $(FINAL_SLICE_DIR)/synth.v
 gds-slice-final: $(FINAL_SLICE_DIR)/6_final.gds
@@ -119,3 +120,25 @@ $(FINAL_TOP_DIR)/6_final.gds: $(FINAL_TOP_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_
 	  -rd empty='$(GDS_EMPTY)' \
 	  > $(PNR_DIR)/logs/final_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_katydid_pcu/gds.log; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/final_katydid_pcu/gds.log | tail -n 3
+
+# The placed final slice against the floorplan and scan targets, with the final revision's
+# utilization band
+check-floorplan-final: $(FINAL_SLICE_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "check_floorplan: final pcu_slice"
+	@status=0; \
+	LEVEL=pcu_slice CHECK_REVISION=final CHECK_DEF=$< FLOW_HOME=$(FLOW_HOME) \
+	  $(OPEN_LAYOUT) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_final.log 2>&1 \
+	  || status=1; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(PNR_DIR)/logs/check_floorplan_final.log \
+	  || { tail -n 5 $(PNR_DIR)/logs/check_floorplan_final.log; status=1; }; \
+	exit $$status
+
+# The top is routed over and around the slices' abstract, so the final slice's must equal the base's
+check-final-abstract: $(SLICE_DIR)/pcu_slice.lef $(FINAL_SLICE_DIR)/pcu_slice.lef
+	@if diff <(grep -v '^#' $(SLICE_DIR)/pcu_slice.lef) <(grep -v '^#' $(FINAL_SLICE_DIR)/pcu_slice.lef) > /dev/null; then \
+	  echo "check-final-abstract: PASS, the final slice's abstract equals the base's"; \
+	else \
+	  echo "check-final-abstract: FAIL, the abstracts differ:"; \
+	  diff <(grep -v '^#' $(SLICE_DIR)/pcu_slice.lef) <(grep -v '^#' $(FINAL_SLICE_DIR)/pcu_slice.lef) | head -n 10; exit 1; \
+	fi

@@ -27,6 +27,8 @@ set scan_swap_map {
 # Slice: outline
 set pcu_slice(utilization) 0.51
 set pcu_slice(utilization_band) {0.49 0.53}
+# The final revision's 18 terms in the same outline
+set pcu_slice(utilization_band_final) {0.50 0.57}
 # Placement repair grew the cell area by 1.057 in every run so far
 set pcu_slice(repair_growth) 1.05
 # The outline is frozen with the RTL (commit 34136b0): the floorplan takes

@@ -257,7 +257,11 @@ if {[catch {
     set core_area [dict get $geometry core_area]
   }
   set ratio [expr {$cells / ($core_area - $macros)}]
-  lassign $cfg(utilization_band) low high
+  set band $cfg(utilization_band)
+  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final"} {
+    set band $cfg(utilization_band_final)
+  }
+  lassign $band low high
   result utilization [expr {$ratio >= $low && $ratio <= $high && $unplaced == 0}] \
     [format "%.1f%% of the free core (band %.0f to %.0f%%), %d unplaced" \
       [expr {100 * $ratio}] [expr {100 * $low}] [expr {100 * $high}] $unplaced]
