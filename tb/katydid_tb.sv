@@ -1334,6 +1334,138 @@ module katydid_tb;
     send(read_change(instrument, TARGET_VERSION, 0, 0));
 
     replay_counterexamples();
+
+    case_begin("sweep_pick_order");
+    pick_order();
+
+    case_begin("wrap_on_the_last_write");
+    wrap_on_last_write();
+  endtask
+
+  // Wrap on the last write. After a core reset, 4,094 BOOK changes and a parameter commit bring the
+  // version of the instrument to 4,095 while it is still cold, and the commit starts its first
+  // refresh. The 4,096th bump is a lookup in decision macro 0, sent WRAP_AIM cycles after the commit
+  // so that its bump falls on the edge of the refresh's last write (candidate 15, macro 3). Its own
+  // beat is then still cold, and a version READ in the next cycle finds the refresh no longer in
+  // flight, which places the bump and the write on one edge. We try the cycles on either side too,
+  // and exactly the aimed one must land.
+  localparam int WRAP_INSTRUMENT = 21;
+  localparam int WRAP_AIM = 21;
+
+  task automatic wrap_attempt(int offset, output bit on_time);
+    logic [255:0] params;
+    logic [79:0] book;
+    logic [63:0] word;
+    longint commit_edge, wrap_edge, probe, next_edge;
+    int instrument;
+    instrument = WRAP_INSTRUMENT;
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(0, 1'b1, 1'b0));
+    send(template_change(instrument, make_template(16'hffff, 1, 1, 1)));
+    params = action_params(1, 100, 16'd77, 2);
+    for (int quarter = 0; quarter < 3; quarter++) send(param_change(instrument, quarter, params[64*quarter +: 64]));
+    book = random_book();
+    repeat (4094) begin
+      book[23:0] = book[23:0] + 24'd1;
+      send(book_change(instrument, 1'b0, 0, book));
+    end
+    send(param_change(instrument, 3, params[255:192]));
+    commit_edge = sent_edge;
+    if (model.version[instrument] != 12'd4095) fail("test setup: the commit should bring the version to 4,095");
+
+    while (edge_index + 1 < commit_edge + offset) @(cycle_done);
+    send(book_change(instrument, 1'b1, random_range(0, 3), book));
+    wrap_edge = sent_edge;
+    send(read_change(instrument, TARGET_VERSION, 0, 0));
+    probe = sent_edge;
+    send(book_change(instrument, 1'b1, random_range(0, 15), book));
+    next_edge = sent_edge;
+    wait_beat(next_edge);
+
+    word = observed[probe][127:64];
+    on_time = observed_label[wrap_edge] == "cold" && word[16] === 1'b0;
+    $display("  wrap %0d cycles after the commit: lookup %s, version word %016h, next move %s%s", offset,
+             observed_label[wrap_edge], word, observed_label[next_edge], on_time ? ", on the last write" : "");
+    if (word[12:0] !== {1'b1, 12'd0})
+      fail($sformatf("instrument %0d: the wrap %0d cycles after the commit left version word %016h, expected version 0 and cold",
+                     instrument, offset, word));
+    if (observed_label[next_edge] != "cold")
+      fail($sformatf("instrument %0d: the move after the wrap gave %s, expected cold: %032h", instrument,
+                     observed_label[next_edge], observed[next_edge]));
+
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, random_range(0, 15), book));
+    expect_hit();
+  endtask
+
+  task automatic wrap_on_last_write();
+    bit on_time;
+    int landed;
+    landed = 0;
+    for (int offset = WRAP_AIM - 1; offset <= WRAP_AIM + 1; offset++) begin
+      wrap_attempt(offset, on_time);
+      if (on_time != (offset == WRAP_AIM))
+        fail($sformatf("test setup: the wrap %0d cycles after the commit %s the refresh's last write", offset,
+                       on_time ? "landed on" : "missed"));
+      if (on_time) landed++;
+    end
+    if (landed != 1) fail("test setup: no wrap landed on the refresh's last write");
+  endtask
+
+  // Refresh pick order. The refresh of one row waits for its book read while two more rows of the
+  // slice become eligible, with their words pushed out of the buffer. Once it completes, the sweep
+  // picks one of the two, which then waits for its own book read, and the version words show which
+  // one came next.
+  localparam int PICK_HOLD = 60;
+
+  task automatic pick_round(int slice, int first, int low, int high, int spare_row, int expected_row);
+    longint probe_low, probe_high;
+    logic [63:0] word_low, word_high;
+    int base, waiting_row;
+    bit picked_low, picked_high;
+    base = slice * 64;
+    wait_quiet();
+
+    send(book_change(base + first, 1'b0, 0, random_book()));
+    send(book_change(base + low, 1'b0, 0, random_book()));
+    send(book_change(base + high, 1'b0, 0, random_book()));
+    for (int spare = 0; spare < 4; spare++) send(book_change(base + spare_row + spare, 1'b0, 0, random_book()));
+    write_params(base + first, random_params());
+    write_params(base + high, random_params());
+    write_params(base + low, random_params());
+    hold_book(PICK_HOLD);
+
+    send(read_change(base + low, TARGET_VERSION, 0, 0));
+    probe_low = sent_edge;
+    send(read_change(base + high, TARGET_VERSION, 0, 0));
+    probe_high = sent_edge;
+    wait_beat(probe_high);
+
+    word_low = observed[probe_low][127:64];
+    word_high = observed[probe_high][127:64];
+    picked_low = word_low[16] === 1'b1 && word_low[13] === 1'b0;
+    picked_high = word_high[16] === 1'b1 && word_high[13] === 1'b0;
+    waiting_row = expected_row == low ? high : low;
+    if (picked_low == picked_high)
+      fail($sformatf("test setup: slice %0d should have exactly one of rows %0d and %0d in flight (version words %016h, %016h)",
+                     slice, low, high, word_low, word_high));
+    if ((expected_row == low) != picked_low)
+      fail($sformatf("slice %0d picked row %0d before row %0d after a refresh of row %0d (version words %016h, %016h)",
+                     slice, waiting_row, expected_row, first, word_low, word_high));
+  endtask
+
+  // The first round in each slice searches upwards from row 30, and the second wraps round from
+  // row 55 to the lowest eligible row.
+  task automatic pick_order();
+    idle(12);
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    for (int slice = 0; slice < 4; slice++) begin
+      pick_round(slice, 30, 5, 50, 56, 50);
+      pick_round(slice, 55, 8, 20, 60, 8);
+    end
   endtask
 
 
@@ -1567,6 +1699,9 @@ module katydid_tb;
     case_begin("R6_commit_refreshes_use_forwarded_words");
     commits_on_forwarded_words(3);
     commits_on_forwarded_words(0);
+
+    case_begin("book_reads_in_round_robin_order");
+    book_read_order();
     idle(12);
   endtask
 
@@ -1595,6 +1730,70 @@ module katydid_tb;
         send(book_change(tested[t] + rows[r], 1'b1, random_range(0, 15), model.book_word[tested[t] + rows[r]]));
         expect_hit();
       end
+  endtask
+
+  // Book read order. Each slice under test gets one refresh that waits for a book read, while READs
+  // of the book keep the macro busy. Single free cycles then let the requests through one at a time,
+  // BOOK_HOLD cycles apart, so a refresh served in one free cycle has completed by the next. The
+  // version READ that makes each free cycle therefore shows whether the slice expected in the turn
+  // before was served then.
+  localparam int BOOK_HOLD = 40;
+
+  function automatic string order_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  task automatic hold_book(int cycles);
+    repeat (cycles) send(read_change(random_range(0, 255), TARGET_BOOK, random_range(0, 1), 0));
+  endtask
+
+  task automatic serve_round(int row, int spare_row, int slices[$], int expected[$]);
+    longint probes[$];
+    logic [63:0] word;
+    logic [255:0] params;
+    wait_quiet();
+
+    // Four BOOKs on unconfigured rows push each tested row out of its slice's buffer.
+    foreach (slices[i]) send(book_change(slices[i] * 64 + row, 1'b0, 0, random_book()));
+    for (int spare = 0; spare < 4; spare++)
+      foreach (slices[i]) send(book_change(slices[i] * 64 + spare_row + spare, 1'b0, 0, random_book()));
+    params = random_params();
+    for (int quarter = 0; quarter < 4; quarter++)
+      foreach (slices[i]) send(param_change(slices[i] * 64 + row, quarter, params[64*quarter +: 64]));
+    hold_book(BOOK_HOLD);
+
+    foreach (expected[k]) begin
+      send(read_change(expected[k == 0 ? 0 : k - 1] * 64 + row, TARGET_VERSION, 0, 0));
+      probes.push_back(sent_edge);
+      hold_book(BOOK_HOLD);
+    end
+    send(read_change(expected[expected.size() - 1] * 64 + row, TARGET_VERSION, 0, 0));
+    probes.push_back(sent_edge);
+    wait_beat(probes[probes.size() - 1]);
+
+    word = observed[probes[0]][127:64];
+    if (word[16] !== 1'b1 || word[12] !== 1'b1)
+      fail($sformatf("test setup: the refresh of instrument %0d is not waiting for its book read (version word %016h)",
+                     expected[0] * 64 + row, word));
+    for (int k = 1; k < probes.size(); k++) begin
+      word = observed[probes[k]][127:64];
+      if (word[16] !== 1'b0 || word[12] !== 1'b0)
+        fail($sformatf("book read of slice %0d was not served in turn %0d of the order%s (version word %016h of instrument %0d)",
+                       expected[k - 1], k, order_text(expected), word, expected[k - 1] * 64 + row));
+    end
+  endtask
+
+  // The first round follows a core reset, so the turn starts at slice 0. Slice 1 alone then moves
+  // the turn on, and the last round must start after it.
+  task automatic book_read_order();
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    serve_round(9, 40, '{0, 1, 2, 3}, '{0, 1, 2, 3});
+    serve_round(11, 44, '{1}, '{1});
+    serve_round(13, 48, '{3, 2, 1, 0}, '{2, 3, 0, 1});
   endtask
 
   task automatic test_reset_core();
