@@ -143,27 +143,50 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level: the slice to GDS and its views, the top on them to GDS,
-# then a whole sign-off run of each level, slice first, and the project's own checks.
-# Every run goes ahead, so that one failure does not hide the next.
+# Full rebuild and sign-off of every level of both revisions: the base slice to GDS and its views,
+# the base top on them, then the final revision's slice in the base's floorplan and the top's ECO,
+# then a whole sign-off run of each configuration, slices first, and the project's own checks on each
+# revision. Every run goes ahead, so that one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_LEVELS := pcu_slice katydid_pcu
+SIGNOFF_CPUS ?= 0-14
+SIGNOFF_LEVELS := pcu_slice katydid_pcu pcu_slice_final katydid_pcu_final
 
 # The project's own checks read the routed netlists and the parasitics that sign-off extracted.
 FINAL_CHECK_INPUTS := CHECK_SLICE_NETLIST=$(SLICE_DIR)/6_final.v CHECK_TOP_NETLIST=$(TOP_DIR)/6_final.v \
   CHECK_SLICE_SPEF=build/signoff/pcu_slice/parasitics/CORNER.spef \
   CHECK_TOP_SPEF=build/signoff/katydid_pcu/parasitics/CORNER.spef
 
+FINAL_REVISION_CHECK_INPUTS := CHECK_DIR=build/checks/final \
+  CHECK_SLICE_NETLIST=$(FINAL_SLICE_DIR)/6_final.v CHECK_TOP_NETLIST=$(FINAL_TOP_DIR)/6_final.v \
+  CHECK_SLICE_SPEF=build/signoff/pcu_slice_final/parasitics/CORNER.spef \
+  CHECK_TOP_SPEF=build/signoff/katydid_pcu_final/parasitics/CORNER.spef \
+  CHECK_SLICE_REPORT=build/signoff/pcu_slice_final/report.json \
+  CHECK_TOP_REPORT=build/signoff/katydid_pcu_final/report.json \
+  CHECK_SLICE_LEF=$(FINAL_SLICE_DIR)/pcu_slice.lef \
+  CHECK_SLICE_FLOORPLAN=check-floorplan-final \
+  CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final.log \
+  CHECK_PACKAGE=$(FINAL_SRC)/rtl/pcu_pkg.sv \
+  CHECK_TOP_RTL="$(patsubst rtl/%,$(FINAL_SRC)/rtl/%,$(TOP_RTL))"
+
 signoff:
 	$(MAKE) --no-print-directory gds-slice slice-views
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory gds-top top-views
+	$(MAKE) --no-print-directory final-src
+	$(MAKE) --no-print-directory gds-slice-final slice-views-final
+	$(MAKE) --no-print-directory gds-top-final top-views-final
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "=== signoff run signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
+	echo "=== own checks, base revision"; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	echo "=== own checks, final revision"; \
+	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS) || failed="$$failed own-checks-final"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every configuration and check passed"
 
 FORCE:

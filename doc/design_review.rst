@@ -3,7 +3,8 @@ Katydid-PCU design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows R1 to R8 are the faults that review could show, and rows R9 to R13 come from a second
-review. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+review. Rows R14 to R24 come from a review of the final revision's plan that read only the
+requirements and the specification. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -110,3 +111,80 @@ top-level testbench unless stated otherwise.
      - Each ``BOOK`` gives exactly one beat. Move valid 0 gives ``NO_DECISION`` with reason no move,
        and the change still writes the book and bumps the version.
      - beats
+   * - R14
+     - The specification gave no budget for the enumerator, so nothing showed that 18 lanes with the
+       operands fanned out to each still meet 0.943 ns, nor what may change if they do not.
+     - high
+     - A budget of the product stage for 18 lanes (233 ps of margin) and the order of fixes that keep
+       outline and pins: ECO repair, then a register ahead of the adder tree as an RTL patch.
+     - final revision's trial layout (runs/final_trial.rst), final slice sign-off
+   * - R15
+     - "About 55%" cannot pass or fail, and 4.4% more cells predict about 53%, not 55%.
+     - medium
+     - The specification gives the synthesized areas (1,693 and 1,771 um2) and a band. The floorplan
+       check holds the placed final slice to 50 to 57%, and the final's sign-off to 53 to 62% routed.
+     - make check-floorplan-final, final slice sign-off (goal slice_utilization_pct)
+   * - R16
+     - The specification alone did not show that bits ``[143:128]`` of the parameter word were free
+       and already stored in the base.
+     - medium
+     - The interface document lists ``w[16]`` and ``w[17]`` at ``[135:128]`` and ``[143:136]`` in both
+       revisions, stored and read back by the base. The specification now names the bits too.
+     - config (every quarter written and read back), both revisions' benches
+   * - R17
+     - A base part and a final part read back the same parameter word, but the base ignores ``w[16]``
+       and ``w[17]``, and software cannot tell the parts apart.
+     - medium
+     - Software must configure ``w[16] = w[17] = 0`` on a base part, and a final part with both
+       weights 0 gives exactly the base's decisions. The integration notes state the rule. No
+       revision register was added, because the top and the interface are frozen.
+     - last_print case of the params run, on both revisions
+   * - R18
+     - Tests of 18 terms could miss a wrong sign of ``f[16]``, a field off by one in ``f[17]``
+       (``Tr[12:6]`` for ``Tr[13:7]``) or a missing lane, because the squash hides small errors.
+     - medium
+     - The reference model takes the term count and computes the features from the interface
+       document. Random parameter and book words fill all 18 weights and all 80 snapshot bits, and a
+       directed case drives each aggressor code and each bit of ``Tr`` alone with a full weight.
+     - random runs and the last_print case on the final revision, the final's mutants
+   * - R19
+     - ``f[16]`` and ``f[17]`` are the same for every candidate, which the plan did not say.
+     - low
+     - The specification states that both terms describe the instrument's last print and move all
+       its scores alike against the thresholds.
+     - last_print case (side 0 and side 1 candidates of one print)
+   * - R20
+     - The IR split is judged again on the final, with no measured base figures in the plan and no
+       stated way out if the top's drop grows past 1.5%.
+     - medium
+     - The final's workload keeps every enumerator busy. Any margin comes from the top's M7 straps
+       and M8 and M9 mesh, since the slice grid carries the slice's pins and cannot change.
+     - final revision's sign-off at both levels (ir), check-targets (drop split)
+   * - R21
+     - The top's ECO was to change "only what timing needs" while its netlist "does not change", and
+       the rebuilt slice tree moves the latency that the top was balanced against.
+     - medium
+     - The top's ECO may add buffers and resize cells where the final views make a path fail, and
+       none otherwise. Sign-off judges port-register skew at both levels, and the top's ``[frozen]``
+       table keeps its logic and placement.
+     - final top sign-off (slack, clocks, frozen), flat timing of the final revision
+   * - R22
+     - At least 500 candidates per 1,000 cycles passes at half rate, and the 40-cycle refresh bound
+       was not among the final's targets.
+     - low
+     - The targets name the base's 643 and latency 9 as the expected figures, and the refresh bound
+       is a bench assertion in every run.
+     - workload (figure bench_candidates_per_kcycle), refresh
+   * - R23
+     - "Pins, pin order and outline" left out the pin layers and shapes, the SRAM places, the grid and
+       the slice's abstract.
+     - low
+     - ``[frozen]`` compares pin shapes, pin order, die and core. The slice floorplan stops unless the
+       SRAMs and the supply wires equal the base's, and the final slice's LEF must equal the base's.
+     - final slice sign-off (frozen), make check-final-abstract, the final floorplan's grid digest
+   * - R24
+     - The final slice's chains are stitched again and change length, while the top's bits must stay.
+     - low
+     - The stitching keeps bits ``4n`` to ``4n + 3`` per slice, and the scan shift check runs on the
+       final netlists too.
+     - make scan-shift-slice and scan-shift-top on the final revision's routed netlists

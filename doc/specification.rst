@@ -54,19 +54,21 @@ The design has two levels. The slice is hardened once and placed four times from
    * - Level
      - Module and instances
      - Contents
-     - Cells, base (final)
+     - Cells at synthesis, base (final)
    * - top
      - ``katydid_pcu``
      - change input and decode, book snapshot, order templates, snapshot bus, time-of-day crossing,
        answer merge, decision formatter, trading enable, template-valid bits
-     - 13,000 (14,000)
+     - 4,248 (4,248)
    * - slice
      - ``pcu_slice``, as ``u_slice0`` to ``u_slice3``
      - versions and per-instrument state, four decision macros, parameter macro and staging, refresh
        sweep, enumerator
-     - 24,000 (26,000) each
+     - 10,765 (11,242) each
 
-The chip is about 109,000 cells in the base revision and 118,000 in the final one. Each slice port is
+The plan's estimate was about 109,000 cells in the base revision and 118,000 in the final one. At
+synthesis the chip has about 47,300 cells in the base and 49,200 in the final revision, before scan,
+clock trees and repair (see Sizes). Each slice port is
 registered on both sides of the boundary.
 
 Clocks and modes
@@ -382,6 +384,29 @@ With a free port, a refresh must complete within 40 cycles of the change that ma
 of those cycles, which leaves 8 for the bump, the pick, the parameter read, the enumerator stages and the
 last write. At 16 lanes 24 cycles are left.
 
+Refresh and book read order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface leaves the order of refreshes within a slice and of book reads between slices free.
+The RTL fixes both as follows.
+
+When its sweep is free, a slice picks an eligible instrument whose book word is on hand. The word in
+the snapshot port register comes first, and then the four buffer entries in the order of their
+numbers. Entries are numbered 0 to 3 in the order in which they are first filled after a reset, and
+an entry that is replaced keeps its number. When no eligible instrument has its word on hand, the
+sweep takes the first eligible row above the row it picked last, and wraps round to the lowest
+eligible row when there is none above. For example, after a refresh of row 30 with rows 5 and 50
+eligible, row 50 goes first, and after a refresh of row 55 with rows 8 and 20 eligible, row 8 goes
+first. The pointer to the last pick is reset to row 63, so the first search after a reset starts at
+row 0. Only one change reaches a slice per cycle and the sweep is idle after a reset. The first pick
+after a reset therefore always has exactly one eligible row to choose from.
+
+The top holds the newest snapshot request of each slice. In a cycle in which no change uses the
+book, it serves the first slice that has a request, counting from the slice after the one served
+last and wrapping round from slice 3 to slice 0. After a core reset the count starts at slice 0.
+With requests open in all four slices after a reset, they are served in the order 0, 1, 2, 3, and
+after slice 1 has been served alone, the order is 2, 3, 0, 1.
+
 Time of day
 -----------
 
@@ -420,12 +445,11 @@ The dot product has ``TERMS`` terms on ``MAC_LANES`` INT8 multiply lanes, so a c
 extra terms (aggressor side and traded size of the last print) come from fields that the book word
 already stores.
 
-``MAC_LANES`` is the parameter that sizes the slice. It is planned at 16, one candidate per cycle, and 8
-is allowed, one candidate every two cycles and a 32-cycle refresh. It is set after the first synthesis to
-the value that brings the slice nearest 24,000 cells. The final revision sets ``TERMS`` to 18 and the
-lanes to match (18, or 9 if the base uses 8), for about 8% more cells. The operands fan out to all
-lanes, and the final revision adds its logic there with no new area, so that fan-out is watched in the
-first synthesis.
+``MAC_LANES`` is the parameter that sizes the slice. 8 lanes (a candidate every two cycles and a
+32-cycle refresh) and 16 lanes (a candidate every cycle) are both allowed. The first synthesis gave
+9,417 cells with 8 lanes and 10,765 with 16, both far below the plan's 24,000, so ``MAC_LANES`` is set to
+``TERMS``, its largest value. The final revision sets both to 18. The operands fan out to all lanes, and
+that fan-out is watched in synthesis.
 
 Floorplan
 ---------
@@ -455,35 +479,31 @@ Sizes
 ~~~~~
 
 Utilization is standard-cell area, taps included, over core area less macro area. It is measured by our
-script on the placed base design. The slice footprint below is a first estimate and will be
-replaced by the measured average cell area after the first synthesis. The outline is fixed at RTL freeze
-from the base netlist.
+script on the placed base design.
 
-.. list-table:: Slice footprint, first estimate
+The plan sized the slice for 24,000 cells and the top for 13,000, an estimate made before any
+synthesis. With ``MAC_LANES`` at its largest value, one lane per model term, the base slice synthesizes
+to 10,765 cells and the top to 4,248, so the planned counts were corrected to the measured ones. No logic
+was added to reach the estimate. The outline was then sized from the measured slice at 51% and frozen
+with the RTL at commit 34136b0.
+
+.. list-table:: Frozen outline
    :header-rows: 1
 
-   * - Step
-     - Value
-   * - cells, base
-     - 24,000
-   * - average cell area, taps included (assumed, about 12 sites of a 0.27 um row)
-     - 0.175 um2
-   * - standard-cell area
-     - 4,200 um2
-   * - area for cells at 51% (4,200 / 0.51)
-     - 8,235 um2
-   * - plus macro area
-     - 4,365 um2
-   * - core area
-     - 12,600 um2
-   * - side of a square slice
-     - 112.2 um, taken as 112 x 112 um
+   * - Level
+     - Die
+     - Core
+   * - slice
+     - 89.856 x 98.280 um
+     - 87.696 x 96.120 um, 1.08 um inside the die
+   * - top
+     - 294.912 x 212.136 um less the northeast notch of 92.736 x 105.576 um (52,771 um2)
+     - 2.16 um inside the die, snapped to whole sites and rows
 
-The final revision's 26,000 cells give 4,550 um2 in the same 8,235 um2, which is 55%. With 112 um slots
-and 10 um channels the bounding box is about 3 x 112 + 2 x 10 = 356 um wide and 2 x 112 + 10 = 234 um
-high, and the notch about 112 x 117 um. The top slot is 132 um wide, so the top's 13,000 cells
-(2,275 um2 at the same average) fill about 18% of the slot less its macros, which leaves room for the
-repeaters of the merge and dispatch nets.
+Both outlines are set in the flow's settings, and the floorplans stop on any other. The placed base
+slice fills 50.6% of its free core. The final revision's slice synthesizes to 11,242 cells (4.4% more)
+and is laid out in the same outline. The channels between partitions are 9.792 um across and 9.816 um
+up.
 
 Placement
 ~~~~~~~~~
@@ -635,6 +655,40 @@ The version read and bump of edge 4 (a 64-to-1 select and a 12-bit increment) sh
 point and is of similar depth. The slice's port budgets give each side of the boundary about half the
 period, about 470 ps.
 
+The enumerator's longest stage is the product stage: the weight and feature registers fan out to every
+lane, and each lane's 8 x 8 multiply ends in a register. The adder tree has a stage of its own, and
+with 3:2 compressors 16 and 18 inputs both need six levels, so the final revision's two lanes add fan-out
+but no adder level. The budget below is for 18 lanes.
+
+.. list-table:: Enumerator product stage, 18 lanes (ps)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - 28
+   * - OCV, 5% of the period
+     - 47
+   * - weight register clock to output
+     - 70
+   * - operand fan-out to 18 lanes, buffered, about 40 um
+     - 120
+   * - 8 x 8 signed multiply, about 14 gates
+     - 420
+   * - product register setup
+     - 25
+   * - margin
+     - 233
+
+Synthesis met the period on the final slice with 3 ps to spare by its own estimate, and the final
+revision's trial layout gave +36.4 ps at placement and +31.1 ps after routing at SS (runs/final_trial.rst).
+Should a later final netlist miss, the fixes that keep outline and pins come in this order: repair and
+sizing in the ECO, then a register between the products and the adder tree as an RTL patch in
+``eco/``, which costs one of the 24 spare cycles of the 40-cycle refresh. Nine lanes (two beats a
+candidate, 32 cycles a refresh) would also keep the outline but halve the throughput.
+
 The merge path from edge 6 to edge 7 carries the longest wire of the top. S2's port group is about
 240 um from the notch corner, which at 1.5 ps per um takes 360 ps of the cycle, so the merge register
 and its repeaters are placed at the corner and nowhere else.
@@ -714,12 +768,116 @@ synchronizer.
 Revisions
 ---------
 
-The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, is a
-patch in ``eco/`` that make applies to a copy of the frozen RTL and tests, so the frozen RTL and scripts
-stay as they are and still rebuild the base. The final revision is laid out again in the base's outline
-and pins at about 55% utilization in the slices. It has separate sign-off configurations with the same
-limits, a ``[frozen]`` table on outline and pins, and targets of its own. It is done when it passes at all
-levels and a comparison of outline and pins against the base shows no difference.
+The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, goes
+to production. Both are delivered signed off in the same outline and pins.
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision adds two trade-flow terms from the last print of the book word. Nothing else in the
+function changes.
+
+.. list-table:: Added terms
+   :header-rows: 1
+
+   * - Term
+     - Feature
+     - Book word field
+     - Weight in the parameter word
+   * - ``f[16]``
+     - 32 for aggressor 1, -32 for aggressor 2, else 0
+     - ``[65:64]``, aggressor side
+     - ``w[16]``, bits ``[135:128]``
+   * - ``f[17]``
+     - ``Tr[13:7]``, 0 to 127
+     - ``[79:66]``, traded size ``Tr``
+     - ``w[17]``, bits ``[143:136]``
+
+Both terms describe the instrument's last print, not the candidate, so they are the same for all 16
+candidates of a refresh. They move every score of the instrument alike, towards buy or sell, against
+the instrument's thresholds. Aggressor codes follow the change bus: 1 is a buy aggressor, 2 a sell
+aggressor, and 0 and 3 give no term. ``Tr[13:7]`` is book word bits ``[79:73]``.
+
+Both fields already arrive in the ``BOOK`` snapshot and are stored in the book word and the slices'
+forward buffers by the base revision. Both weights are already stored and read back there too, so
+configuration and read-back of the new weights work the same in both revisions and the parameter
+word keeps its layout. A base part ignores ``w[16]`` and ``w[17]``, and nothing in the PCU tells the
+revisions apart, so software must configure ``w[16] = w[17] = 0`` on a base part. A final part with
+both weights 0 gives exactly the base's decisions. The sum of 18 products of at
+most 128 x 128 stays within 2^19, so the 20-bit accumulator, the shift, the squash and the decision
+word are unchanged.
+
+``TERMS`` and ``MAC_LANES`` both become 18 (one lane per term), so a candidate still takes one cycle,
+the refresh still takes 16 cycles plus the pipeline, and throughput and lookup latency stay those of
+the base. The RTL change is the package constant alone, because the feature unit already computes
+``f[16]`` and ``f[17]`` and the enumerator is sized by ``TERMS`` and ``MAC_LANES``. The change stays
+inside the slice. The top passes the parameter and book words through unchanged, so its RTL and netlist
+do not change.
+
+.. list-table:: What changes at each level
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - RTL
+     - ``TERMS = MAC_LANES = 18``
+     - none
+   * - netlist
+     - two more multiply lanes, an 18-input adder tree, the last-print features
+     - none
+   * - outline, pins, pin order
+     - kept
+     - kept
+   * - SRAMs and their places, grid, taps
+     - kept
+     - kept
+   * - standard cells
+     - placed and routed again in the kept floorplan
+     - buffers and sizing where the new slice views make a path fail, none otherwise
+   * - timing views
+     - new
+     - new, from the final slices
+
+The patch to the RTL and to the testbench sits in ``eco/``. Make applies it to a copy of the frozen
+sources, so the base keeps building from the same files. The slice's ECO starts from the base's routed
+database. It keeps the die, the core, the pins with their shapes and order, the SRAMs in their places,
+the taps and the power grid, and places and routes the new netlist's standard cells inside them. The
+top's ECO starts from the base's routed top, reads the final slice's views and repairs only the paths
+that the new views make fail, with incremental routing of the nets it touches. Each level has its own
+sign-off configuration for the final revision, with the same limits, a ``[frozen]`` table that
+compares pin shapes, pin order and the outline (die and core) with the base's routed database, and its
+own targets. Our own checks add what that table does not cover: the slice floorplan stops unless the
+SRAMs stand in the base's places and the rebuilt grid has the base's supply wires exactly, and the
+final slice's abstract must equal the base's (size, pins and obstructions), so that the top's routing
+over and around the slices stays valid. The slice's clock tree is built again, so its insertion
+delay moves. The top's ECO times the port registers on the final views, and sign-off judges their
+skew at both levels.
+
+.. list-table:: Targets of the final revision
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - slice utilization in the base's outline
+     - about 55%, at most 57% by the floorplan check
+   * - candidates per 1,000 cycles of the chip, sustained workload
+     - at least 500 (the base gives 643)
+   * - lookup latency
+     - at most 11 cycles (the base gives 9)
+   * - refresh time per outstanding refresh
+     - at most 40 cycles, a bench assertion
+   * - static IR drop, slice and top
+     - 0.5% and 1.5%, as in the base
+
+The cells grow by 4.4% and their area by 4.6% at synthesis (1,693 to 1,771 um2), less than the 8%
+that the plan assumed, so the slice is expected at about 53% rather than 55%.
+
+The slices' power rises with the two lanes, and the top's mesh carries four times that rise. The IR
+split is judged again on the final revision's activity from its own sustained workload, in which every
+enumerator refreshes back to back while lookups arrive every cycle. The slice grid cannot change, since
+its straps carry the slice's supply pins, so any margin that the final revision needs is found in the
+top's M7 straps and M8 and M9 mesh, which change neither pins nor outline.
 
 Protocol models
 ---------------

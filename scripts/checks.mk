@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_CPUS ?= 3-6
 CHECK_THREADS ?= 4
 CHECK_PIN := taskset -c $(CHECK_CPUS)
@@ -23,6 +23,16 @@ $(error CHECK_SLICE_SPEF and CHECK_TOP_SPEF must be given together)
 endif
 
 SIGNOFF_DIR := build/signoff
+CHECK_SLICE_REPORT ?= $(SIGNOFF_DIR)/pcu_slice/report.json
+CHECK_TOP_REPORT ?= $(SIGNOFF_DIR)/katydid_pcu/report.json
+
+# The revision's sources: the final revision's checks read the patched copy
+CHECK_TOP_RTL ?= $(TOP_RTL)
+CHECK_PACKAGE ?= rtl/pcu_pkg.sv
+
+# Floorplan checks whose logs give the utilization, by level
+CHECK_SLICE_FLOORPLAN ?= check-floorplan-slice
+CHECK_SLICE_FLOORPLAN_LOG ?= $(PNR_DIR)/logs/check_floorplan_pcu_slice.log
 CHECK_LEVEL_DEFS := pcu_slice=$(CHECK_SLICE_DEF) katydid_pcu=$(CHECK_TOP_DEF)
 
 .PHONY: own-checks scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist flat-timing check-targets
@@ -78,7 +88,7 @@ define shift_run
 	@python3 scripts/scan_chains.py $(2) $(3) -o $(CHECK_DIR)/$(1)/chains.svh > $(CHECK_DIR)/$(1)/chains.log 2>&1 \
 	  || { cat $(CHECK_DIR)/$(1)/chains.log; exit 1; }
 	@grep -h '^chains:' $(CHECK_DIR)/$(1)/chains.log
-	@printf '%s\n' rtl/pcu_pkg.sv $(CHECK_CELLS) $(MACRO_MODELS) $(3) tb/scan_shift_tb.sv > $(CHECK_DIR)/$(1)/files.f
+	@printf '%s\n' $(CHECK_PACKAGE) $(CHECK_CELLS) $(MACRO_MODELS) $(3) tb/scan_shift_tb.sv > $(CHECK_DIR)/$(1)/files.f
 	@status=0; \
 	$(CHECK_PIN) $(call simulate,$(CHECK_DIR)/$(1)/sim.log,$(CHECK_DIR)/$(1)/files.f,scan_shift_tb,$(4),$(CHECK_DIR)/$(1),gates) \
 	  || status=$$?; \
@@ -103,13 +113,13 @@ define reset_run
 endef
 
 reset-x-rtl: $(CHECK_CELLS)
-	$(if $(TOP_RTL),,$(error designs/katydid_pcu.json gives no RTL files))
-	@echo "reset unknowns: RTL of katydid_pcu"
-	$(call reset_run,reset_rtl,$(TOP_RTL) $(CHECK_CELLS) $(MACRO_MODELS),)
+	$(if $(CHECK_TOP_RTL),,$(error designs/katydid_pcu.json gives no RTL files))
+	@echo "reset unknowns: RTL of katydid_pcu from $(firstword $(CHECK_TOP_RTL))"
+	$(call reset_run,reset_rtl,$(CHECK_TOP_RTL) $(CHECK_CELLS) $(MACRO_MODELS),)
 
 reset-x-netlist: $(CHECK_CELLS)
 	@echo "reset unknowns: $(CHECK_TOP_NETLIST) with $(CHECK_SLICE_NETLIST)"
-	$(call reset_run,reset_netlist,rtl/pcu_pkg.sv $(CHECK_CELLS) $(MACRO_MODELS) $(CHECK_SLICE_NETLIST) \
+	$(call reset_run,reset_netlist,$(CHECK_PACKAGE) $(CHECK_CELLS) $(MACRO_MODELS) $(CHECK_SLICE_NETLIST) \
 	  $(CHECK_TOP_NETLIST),gates)
 
 # Flat timing: setup at SS and hold at FF, in both modes, one session each
@@ -147,11 +157,11 @@ flat-timing:
 # Utilization, from the floorplan check of the placed levels, and the other targets
 check-targets:
 	@mkdir -p $(CHECK_DIR)
-	@rm -f $(PNR_DIR)/logs/check_floorplan_pcu_slice.log $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log
-	@$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top > $(CHECK_DIR)/floorplan.log 2>&1 || true
+	@rm -f $(CHECK_SLICE_FLOORPLAN_LOG) $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log
+	@$(MAKE) --no-print-directory $(CHECK_SLICE_FLOORPLAN) check-floorplan-top > $(CHECK_DIR)/floorplan.log 2>&1 || true
 	@python3 scripts/check_targets.py \
-	  --floorplan-log pcu_slice $(PNR_DIR)/logs/check_floorplan_pcu_slice.log \
+	  --floorplan-log pcu_slice $(CHECK_SLICE_FLOORPLAN_LOG) \
 	  --floorplan-log katydid_pcu $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log \
 	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --top-def $(CHECK_TOP_DEF) --slice-lef $(CHECK_SLICE_LEF) \
-	  --slice-report $(SIGNOFF_DIR)/pcu_slice/report.json --top-report $(SIGNOFF_DIR)/katydid_pcu/report.json
+	  --slice-report $(CHECK_SLICE_REPORT) --top-report $(CHECK_TOP_REPORT)

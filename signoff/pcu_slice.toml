@@ -23,6 +23,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The top never reads some answer bits (a stale bit on a lookup that it drops, for example), so a
+# bench of the slice alone checks its answer port against the interface document's slice ports.
+[[extra_bench]]
+top = "pcu_slice_tb"
+files = ["tb/pcu_ref_model.sv", "tb/pcu_answer_check.sv", "tb/pcu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [power]
 workload = "test=workload"
 from_ns = "sustained_start_ns"

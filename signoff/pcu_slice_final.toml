@@ -23,6 +23,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The top never reads some answer bits, so a bench of the slice alone checks its answer port.
+[[extra_bench]]
+top = "pcu_slice_tb"
+files = ["build/final/src/tb/pcu_ref_model.sv", "build/final/src/tb/pcu_answer_check.sv", "build/final/src/tb/pcu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [power]
 workload = "test=workload"
 from_ns = "sustained_start_ns"

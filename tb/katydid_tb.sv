@@ -1035,10 +1035,10 @@ module katydid_tb;
         plan_book(4, a, 1'b0, 0);
         plan_quarter(5, a, 3, first_word);
         for (int cycle = 9; cycle <= 12; cycle++) plan_book(cycle + shift, a, 1'b0, 0);
-        plan_book(13 + shift, a, 1'b1, 0);
+        plan_book(13 + shift, a, 1'b1, 1);
       end
       4: begin
-        name = "A_port_register_rule";
+        name = "port_register_first";
         plan_quarter(0, a, 0, first_word);
         plan_book(1, a, 1'b1, 1);
         plan_quarter(2, a, 1, first_word);
@@ -1178,7 +1178,7 @@ module katydid_tb;
     send(book_change(instrument, 1'b1, 14, model.book_word[instrument]));
     expect_label("hit_order");
 
-    case_begin("A_port_register_rule");
+    case_begin("A_port_register_first");
     for (int gap = 1; gap <= 3; gap++) begin
       instrument = 40 + gap;
       configure(instrument, action_params(1, 60, 16'd9, 0), make_template(16'hffff, 1, 1, 1));
