@@ -734,6 +734,43 @@ top's drop to the slice pins plus the slice's drop to the cell. The slice gets 0
 The top's mesh carries the current of the whole chip over the longest distance, while a slice's grid is
 short and local.
 
+Bump map
+~~~~~~~~
+
+The top is fed from the chip's bump array, and the block assumes the following bumps over its
+outline. Each rail has bumps on a 50 um pitch, and each bump is a 16 um square pad that joins the
+top's M9 straps of its own rail where they lie wholly under the pad. The bumps stand in five
+columns 49.824 um apart, from x = 47.808 um, so that a column runs over the middle of every slice,
+where the slice's current enters the top's grid. VDD bumps are in rows at y = 20, 70, 120 and
+170 um, and VSS bumps in rows 25 um north of them, at 45, 95, 145 and 195 um, both measured from the
+die's lower-left corner. No pad lies over the notch, which leaves 16 bumps on each rail. The M9
+straps are laid at an eighth of the column step, so that every pad in these columns lands on two
+straps of its rail. A chip that places the block at another phase of its bump array must have
+the top's static drop checked again.
+
+With these bumps and the power of the sustained workload (183 mW, 163 mW of it in the four slices),
+sign-off gives the following static drop at the top. The slice's own 0.47% comes on top of it, and
+both rails stay within the 2% that the levels share.
+
+.. list-table:: Static drop at the top (1.5% allowed)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst node
+   * - VDD
+     - 6.08 mV (0.87%)
+     - supply pins of ``u_slice3``
+   * - VSS
+     - 6.56 mV (0.94%)
+     - supply pins of ``u_slice2``
+
+VSS stays the higher rail because its rows fall at the middle and at the north edge of the south
+slices, while the VDD rows fall nearer their quarter points, and the south half also carries the
+top's own logic and both of its SRAMs. The M8 straps make up for part of this, because they lie
+0.068 um from the VSS pins of the south slices and 0.26 um from their VDD pins. The figures rest on
+the SRAM power in the table above, so they are estimates to that extent.
+
 Clocking and scan
 -----------------
 

@@ -118,15 +118,26 @@ set katydid_pcu(clock_layers) M4-M7
 set katydid_pcu(supply_pin_layer) M9
 set katydid_pcu(bump_pitch) 50.0
 
-# The M8 and M9 mesh. Sign-off gives both layers 0.4 ohm a square, so straps
-# of 1.6 um on a 25 um pitch dropped 6.9% under 183 mW. Straps of the widest
-# 2 um at the 1 um that wide metal must keep, one VDD and one VSS every 6 um,
-# cover two thirds of both layers.
-set katydid_pcu(mesh_width) 2.0
-set katydid_pcu(mesh_spacing) 1.0
-set katydid_pcu(mesh_pitch) 6.0
-set katydid_pcu(mesh_offset) 2.0
-set katydid_pcu(mesh_via_cuts) 6
+# M8 and M9 mesh. Sign-off gives both layers 0.4 ohm a square, and the bumps
+# (16 um pads, 50 um pitch for each rail) feed M9 alone.
+#
+# M8 follows the rows of slice supply pins at their 5.4 um pitch, 1.7 um wide
+# so that a VDD and a VSS strap keep the 1 um that wide metal needs. A pin's
+# current climbs M7 from the pin to its rail's strap, and 0.1 um more of that
+# climb raised a slice's drop by 0.15 to 0.5 mV. The phase leaves VSS straps
+# 0.068 um and VDD straps 0.26 um from their pins in the south slices, whose
+# VSS bumps lie the farther from the pins. The north slices sit 20 pitches and
+# 0.096 um higher, so both rails stand 0.164 um clear there.
+set katydid_pcu(m8_width) 1.7
+set katydid_pcu(m8_pitch) 5.4
+set katydid_pcu(m8_offset) 1.251
+
+# M9 is laid at an eighth of the bump column step (49.824 um), so that every
+# pad lands on two straps of its rail, and every slice middle has its VSS
+# strap 1.557 um to the west and its VDD strap 1.557 um to the east.
+set katydid_pcu(m9_width) 2.0
+set katydid_pcu(m9_pitch) 6.228
+set katydid_pcu(m9_offset) 3.609
 
 # M7 straps land on the slices' M6 pins. Sign-off draws a slice's current from
 # the middle of each pin, and 6 um of a 0.288 um pin there dropped 11 mV, so

@@ -48,7 +48,7 @@ resets and of the time of day.
    * - static IR drop, VDD / VSS
      - 1.36% / 1.45%, limit 1.5%
    * - lines, branches, mutants caught
-     - 99.3%, 99.2%, 96.7%
+     - 99.3%, 99.2%, 29 of 30 (96.7%) and 19 of 20 in control logic
 
 The slices are timed by their Liberty views, so paths inside a slice and the flat timing across
 the boundary are not in these figures. The SRAM paths and the SRAM power rest on typical views and

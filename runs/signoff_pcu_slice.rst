@@ -47,9 +47,12 @@ enumerator's product array for the RTL check.
    * - DRC markers judged, stock markers
      - 0, 23,413
    * - lines, branches, mutants caught
-     - 98.8%, 98.2%, 86.7%
+     - 98.8%, 98.8%, 29 of 30 (96.7%) and 20 of 20 in control logic
 
 The SRAM paths and the SRAM power rest on the macros' typical view and the specification's 4 and
 6 mW, so those figures are estimates. The IR drop of 0.47% is close to the slice's share of
 0.5%, and the SRAMs draw nine tenths of the current. DRC ran on 36 of the 90 windows that the deck
-draws. ``runs/signoff.csv`` holds this run's figures for the record check.
+draws. ``runs/signoff.csv`` holds this run's figures for the record check. An earlier version of this
+record gave 98.2% of branches and 86.7% of mutants (26 of 30), which were the figures of a
+mutants-only run made before the bench caught three survivors. The figures above are those of the
+whole run's ``report.json``.
