@@ -148,8 +148,14 @@ ci:
 # then a whole sign-off run of each configuration, slices first, and the project's own checks on each
 # revision. Every run goes ahead, so that one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--release applies the release bars to every configuration
+SIGNOFF_FLAGS ?=
 SIGNOFF_CPUS ?= 0-14
-SIGNOFF_LEVELS := pcu_slice katydid_pcu pcu_slice_final katydid_pcu_final
+# The two slices are judged side by side on half the cores each, and the tops one at a time,
+# since a top's run takes most of the memory.
+SIGNOFF_SLICE_JOBS ?= 7
+SIGNOFF_SLICE_CPUS ?= 0-6
+SIGNOFF_FINAL_SLICE_CPUS ?= 7-14
 
 # The project's own checks read the routed netlists and the parasitics that sign-off extracted.
 FINAL_CHECK_INPUTS := CHECK_SLICE_NETLIST=$(SLICE_DIR)/6_final.v CHECK_TOP_NETLIST=$(TOP_DIR)/6_final.v \
@@ -175,9 +181,17 @@ signoff:
 	$(MAKE) --no-print-directory gds-slice-final slice-views-final
 	$(MAKE) --no-print-directory gds-top-final top-views-final
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	echo "=== signoff run signoff/pcu_slice.toml and signoff/pcu_slice_final.toml, side by side"; \
+	taskset -c $(SIGNOFF_SLICE_CPUS) signoff run signoff/pcu_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_pcu_slice.log 2>&1 & base=$$!; \
+	taskset -c $(SIGNOFF_FINAL_SLICE_CPUS) signoff run signoff/pcu_slice_final.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_pcu_slice_final.log 2>&1 & final=$$!; \
+	wait $$base || failed="$$failed pcu_slice"; \
+	wait $$final || failed="$$failed pcu_slice_final"; \
+	cat build/signoff_pcu_slice.log build/signoff_pcu_slice_final.log; \
+	for level in katydid_pcu katydid_pcu_final; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
-	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \

@@ -49,8 +49,9 @@ top-level testbench unless stated otherwise.
        hits decisions 4,096 changes old.
      - high
      - Refreshes of one instrument do not overlap, a bump marks the refresh in flight, and a marked
-       refresh leaves cold set.
-     - refresh, protocol model (make model)
+       refresh leaves cold set. A wrap on the edge of a refresh's last decision write sets cold, and
+       the refresh does not clear it.
+     - refresh (cases wrap_on_the_last_write and sweep_pick_order), protocol model (make model)
    * - R6
      - With one book port and snapshot reads only in idle cycles, a full-rate feed spread over the
        slices leaves no cycle for a snapshot read, so no refresh completes and all lookups return stale.

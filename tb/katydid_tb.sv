@@ -1469,6 +1469,60 @@ module katydid_tb;
   endtask
 
 
+  // last-print stimulus
+  function automatic logic [255:0] print_params(int aggressor_weight, int traded_weight);
+    logic [255:0] params;
+    params = '0;
+    params[135:128] = 8'(aggressor_weight);
+    params[143:136] = 8'(traded_weight);
+    // Buy at score 0 and above and sell below it, so every lookup orders and its action is the score's sign.
+    params[151:144] = 8'sd0;
+    params[159:152] = -8'sd1;
+    params[183:168] = 16'(random_range(1, 500));
+    params[191:184] = 8'(random64());
+    params[255:192] = random64();
+    return params;
+  endfunction
+
+  function automatic logic [79:0] print_book(int aggressor, logic [13:0] traded);
+    logic [79:0] book;
+    book = random_book();
+    book[65:64] = 2'(aggressor);
+    book[79:66] = traded;
+    return book;
+  endfunction
+
+  // Refresh the instrument on this book, then look up one candidate against the same book.
+  task automatic print_lookup(int instrument, int candidate, logic [79:0] book);
+    send(book_change(instrument, 1'b0, 0, book));
+    wait_clean(instrument);
+    send(book_change(instrument, 1'b1, candidate, book));
+    expect_label("hit_order");
+  endtask
+
+  function automatic bit differs_from_base(int instrument, int candidate, logic [79:0] book);
+    logic [255:0] params;
+    params = model.param_word[instrument];
+    return decision_word(book, params, candidate, 12'd0, 16) != decision_word(book, params, candidate, 12'd0, model.terms);
+  endfunction
+
+  // Read back every candidate's decision without its tag, which each refresh changes.
+  task automatic print_readback(int instrument, logic [79:0] book, output logic [49:0] words[16]);
+    longint edges[16];
+    send(book_change(instrument, 1'b0, 0, book));
+    wait_clean(instrument);
+    for (int c = 0; c < 16; c++) begin
+      send(read_change(instrument, TARGET_DECISION, 0, c));
+      edges[c] = sent_taken ? sent_edge : -1;
+    end
+    wait_beat(sent_edge);
+    for (int c = 0; c < 16; c++) begin
+      if (!observed.exists(edges[c]))
+        fail($sformatf("test setup: no read-back beat for candidate %0d of instrument %0d", c, instrument));
+      words[c] = observed[edges[c]][113:64];
+    end
+  endtask
+
   task automatic test_params();
     logic [255:0] old_word, new_word, other_word;
     int first, second;
@@ -1599,6 +1653,66 @@ module katydid_tb;
         send(read_change(slice * 64 + row, TARGET_VERSION, 0, 0));
         send(read_change(slice * 64 + row, TARGET_DECISION, 0, random_range(0, 15)));
       end
+    end
+
+    case_begin("last_print");
+    begin
+      logic [79:0] book, bare_book;
+      logic [49:0] print_words[16], bare_words[16];
+      logic [255:0] params;
+      int differed, total, candidate;
+      differed = 0;
+      total = 0;
+
+      // aggressor codes
+      configure(first, print_params(127, 0), make_template(16'hffff, 1, 1, 1));
+      for (int aggressor = 0; aggressor < 4; aggressor++) begin
+        candidate = random_range(0, 15);
+        book = print_book(aggressor, 14'(random64()));
+        print_lookup(first, candidate, book);
+        differed += differs_from_base(first, candidate, book);
+        total++;
+      end
+
+      // one-hot traded size
+      write_params(first, print_params(0, 127));
+      for (int bit_index = 0; bit_index < 14; bit_index++) begin
+        candidate = random_range(0, 15);
+        book = print_book(random_range(0, 3), 14'd1 << bit_index);
+        print_lookup(first, candidate, book);
+        differed += differs_from_base(first, candidate, book);
+        total++;
+      end
+
+      $display("last_print: %0d of %0d decisions differ from a 16-term computation (TERMS %0d)",
+               differed, total, pcu_pkg::TERMS);
+      if (pcu_pkg::TERMS == 18 && differed == 0)
+        fail("last_print: no decision depends on w[16] or w[17]");
+
+      // zero last-print weights
+      for (int trial = 0; trial < 3; trial++) begin
+        params = random_params();
+        params[143:128] = '0;
+        params[151:144] = 8'sd0;
+        params[159:152] = -8'sd1;
+        write_params(first, params);
+        book = print_book(random_range(1, 3), 14'(random_range(1, 16383)));
+        bare_book = book;
+        bare_book[79:64] = '0;
+        print_readback(first, book, print_words);
+        print_readback(first, bare_book, bare_words);
+        for (int c = 0; c < 16; c++)
+          if (print_words[c] !== bare_words[c])
+            fail($sformatf("last_print: with w[16] = w[17] = 0, candidate %0d decides %013h on print %04h but %013h without it",
+                           c, print_words[c], book[79:64], bare_words[c]));
+      end
+
+      // bid and ask on one print
+      write_params(first, print_params(-90, 70));
+      book = print_book(2, 14'(random_range(4096, 16383)));
+      print_lookup(first, random_range(0, 7), book);
+      print_lookup(first, random_range(8, 15), book);
+      print_readback(first, book, print_words);
     end
     idle(12);
   endtask
