@@ -170,11 +170,65 @@ Runs
      - 0
      - 1,129.3 (8.6%)
      - `Top sign-off <signoff_katydid_pcu.rst>`_
+   * - slice-7
+     - ``pcu_slice``
+     - GDS, sign-off
+     - +46.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 2,238.4 (55.1%)
+     - `Scan outputs held <scan_hold.rst>`_
+   * - top-10
+     - ``katydid_pcu``
+     - GDS, sign-off
+     - +114.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 1,121.8 (8.5%)
+     - `Scan outputs held <scan_hold.rst>`_
+   * - top-11
+     - ``katydid_pcu``
+     - GDS, grid and IR
+     - +126.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 1,130.3 (8.6%)
+     - `Top static drop <top_ir.rst>`_
+   * - final-1
+     - ``pcu_slice``, final
+     - GDS, sign-off
+     - +38.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,331.6 (57.4%)
+     - `Final revision trial <final_trial.rst>`_
+   * - final-2
+     - ``katydid_pcu``, final
+     - routed ECO, GDS
+     - +114.5
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - 1,130.3 (8.6%)
+     - `Final revision trial <final_trial.rst>`_
 
 Cell area counts standard cells and taps, and the percentage is the utilization over the core less
 the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720 x 98.280 um). The
 top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
-52,771 um2 in all. Slice-6 and top-9 are the current flow. Top-4 to top-9 were laid out on views
+52,771 um2 in all. Slice-7 and top-11 are the base revision's current flow, and final-1 and final-2
+the final revision's. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
+views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
+IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
+those of top-11 and final-2 the flow's after extraction. Top-4 to top-9 were laid out on views
 of slice-5 or slice-6, whose abstract and pins are the same. The check of the placed design is
 recorded in `Floorplan check <check_floorplan.rst>`_. The enumerator's lane count was set from the first synthesis
 (`Multiply lanes <sizing.rst>`_).

@@ -115,9 +115,11 @@ sources.VSS = [
 
 # The top's RTL is the base's, so the final revision is an ECO on the base's
 # routed top with the final slice's views in the same places. Buffers and
-# resized cells may be added, and fill (FILLER_*) gives way to them.
+# resized cells may be added, and no cell of the base may move. The start
+# is the base's routed top before fill, because where the ECO finds nothing to
+# repair the final top's DEF equals the base's filled one byte for byte, and
+# sign-off refuses a start that is the final layout itself.
 [frozen]
-start = "build/katydid_pcu/6_final.def"
+start = "build/katydid_pcu/5_eco.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the top has no RTL change, and its outline, pins and placement are the base's, which the risk gate and the bumps were planned around; only fill may give way to repair cells"
+reason = "the top has no RTL change, and its outline, pins and placement are the base's, which the risk gate and the bumps were planned around"

@@ -1,0 +1,342 @@
+Katydid-PCU integration
+=======================
+
+Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7 for
+1.06 GHz. It holds four placements of the hardened slice ``pcu_slice`` (one GDS, placed as
+``u_slice0`` to ``u_slice3``) and 22 SRAM macros. There are two revisions in the same outline and
+pins. The base revision goes to the bring-up boards and the final revision to production.
+
+``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
+(``base`` or ``final``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
+GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
+the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
+a level are copies of one extraction, because the kit has a single RC rule set. The slice's views
+are needed with the top's, since the top's GDS and netlist instantiate the slice, and the views of
+one revision must be used together.
+
+Outline and pins
+----------------
+
+The outline was frozen with the RTL ("Katydid-PCU specification", section Sizes). The top is an L,
+a box of 294.912 x 212.136 um less a northeast notch of 92.736 x 105.576 um, with 52,771 um2 of die.
+The notch is left for the risk gate. The corners of the DIEAREA in the routed DEF are, in um,
+(0, 0), (0, 212.136), (202.176, 212.136), (202.176, 106.560), (294.912, 106.560) and (294.912, 0).
+The slice is a rectangle of 89.856 x 98.280 um.
+
+The pin tables (``LEVEL.pins.csv`` in each hand-off folder, written by ``scripts/pin_table.py``
+from the routed DEF) give every signal pin with its direction, layer, edge and centre. The edges of
+the top are named west, north, east and south on the bounding box, and notch west
+(x = 202.176 um, facing into the notch) and notch south (y = 106.560 um, facing north) for the
+notch's inner edges. Positions along an edge are measured from its south or west end. The
+summary below is taken from the base revision's tables.
+
+.. list-table:: Top pins (``build/handoff/base/katydid_pcu/katydid_pcu.pins.csv``)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``chg_valid``, ``chg_data``
+     - west
+     - M4, M6
+     - y 101.200 to 107.344, in the channel between ``u_slice2`` and ``u_slice0``
+   * - ``dec_data[127:64]``
+     - notch west
+     - M4
+     - y 108.540 to 114.588, 1.98 to 8.03 from the notch corner
+   * - ``dec_valid``, ``dec_data[63:0]``
+     - notch south
+     - M5
+     - x 204.156 to 210.300, 1.98 to 8.12 from the notch corner
+   * - ``tod_count``, ``clk_core``, ``clk_tod``, ``rst_core_n``, ``rst_tod_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x 102.588 to 192.348, between ``u_slice2`` and ``u_slice3``
+
+All 262 signal pins of the slice stand in one group at the south end of its east edge, on M4 and
+M6, from y = 2.256 to 11.920 um (``build/handoff/base/pcu_slice/pcu_slice.pins.csv``). Inside the
+top, ``u_slice3`` is mirrored about the vertical axis, so its group faces west.
+
+Signals route up to M6 in the slice and up to M7 in the top. M8 and M9 carry the top's power mesh,
+and its VDD and VSS pins are on M9. The slice's supply pins are 18 M6 straps for each rail.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin (south edge, M5)
+     - Drives
+   * - ``clk_core``
+     - 0.943 ns (1.06 GHz)
+     - x = 134.652 um
+     - all logic but the time-of-day input stage, both top SRAMs and the four slice clock pins
+   * - ``clk_tod``
+     - 6.206 ns (161.13 MHz)
+     - x = 171.516 um
+     - the time-of-day input stage by the south pins only
+
+The two clocks are asynchronous, and the block carries its own crossing. The top's tree is balanced
+against the slices' insertion delay, and each slice builds its own tree from its ``clk_core`` pin
+(y = 4.380 um on its east edge, M4). In the base revision the top's ``clk_core`` latency is 387 ps at
+TT with 13.8 ps of skew (run record "Top sign-off"). The final revision's latency is to be
+filled from the release run.
+
+Port budgets count from the mean clock arrival at the block's port registers, with minimum delays of
+zero. The chip must keep its side within them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``chg_valid``, ``chg_data``
+     - ``clk_core``
+     - input delay up to 380 ps
+     - 4.0 ns
+   * - ``dec_valid``, ``dec_data``
+     - ``clk_core``
+     - output delay up to 330 ps
+     - 4.0 ns
+   * - ``tod_count``
+     - ``clk_tod``
+     - input delay up to 3.1 ns
+     - 4.0 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk_core``
+     - 470 ps
+     - 4.0 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``clk_tod``
+     - 3.1 ns
+     - 4.0 ns
+
+Resets
+------
+
+``rst_core_n`` and ``rst_tod_n`` are asynchronous and active low. Each enters its own two-flop
+synchronizer, and every reset inside is synchronous. The clock of each reset must therefore run
+while the reset is asserted. The minimum assertion is 8 ``clk_core`` cycles (7.544 ns) for ``rst_core_n`` and
+4 ``clk_tod`` cycles (24.824 ns) for ``rst_tod_n``, as derived in "Katydid-PCU specification",
+section Resets. Either reset may be applied alone. A core reset stops changes and beats and clears
+every valid bit, after which the instruments must be configured again. A time-of-day reset leaves the core
+running with time valid 0. The cycle timing of both at the pins is in "Katydid-PCU interface",
+section Resets. The path from each reset pin to its first synchronizer stage is bounded to one
+``clk_core`` period inside the block.
+
+Scan
+----
+
+The top has 20 scan chains. None crosses a clock or a level, and every clock gate opens while
+``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops, base revision
+     - Flops, final revision
+   * - ``4n`` to ``4n + 3``
+     - chains 0 to 3 of slice ``n`` (``u_slice0`` to ``u_slice3``)
+     - ``clk_core``
+     - 710, 710, 710, 717
+     - 740, 740, 740, 745
+   * - 16 to 18
+     - top
+     - ``clk_core``
+     - 512, 512, 513
+     - 512, 512, 513
+   * - 19
+     - top
+     - ``clk_tod``
+     - 36
+     - 36
+
+The lengths are those printed by scan stitching in the placement logs
+(``build/pnr/logs/pcu_slice/place.log``, ``build/pnr/logs/final_pcu_slice/place.log`` and
+``build/pnr/logs/katydid_pcu/place.log``). The final revision's top is the base's routed top, so its
+own chains are the base's.
+
+There is no test-mode pin. The block shifts with ``scan_en`` at 1 and both clock pins at 100 MHz
+(10 ns), which is the shift mode of the constraints (``LEVEL.shift.sdc``). While ``scan_en`` is 1
+every flop loads its scan input, and the reset pins do not disturb shifting. A chain shows no
+inversion at its ends. After as many shift edges as the chain has flops, ``scan_out[k]`` repeats
+the bit that entered at ``scan_in[k]``. Inside a chain the flops are linked from their inverted
+outputs. The k-th flop from ``scan_in`` holds the complement of the shifted bit when k is even, and
+a chain of odd length ends on an inverter.
+
+Every ``scan_out`` bit passes an AND with ``scan_en`` and is held at 0 while ``scan_en`` is 0. The
+tester must therefore compare ``scan_out`` only while ``scan_en`` is 1.
+
+Power
+-----
+
+The chip must feed the top's power mesh on M9 from bumps of 16 um on a 50 um pitch for each rail,
+as listed below. The columns stand 49.824 um apart, one over the middle of each slice, and no bump is
+over the notch. The exact feed points, which sign-off takes as ideal sources, are listed under
+``power.sources`` in ``signoff/katydid_pcu.layout.toml``.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+
+   * - Rail
+     - Rows (y)
+     - Columns (x)
+   * - VDD
+     - 20, 70
+     - 47.808, 97.632, 147.456, 197.280, 247.104
+   * - VDD
+     - 120, 170
+     - 47.808, 97.632, 147.456
+   * - VSS
+     - 45, 95
+     - 47.808, 97.632, 147.456, 197.280, 247.104
+   * - VSS
+     - 145, 195
+     - 47.808, 97.632, 147.456
+
+The static IR drop limit of 2% per rail of the 0.7 V supply is split into 0.5% for the slice and
+1.5% for the top, because a cell in a slice sees both drops. The drop is counted from the bump points
+at an ideal supply, so the chip's bumps, package and supply network are not part of it.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Base revision
+     - Final revision
+   * - slice
+     - 0.5%
+     - 0.47% (run record "Slice sign-off")
+     - to be filled from the release run
+   * - top
+     - 1.5%
+     - 1.36% VDD, 1.45% VSS (run record "Top sign-off")
+     - to be filled from the release run
+   * - in all
+     - 2%
+     - 1.92% (run record "Full rebuild and sign-off from a clean checkout")
+     - to be filled from the release run
+
+The base top draws 183.1 mW in its sustained workload, 162.7 mW of it in the four slices
+(run record "Top sign-off"). The final revision's power is to be filled from the release run.
+
+SRAMs
+-----
+
+The SRAM power is an assumption of the specification, not a measurement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+   * - ``fakeram_256x64`` (16 in the slices, 1 in the top)
+     - 17
+     - 4
+   * - ``fakeram7_64x256`` (1 per slice)
+     - 4
+     - 6
+   * - ``fakeram_256x128`` (top)
+     - 1
+     - 6
+
+That is 98 mW for all 22 macros. The macros have typical-only timing views, which serve at every
+corner with 10% derate instead of the 5% OCV of the cells. Every timing figure of a path through an
+SRAM and every power and IR figure is therefore an estimate. The GDS holds the macros as empty
+cells, because the kit has no drawn layout for them.
+
+Timing views
+------------
+
+Each level has an abstract LEF and a Liberty model at each corner, with the supply and temperature
+given in the models' headers. Setup is checked at SS and hold at SS and FF, both with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply and temperature
+     - Liberty file
+   * - SS
+     - 0.63 V, 100 C
+     - ``LEVEL.ss.lib``
+   * - TT
+     - 0.70 V, 25 C
+     - ``LEVEL.tt.lib``
+   * - FF
+     - 0.77 V, 0 C
+     - ``LEVEL.ff.lib``
+
+The models are written from the routed database with its extraction and propagated clocks, under the
+functional constraints. Each corner is written in a session of its own, because with several corners
+loaded every model took the slow clock-to-output. No driving cell is set while they are written,
+since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
+the ports. The top's models contain the slices of the same revision.
+
+The base revision's sign-off figures are below. The setup and hold slacks of paths through an SRAM
+are estimates, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Final revision
+   * - setup slack at SS, slice and top
+     - +39.0 ps and +63.6 ps (run records "Slice sign-off" and "Top sign-off")
+     - to be filled from the release run
+   * - hold slack at FF, slice and top
+     - +7.3 ps and +8.5 ps (same runs)
+     - to be filled from the release run
+   * - flat setup at SS and hold at FF across both levels
+     - +38.3 ps and +7.3 ps (run record "Full rebuild and sign-off from a clean checkout")
+     - to be filled from the release run
+
+Revisions
+---------
+
+The final revision adds two trade-flow terms to the model inside the slice. Everything the chip sees
+at the block's boundary stays the same, and the pin tables of the two revisions must be identical
+(``diff`` of the two ``LEVEL.pins.csv`` files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - RTL ``TERMS`` (and ``MAC_LANES``)
+     - 16
+     - 18
+   * - slice netlist
+     - 10,765 cells at synthesis
+     - 11,242 cells at synthesis, with two more multiply lanes
+   * - slice and top timing views
+     - base
+     - new, from the final slice
+   * - top netlist
+     - base
+     - identical to the base
+   * - outline, pins and pin order
+     - base
+     - identical to the base
+   * - SRAMs, power grid and bump map
+     - base
+     - identical to the base
+
+The synthesis cell counts come from "Katydid-PCU specification", section Levels and partitions.
+The final top is an ECO on the base's routed top that repairs only the paths that the final slice's
+views make fail. Whether that repair added cells to the routed netlist is to be filled from the
+release run.
