@@ -83,9 +83,9 @@ Clocks
 
 The two clocks are asynchronous, and the block carries its own crossing. The top's tree is balanced
 against the slices' insertion delay, and each slice builds its own tree from its ``clk_core`` pin
-(y = 4.380 um on its east edge, M4). In the base revision the top's ``clk_core`` latency is 387 ps at
-TT with 13.8 ps of skew (run record "Top sign-off"). The final revision's latency is to be
-filled from the release run.
+(y = 4.380 um on its east edge, M4). In the base revision of commit 1b5ade9 the top's ``clk_core``
+latency was 387 ps at TT with 13.8 ps of skew (run record "Top sign-off"). Sign-off's clocks check
+judges the latency and skew of both revisions again, and the final top reuses the base's tree.
 
 Port budgets count from the mean clock arrival at the block's port registers, with minimum delays of
 zero. The chip must keep its side within them:
@@ -217,19 +217,21 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
      - Final revision
    * - slice
      - 0.5%
-     - 0.47% (run record "Slice sign-off")
-     - to be filled from the release run
+     - 0.36%
+     - 0.37%
    * - top
      - 1.5%
-     - 1.36% VDD, 1.45% VSS (run record "Top sign-off")
-     - to be filled from the release run
+     - 0.93%
+     - 0.94%
    * - in all
      - 2%
-     - 1.92% (run record "Full rebuild and sign-off from a clean checkout")
-     - to be filled from the release run
+     - 1.29%
+     - 1.31%
 
-The base top draws 183.1 mW in its sustained workload, 162.7 mW of it in the four slices
-(run record "Top sign-off"). The final revision's power is to be filled from the release run.
+The figures come from the sign-off runs whose main figures ``runs/signoff.csv`` holds, each revision
+on its own sustained workload. The base top draws 182.4 mW there and the final top 183.8 mW, most of
+it in the four slices (40.5 mW each in the base and 40.9 mW in the final). The run record "Top static
+drop" explains the grid of the top and where its worst node lies.
 
 SRAMs
 -----
@@ -285,7 +287,7 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The base revision's sign-off figures are below. The setup and hold slacks of paths through an SRAM
+The sign-off figures of both revisions are below. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
 
 .. list-table::
@@ -295,14 +297,13 @@ are estimates, as above.
      - Base revision
      - Final revision
    * - setup slack at SS, slice and top
-     - +39.0 ps and +63.6 ps (run records "Slice sign-off" and "Top sign-off")
-     - to be filled from the release run
+     - +46.5 ps and +134.3 ps
+     - +38.1 ps and +116.0 ps
    * - hold slack at FF, slice and top
-     - +7.3 ps and +8.5 ps (same runs)
-     - to be filled from the release run
-   * - flat setup at SS and hold at FF across both levels
-     - +38.3 ps and +7.3 ps (run record "Full rebuild and sign-off from a clean checkout")
-     - to be filled from the release run
+     - +6.5 ps and +6.5 ps
+     - +5.1 ps and +6.5 ps
+
+The flat timing of both levels together, from the release run, is in ``runs/release.rst``.
 
 Revisions
 ---------
@@ -338,5 +339,6 @@ at the block's boundary stays the same, and the pin tables of the two revisions 
 
 The synthesis cell counts come from "Katydid-PCU specification", section Levels and partitions.
 The final top is an ECO on the base's routed top that repairs only the paths that the final slice's
-views make fail. Whether that repair added cells to the routed netlist is to be filled from the
-release run.
+views make fail. On the release layouts it found nothing to repair, so the final top's routed
+netlist and DEF are the base's, and only its timing views and GDS (which holds the final slice)
+differ.
