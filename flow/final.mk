@@ -142,3 +142,21 @@ check-final-abstract: $(SLICE_DIR)/pcu_slice.lef $(FINAL_SLICE_DIR)/pcu_slice.le
 	  echo "check-final-abstract: FAIL, the abstracts differ:"; \
 	  diff <(grep -v '^#' $(SLICE_DIR)/pcu_slice.lef) <(grep -v '^#' $(FINAL_SLICE_DIR)/pcu_slice.lef) | head -n 10; exit 1; \
 	fi
+
+# Pictures of the final revision's routed levels, cut to 16 colors like the base's
+.PHONY: pictures-final
+pictures-final: runs/pcu_slice_final_routed.png runs/katydid_pcu_final_routed.png
+
+runs/pcu_slice_final_routed.png: $(FINAL_SLICE_DIR)/6_final.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/logs/final_pcu_slice
+	LEVEL=pcu_slice PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=480 SLICE_LEF=$(FINAL_SLICE_DIR)/pcu_slice.lef \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_pcu_slice/picture_routed.log 2>&1
+	$(IMAGE_CONVERT) $@ -colors 16 $@
+
+runs/katydid_pcu_final_routed.png: $(FINAL_TOP_DIR)/6_final.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/logs/final_katydid_pcu
+	LEVEL=katydid_pcu PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=480 SLICE_LEF=$(FINAL_SLICE_DIR)/pcu_slice.lef \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_katydid_pcu/picture_routed.log 2>&1
+	$(IMAGE_CONVERT) $@ -colors 16 $@

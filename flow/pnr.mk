@@ -49,7 +49,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COM
 # gives views of the placed slice for an early look at the top, and a stamp of
 # the stage and its files makes a change either way rebuild the views.
 SLICE_VIEW_STAGE ?= 6_final
-SLICE_VIEW_INPUTS := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef)
+SLICE_VIEW_INPUTS = $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef)
 
 $(SLICE_DIR)/views.inputs: FORCE
 	$(call stamp,$@,$(SLICE_VIEW_INPUTS),$(SLICE_VIEW_STAGE))
