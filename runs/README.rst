@@ -220,12 +220,52 @@ Runs
      - not run
      - 1,130.3 (8.6%)
      - `Final revision trial <final_trial.rst>`_
+   * - release, base slice
+     - ``pcu_slice``
+     - GDS, release sign-off
+     - +46.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 2,238.4 (55.1%)
+     - `Release 1.0 <release.rst>`_
+   * - release, final slice
+     - ``pcu_slice``, final
+     - GDS, release sign-off
+     - +38.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,331.6 (57.4%)
+     - `Release 1.0 <release.rst>`_
+   * - release, base top
+     - ``katydid_pcu``
+     - GDS, release sign-off
+     - +134.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,130.3 (8.6%)
+     - `Release 1.0 <release.rst>`_
+   * - release, final top
+     - ``katydid_pcu``, final
+     - GDS, release sign-off
+     - +116.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,130.3 (8.6%)
+     - `Release 1.0 <release.rst>`_
 
 Cell area counts standard cells and taps, and the percentage is the utilization over the core less
 the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720 x 98.280 um). The
 top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
-52,771 um2 in all. Slice-7 and top-11 are the base revision's current flow, and final-1 and final-2
-the final revision's. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
+52,771 um2 in all. The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
+from a clean checkout of the release commit. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
 views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
 IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
 those of top-11 and final-2 the flow's after extraction. Top-4 to top-9 were laid out on views
