@@ -104,5 +104,7 @@ The top's ECO on the final views found nothing to repair:
    eco: setup 117.0 ps, hold 9.2 ps, nothing to repair
 
 So the final top is the base top with new slice views, and its ``[frozen]`` table keeps the base's
-logic and placement. Its sign-off and the IR split with the final slices' activity come from the
-release run.
+logic and placement. On the final slices' activity the top drew 183.8 mW against the base's 182.4 mW,
+and its drop was 0.94% against 0.93% on the grid of `Top static drop <top_ir.rst>`_, 1.31% in all
+with the final slice's 0.37% (`Release 1.0 <release.rst>`_). The final revision fits and times in
+the base's outline with no change to the base's floorplan, grid or placement settings.
