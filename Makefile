@@ -28,6 +28,7 @@ TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 -include scripts/checks.mk
 -include eco/eco.mk
 -include flow/final.mk
+-include flow/final_m1.mk
 -include flow/handoff.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top

@@ -1,31 +1,29 @@
 #!/usr/bin/env python3
-"""Design description of the final revision, from the base's."""
+"""Design description of a patched revision, from the base's."""
 
 import argparse
 import json
 import sys
 
-COPY = "build/final/src"
-
-
-def moved(item):
+def moved(item, copy):
     if isinstance(item, str) and item.split("/", 1)[0] in ("rtl", "tb"):
-        return f"{COPY}/{item}"
+        return f"{copy}/{item}"
     if isinstance(item, list):
-        return [moved(entry) for entry in item]
+        return [moved(entry, copy) for entry in item]
     if isinstance(item, dict):
-        return {key: moved(value) for key, value in item.items()}
+        return {key: moved(value, copy) for key, value in item.items()}
     return item
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="the base revision's designs/NAME.json")
+    parser.add_argument("--copy", default="build/final/src", help="the patched copy of rtl/ and tb/")
     parser.add_argument("--check", metavar="FINAL", help="fail unless FINAL is what the base gives")
     arguments = parser.parse_args()
 
     with open(arguments.base) as file:
-        final = moved(json.load(file))
+        final = moved(json.load(file), arguments.copy)
 
     if arguments.check is None:
         print(json.dumps(final, indent=2))
@@ -35,7 +33,7 @@ def main():
         committed = json.load(file)
     if committed != final:
         print(f"{arguments.check} does not follow {arguments.base}: "
-              f"rerun python3 eco/final_design.py {arguments.base} > {arguments.check}")
+              f"rerun python3 eco/final_design.py {arguments.base} --copy {arguments.copy} > {arguments.check}")
         return 1
     return 0
 
