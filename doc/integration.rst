@@ -183,7 +183,8 @@ Power
 The chip must feed the top's power mesh on M9 from bumps of 16 um on a 50 um pitch for each rail,
 as listed below. The columns stand 49.824 um apart, one over the middle of each slice, and no bump is
 over the notch. The exact feed points, which sign-off takes as ideal sources, are listed under
-``power.sources`` in ``signoff/katydid_pcu.layout.toml``.
+``power.sources`` in ``signoff/katydid_pcu.bumps.toml``, which ``scripts/bump_sources.py`` generates
+from the bump map and the M9 straps and every top configuration includes.
 
 .. list-table:: Bump centres (um)
    :header-rows: 1

@@ -165,3 +165,34 @@ check-targets:
 	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --top-def $(CHECK_TOP_DEF) --slice-lef $(CHECK_SLICE_LEF) \
 	  --slice-report $(CHECK_SLICE_REPORT) --top-report $(CHECK_TOP_REPORT)
+
+# Bump feed points: the committed fragment against a fresh run of its generator
+BUMP_SOURCES ?= signoff/katydid_pcu.bumps.toml
+BUMP_DIR := $(CHECK_DIR)/bumps
+
+.PHONY: bump-sources-check bump-sources-changed
+
+bump-sources-check:
+	@mkdir -p $(BUMP_DIR)
+	@python3 scripts/bump_sources.py -o $(BUMP_DIR)/generated.toml
+	@status=0; diff -u $(BUMP_SOURCES) $(BUMP_DIR)/generated.toml > $(BUMP_DIR)/sources.diff || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  head -n 20 $(BUMP_DIR)/sources.diff; \
+	  echo "bump_sources: $(BUMP_SOURCES) differs from the generator's output"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  cat $(BUMP_DIR)/sources.diff; echo "bump_sources: cannot compare $(BUMP_SOURCES)"; exit 1; \
+	fi
+	@echo "bump_sources: $(BUMP_SOURCES) matches the generator"
+
+# The check must refuse a fragment with one feed point moved by hand. It passes
+# only when the check fails on the difference itself, not on a crash.
+bump-sources-changed:
+	@mkdir -p $(BUMP_DIR)
+	@sed '0,/, 14.0\]/s//, 15.0]/' $(BUMP_SOURCES) > $(BUMP_DIR)/changed.toml
+	@! cmp -s $(BUMP_SOURCES) $(BUMP_DIR)/changed.toml || { echo "bump_sources: the changed copy equals the fragment"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory bump-sources-check BUMP_SOURCES=$(BUMP_DIR)/changed.toml > $(BUMP_DIR)/changed.log 2>&1 || status=$$?; \
+	cat $(BUMP_DIR)/changed.log; \
+	if [ $$status -eq 0 ]; then echo "bump_sources: the check passed a changed fragment"; exit 1; fi; \
+	grep -q 'differs from the generator' $(BUMP_DIR)/changed.log || { echo "bump_sources: the check failed for another reason"; exit 1; }; \
+	echo "bump_sources: the check refused the changed fragment, as it should"

@@ -4,38 +4,80 @@
 import argparse
 import collections
 import csv
+import os
+import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bump_sources  # noqa: E402
+
 LIMIT_MV = 10.5
 SUPPLY_V = 0.7
-DIE = [(0, 0), (0, 212.136), (202.176, 212.136), (202.176, 106.56), (294.912, 106.56), (294.912, 0)]
-NOTCH_CORNER = (202.176, 106.56)
-SLICE_SIZE = (89.856, 98.28)
-SLICES = {"u_slice0": (2.88, 110.976), "u_slice1": (102.528, 110.976),
-          "u_slice2": (2.88, 2.88), "u_slice3": (202.176, 2.88)}
-SRAMS = [(103.528, 15.12, 16.72, 84.0), (151.664, 58.32, 16.72, 42.0)]
-BUMP_COLUMNS = [47.808 + 49.824 * column for column in range(5)]
-BUMP_ROWS = {"VDD": 20.0, "VSS": 45.0}
-PAD_HALF = 8.0
+PAD_HALF = float(bump_sources.PAD) / 2
 STEPS = 14
 PANEL_STEP = 330.0
 BAR_UM_PER_AMP = 4000.0
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
-def pads(rail):
-    centres = []
-    for row in range(4):
-        y = BUMP_ROWS[rail] + 50.0 * row
-        for x in BUMP_COLUMNS:
-            if y + PAD_HALF > NOTCH_CORNER[1] and x + PAD_HALF > NOTCH_CORNER[0]:
-                continue
-            centres.append((x, y))
-    return centres
+def read_blocks(paths):
+    blocks = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        text = re.sub(r"^\s*PROPERTYDEFINITIONS\b.*?^\s*END\s+PROPERTYDEFINITIONS\b", "", text, flags=re.M | re.S)
+        found = 0
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M) and size:
+                blocks[name] = (float(size[1]), float(size[2]))
+                found += 1
+        if not found:
+            sys.exit(f"ir_map: {path} has no block macro with a size")
+    return blocks
 
 
-def read_drops(folder, net):
+# The die outline and the places of the block instances, in um
+def read_def(path, blocks):
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^\s*DIEAREA\b(.*?);", text, re.M | re.S)
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS\b", text, re.M | re.S)
+    if not (units and die and section):
+        sys.exit(f"ir_map: {path} lacks UNITS, DIEAREA or COMPONENTS")
+    scale = int(units[1])
+
+    outline = [(int(x) / scale, int(y) / scale) for x, y in POINT.findall(die[1])]
+    if len(outline) == 2:
+        (x0, y0), (x1, y1) = outline
+        outline = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    if len(outline) < 4:
+        sys.exit(f"ir_map: {path} has a DIEAREA of {len(outline)} points")
+
+    placed = {}
+    for statement in section[1].split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in blocks:
+            continue
+        match = PLACEMENT.search(statement)
+        if not match:
+            sys.exit(f"ir_map: {path}: {words[1]} is not placed")
+        width, height = blocks[words[2]]
+        if match[3] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        placed[words[1]] = (words[2], int(match[1]) / scale, int(match[2]) / scale, width, height)
+    missing = set(blocks) - {master for master, *_ in placed.values()}
+    if missing:
+        sys.exit(f"ir_map: {path} places no instance of {', '.join(sorted(missing))}")
+    return outline, placed
+
+
+def read_drops(folder, net, slice_names):
     cells = collections.defaultdict(float)
     slices = {}
     with open(f"{folder}/{net}.voltage.csv") as stream:
@@ -44,18 +86,21 @@ def read_drops(folder, net):
         for row in rows:
             volts = float(row[5])
             drop_mv = 1e3 * ((SUPPLY_V - volts) if net == "VDD" else volts)
-            if row[0] in SLICES:
+            if row[0] in slice_names:
                 slices[row[0]] = drop_mv
                 continue
             key = (int(float(row[3]) // 3), int(float(row[4]) // 3))
             cells[key] = max(cells[key], drop_mv)
+    missing = set(slice_names) - set(slices)
+    if missing:
+        sys.exit(f"ir_map: {folder}/{net}.voltage.csv has no node of {', '.join(sorted(missing))}")
     return cells, slices
 
 
 # Sign-off feeds a slice at the middle of each M6 supply pin, so the current
 # of a pin is the sum over the edges that meet at that middle.
-def read_pin_currents(folder, net):
-    middles = {round(x + SLICE_SIZE[0] / 2, 3) for x, _ in SLICES.values()}
+def read_pin_currents(folder, net, slices):
+    middles = {round(x + width / 2, 3) for x, _, width, _ in slices.values()}
     pins = collections.defaultdict(float)
     with open(f"{folder}/{net}.current.csv") as stream:
         rows = csv.reader(stream)
@@ -71,9 +116,29 @@ def read_pin_currents(folder, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--net", choices=["VDD", "VSS"], required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the slice or of an SRAM")
     parser.add_argument("--out", required=True)
     parser.add_argument("panels", nargs="+", help="TITLE=IR_FOLDER")
     args = parser.parse_args()
+
+    # Layout and bumps
+    settings = bump_sources.read_settings()
+    blocks = read_blocks(args.lef)
+    slice_master = settings["slice_master"][0]
+    unread = {settings[key][0] for key in ("slice_master", "book_master", "template_master")} - set(blocks)
+    if unread:
+        sys.exit(f"ir_map: no --lef gives {', '.join(sorted(unread))}")
+    die, placed = read_def(args.def_file, blocks)
+    slices = {name: place[1:] for name, place in placed.items() if place[0] == slice_master}
+    srams = [place[1:] for name, place in placed.items() if place[0] != slice_master]
+    if not slices:
+        sys.exit(f"ir_map: {args.def_file} places no {slice_master}")
+    try:
+        pads = {rail: [(float(x), float(y)) for x, y in centres]
+                for rail, centres in bump_sources.pads(settings).items()}
+    except bump_sources.BumpError as error:
+        sys.exit(f"ir_map: {error}")
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -96,23 +161,23 @@ def main():
     for index, panel in enumerate(args.panels):
         title, folder = panel.split("=", 1)
         shift = index * PANEL_STEP
-        top.shapes(outline).insert(db.DPolygon([db.DPoint(x + shift, y) for x, y in DIE]))
-        cells, slices = read_drops(folder, args.net)
+        top.shapes(outline).insert(db.DPolygon([db.DPoint(x + shift, y) for x, y in die]))
+        cells, drops = read_drops(folder, args.net, slices)
         for (column, row), drop_mv in cells.items():
             box(shade(drop_mv), shift + 3 * column, 3 * row, shift + 3 * column + 3, 3 * row + 3)
-        for name, (x0, y0) in SLICES.items():
-            box(shade(slices[name]), shift + x0, y0, shift + x0 + SLICE_SIZE[0], y0 + SLICE_SIZE[1])
-            label(shift + x0 + 58, y0 + 3, "%s %.2f mV" % (name.replace("u_slice", "S"), slices[name]))
-        for x0, y0, width, height in SRAMS:
+        for name, (x0, y0, width, height) in slices.items():
+            box(shade(drops[name]), shift + x0, y0, shift + x0 + width, y0 + height)
+            label(shift + x0 + 58, y0 + 3, "%s %.2f mV" % (name.replace("u_slice", "S"), drops[name]))
+        for x0, y0, width, height in srams:
             box(sram, shift + x0, y0, shift + x0 + width, y0 + height)
-        for (x, y), amps in read_pin_currents(folder, args.net).items():
+        for (x, y), amps in read_pin_currents(folder, args.net, slices).items():
             box(bars, shift + x, y - 0.7, shift + x + BAR_UM_PER_AMP * amps, y + 0.7)
         other = "VDD" if args.net == "VSS" else "VSS"
         for rail, layer in ((args.net, own_pad), (other, other_pad)):
-            for x, y in pads(rail):
+            for x, y in pads[rail]:
                 box(layer, shift + x - PAD_HALF, y - PAD_HALF, shift + x + PAD_HALF, y + PAD_HALF)
         label(shift + 205, 190, title, 6.0)
-        label(shift + 205, 178, "worst %s %.2f mV" % (args.net, max(slices.values())), 6.0)
+        label(shift + 205, 178, "worst %s %.2f mV" % (args.net, max(drops.values())), 6.0)
 
     # Scale
     scale_x = PANEL_STEP * len(args.panels)

@@ -1,4 +1,4 @@
-include = ["signoff/katydid_pcu.limits.toml", "signoff/katydid_pcu.layout.toml"]
+include = ["signoff/katydid_pcu.limits.toml", "signoff/katydid_pcu.layout.toml", "signoff/katydid_pcu.bumps.toml"]
 design = "designs/katydid_pcu.json"
 
 [[macro]]

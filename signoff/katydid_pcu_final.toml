@@ -1,4 +1,4 @@
-include = ["signoff/katydid_pcu.limits.toml", "signoff/katydid_pcu_final.layout.toml"]
+include = ["signoff/katydid_pcu.limits.toml", "signoff/katydid_pcu_final.layout.toml", "signoff/katydid_pcu.bumps.toml"]
 design = "designs/katydid_pcu_final.json"
 
 [[macro]]
