@@ -59,6 +59,11 @@ EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT, \
 # Tap cells carry no logic and have no Liberty view.
 EQUIV_IGNORED_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
 
+# Mapping of an ECO patch onto the spare kinds. The caller puts PATCH_RTL, PATCH_TOP, PATCH_CELLS and
+# PATCH_NETLIST into the environment.
+PATCH_LIBERTY := $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(EQUIV_LIBERTY))
+PATCH_MAP = env PATCH_LIBERTY='$(PATCH_LIBERTY)' PATCH_THREADS=$(SYNTH_THREADS) $(PINNED) $(SYNTH) tools/patch_map.tcl
+
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_WALL_S ?= 1800
 
