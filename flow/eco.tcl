@@ -26,17 +26,30 @@ report_summary 5_3_extracted
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$setup < 0 || $hold < $cfg(eco_hold_margin)} {
-  puts [format "eco: setup %.1f ps, hold %.1f ps against a margin of %.1f ps, repairing" \
-    $setup $hold $cfg(eco_hold_margin)]
+set repair [expr {$setup < 0 || $hold < $cfg(eco_hold_margin)}]
+
+# The final revision's top takes its spare cells here, in the free sites of
+# the routed base, so that no cell of the base moves
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES)}]
+if {$repair || $spares} {
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup
+  if {$spares} {
+    source [file join $flow_dir spares.tcl]
+    insert_spares 1
   }
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $cfg(eco_hold_margin)
-  detailed_placement
-  check_placement
+  if {$repair} {
+    puts [format "eco: setup %.1f ps, hold %.1f ps against a margin of %.1f ps, repairing" \
+      $setup $hold $cfg(eco_hold_margin)]
+    if {$setup < 0} {
+      repair_timing -setup
+    }
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $cfg(eco_hold_margin)
+    detailed_placement
+    check_placement
+  } else {
+    puts [format "eco: setup %.1f ps, hold %.1f ps, nothing to repair" $setup $hold]
+  }
   global_route -end_incremental
 
   lassign [split $cfg(signal_layers) -] bottom_layer top_layer

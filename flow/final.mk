@@ -16,7 +16,7 @@ define final_stage
 	  REPORTS_DIR=$(PNR_DIR)/reports/final_$(1) SLICE_DIR=$(4) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(5) \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/final_$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/$(2).log; exit 1; }
-	@grep -h '^floorplan:\|^freeze:\|^scan: chain\|^3_4_repair_timing:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
+	@grep -h '^floorplan:\|^freeze:\|^spares: [0-9]\|^scan: chain\|^3_4_repair_timing:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
 	  $(PNR_DIR)/logs/final_$(1)/$(2).log || true
 endef
 
@@ -57,8 +57,8 @@ $(FINAL_SLICE_DIR)/2_floorplan.odb: $(FINAL_SLICE_DIR)/synth.v $(FINAL_SLICE_DIR
     flow/slice_floorplan.tcl flow/slice_grid.tcl $(FLOW_COMMON)
 	$(call final_stage,pcu_slice,slice_floorplan,$(FINAL_SLICE_DIR),,FROZEN_FLOORPLAN=$(FINAL_SLICE_DIR)/frozen.tcl)
 
-$(FINAL_SLICE_DIR)/3_place.odb: $(FINAL_SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)
-	$(call final_stage,pcu_slice,place,$(FINAL_SLICE_DIR))
+$(FINAL_SLICE_DIR)/3_place.odb: $(FINAL_SLICE_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
+	$(call final_stage,pcu_slice,place,$(FINAL_SLICE_DIR),,SPARES=1)
 
 $(FINAL_SLICE_DIR)/4_cts.odb: $(FINAL_SLICE_DIR)/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
 	$(call final_stage,pcu_slice,cts,$(FINAL_SLICE_DIR))
@@ -88,8 +88,8 @@ $(FINAL_TOP_DIR)/synth.v: $(TOP_DIR)/synth.v
 	cp $< $@
 
 $(FINAL_TOP_DIR)/5_eco.odb: $(TOP_DIR)/6_final.odb $(FINAL_SLICE_DIR)/pcu_slice.lef $(FINAL_TOP_DIR)/synth.v \
-    flow/eco.tcl $(FLOW_COMMON)
-	$(call final_stage,katydid_pcu,eco,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),ECO_START=$(TOP_DIR)/6_final.odb)
+    flow/eco.tcl flow/spares.tcl $(FLOW_COMMON)
+	$(call final_stage,katydid_pcu,eco,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),ECO_START=$(TOP_DIR)/6_final.odb SPARES=1)
 
 $(FINAL_TOP_DIR)/6_final.odb: $(FINAL_TOP_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(call final_stage,katydid_pcu,final,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR))
@@ -133,6 +133,29 @@ check-floorplan-final: $(FINAL_SLICE_DIR)/3_place.def
 	grep -E '^(PASS|FAIL|check_floorplan)' $(PNR_DIR)/logs/check_floorplan_final.log \
 	  || { tail -n 5 $(PNR_DIR)/logs/check_floorplan_final.log; status=1; }; \
 	exit $$status
+
+# The routed final top against the floorplan, scan and spare targets. Its scan_en tree carries the
+# clock tree's and repair's buffers by now, so the fanout of that tree is reported, not judged.
+.PHONY: check-floorplan-final-top check-floorplan-final-missing-cluster
+check-floorplan-final-top: $(FINAL_TOP_DIR)/5_eco.def $(FINAL_SLICE_DIR)/pcu_slice.lef
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "check_floorplan: final katydid_pcu"
+	@status=0; \
+	LEVEL=katydid_pcu CHECK_REVISION=final CHECK_ROUTED=1 CHECK_DEF=$< SLICE_LEF=$(FINAL_SLICE_DIR)/pcu_slice.lef \
+	  FLOW_HOME=$(FLOW_HOME) $(OPEN_LAYOUT) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/logs/check_floorplan_final_top.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(PNR_DIR)/logs/check_floorplan_final_top.log \
+	  || { tail -n 5 $(PNR_DIR)/logs/check_floorplan_final_top.log; status=1; }; \
+	exit $$status
+
+# The spare check must fail on the final slice with one cluster taken out
+check-floorplan-final-missing-cluster: $(FINAL_SLICE_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/logs
+	@LEVEL=pcu_slice CHECK_REVISION=final CHECK_DROP_CLUSTER=3 CHECK_DEF=$< FLOW_HOME=$(FLOW_HOME) \
+	  $(OPEN_LAYOUT) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_missing.log 2>&1 \
+	  && { echo "check-floorplan-final-missing-cluster: the check passed a layout without cluster 3"; exit 1; } || true
+	@grep '^FAIL  spares' $(PNR_DIR)/logs/check_floorplan_missing.log \
+	  || { echo "check-floorplan-final-missing-cluster: no spare failure"; tail -n 5 $(PNR_DIR)/logs/check_floorplan_missing.log; exit 1; }
 
 # The top is routed over and around the slices' abstract, so the final slice's must equal the base's
 check-final-abstract: $(SLICE_DIR)/pcu_slice.lef $(FINAL_SLICE_DIR)/pcu_slice.lef

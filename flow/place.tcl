@@ -14,6 +14,12 @@ global_placement -density $cfg(place_density) -skip_routability
 scan_stitch $cfg(scan_chains)
 save_stage 3_1_stitch
 
+# The final revision's spare cells are fixed before the timing-driven placement
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  source [file join $flow_dir spares.tcl]
+  insert_spares 0
+}
+
 # Timing-driven placement with the chains in place
 global_placement -timing_driven -density $cfg(place_density)
 release_pin_room

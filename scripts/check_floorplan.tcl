@@ -258,13 +258,147 @@ if {[catch {
   }
   set ratio [expr {$cells / ($core_area - $macros)}]
   set band $cfg(utilization_band)
-  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final"} {
+  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final" \
+      && [info exists cfg(utilization_band_final)]} {
     set band $cfg(utilization_band_final)
   }
   lassign $band low high
   result utilization [expr {$ratio >= $low && $ratio <= $high && $unplaced == 0}] \
     [format "%.1f%% of the free core (band %.0f to %.0f%%), %d unplaced" \
       [expr {100 * $ratio}] [expr {100 * $low}] [expr {100 * $high}] $unplaced]
+
+  # Spares of the final revision: the planned clusters, each complete, every
+  # input tied low and every output open, and every logic cell outside the
+  # channels within reach of a cluster
+  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final"} {
+    source [file join $root flow spares.tcl]
+    if {[info exists ::env(CHECK_DROP_CLUSTER)]} {
+      foreach inst [$block getInsts] {
+        if {[string match "spare_$::env(CHECK_DROP_CLUSTER)_*" [$inst getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    set want [dict create $spare_tie_master 1]
+    foreach {name count} $spare_kinds($level) {
+      dict incr want $name $count
+    }
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+        dict lappend clusters $index $inst
+      }
+    }
+    set spare_faults {}
+    set centers {}
+    set spare_count 0
+    dict for {index insts} $clusters {
+      set have [dict create]
+      set tie_net NULL
+      foreach inst $insts {
+        dict incr have [[$inst getMaster] getName]
+        if {[[$inst getMaster] getName] eq $spare_tie_master} {
+          set tie_net [[output_of $inst] getNet]
+        }
+      }
+      foreach name [lsort -unique [concat [dict keys $want] [dict keys $have]]] {
+        set need [expr {[dict exists $want $name] ? [dict get $want $name] : 0}]
+        set got [expr {[dict exists $have $name] ? [dict get $have $name] : 0}]
+        if {$need != $got} {
+          lappend spare_faults "cluster $index has $got $name for $need"
+        }
+      }
+      set x0 1e9
+      set y0 1e9
+      set x1 -1e9
+      set y1 -1e9
+      foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [um [$box xMin]])}]
+        set y0 [expr {min($y0, [um [$box yMin]])}]
+        set x1 [expr {max($x1, [um [$box xMax]])}]
+        set y1 [expr {max($y1, [um [$box yMax]])}]
+        if {[[$inst getMaster] getName] eq $spare_tie_master} {
+          continue
+        }
+        incr spare_count
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {[is_output $iterm] && $net ne "NULL"} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is connected"
+          } elseif {![is_output $iterm] && ($net eq "NULL" || $net ne $tie_net)} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied low"
+          }
+        }
+      }
+      lappend centers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {($x1 - $x0 + $y1 - $y0) / 2}]]
+    }
+    if {[dict size $clusters] != $spare_clusters($level)} {
+      lappend spare_faults "[dict size $clusters] clusters for $spare_clusters($level)"
+    }
+    set blocks {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] < 0} {
+        set box [$inst getBBox]
+        lappend blocks [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+    set farthest 0.0
+    set far_cell ""
+    set out_of_reach 0
+    set channel_cells 0
+    set channel_far 0
+    set channel_farthest 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match spare_* [$inst getName]] \
+          || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        continue
+      }
+      lassign [center [$inst getBBox]] x y
+      set in_channel 0
+      foreach box $blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - $spare_channel_width && $x < $bx1 + $spare_channel_width \
+            && $y > $by0 - $spare_channel_width && $y < $by1 + $spare_channel_width} {
+          set in_channel 1
+          break
+        }
+      }
+      # Reach to the cluster's farthest spare
+      set nearest 1e9
+      foreach point $centers {
+        lassign $point center_x center_y extent
+        set nearest [expr {min($nearest, abs($x - $center_x) + abs($y - $center_y) + $extent)}]
+      }
+      if {$in_channel} {
+        incr channel_cells
+        if {$nearest > $spare_reach} {
+          incr channel_far
+        }
+        set channel_farthest [expr {max($channel_farthest, $nearest)}]
+        continue
+      }
+      if {$nearest > $spare_reach} {
+        incr out_of_reach
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_cell [$inst getName]
+      }
+    }
+    if {$out_of_reach > 0} {
+      lappend spare_faults "$out_of_reach cells beyond $spare_reach um, such as $far_cell"
+    }
+    result spares [expr {[llength $spare_faults] == 0}] \
+      [format "%d clusters, %d spare cells, farthest logic cell %.1f um from a spare of its nearest cluster (reach %.0f um), %d of %d channel cells beyond reach (farthest %.1f um)%s" \
+        [dict size $clusters] $spare_count $farthest $spare_reach $channel_far $channel_cells $channel_farthest \
+        [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 3] {; }]" : ""}]]
+  }
 
   # Keep-outs: no cell within the halo of a macro or on a hard blockage
   set halo [expr {$cfg(macro_halo) - $tolerance}]
@@ -421,7 +555,7 @@ if {[catch {
   set scan_en_loads 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[is_flop $master]} {
+    if {[is_flop $master] && ![string match spare_* [$inst getName]]} {
       incr flops
       if {![string match SDFH* [$master getName]]} {
         lappend plain [$inst getName]
@@ -517,7 +651,9 @@ if {[catch {
   if {[llength $unenabled] > 0} {
     lappend chain_faults "[llength $unenabled] flops with SE off scan_en, such as [lindex $unenabled 0]"
   }
-  if {$scan_en_loads > $cfg(scan_en_fanout)} {
+  if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    puts "NOTE  scan           the scan_en fanout of a routed level is not judged ($scan_en_loads pins)"
+  } elseif {$scan_en_loads > $cfg(scan_en_fanout)} {
     lappend chain_faults "a scan_en net drives $scan_en_loads pins"
   }
   result scan [expr {[llength $chain_faults] == 0}] \

@@ -72,10 +72,11 @@ reason = "the held word and its valid bit are loaded only when the synchronized 
 # The top's RTL is the base's, so the final revision is an ECO on the base's
 # routed top with the final slice's views in the same places. Buffers and
 # resized cells may be added, and no cell of the base may move. The start
-# is the base's routed top before fill, because where the ECO finds nothing to
-# repair the final top's DEF equals the base's filled one byte for byte, and
-# sign-off refuses a start that is the final layout itself.
+# is the base's routed top before fill, because sign-off refuses a start that
+# is the final layout itself. The spare clusters and their tie nets are the
+# only cells and nets that the final top adds on purpose.
 [frozen]
 start = "build/katydid_pcu/5_eco.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-reason = "the top has no RTL change, and its outline, pins and placement are the base's, which the risk gate and the bumps were planned around"
+except = ["spare_*"]
+reason = "the top has no RTL change, and its outline, pins and placement are the base's, which the risk gate and the bumps were planned around; the spare cells (spare_*) are added in free sites with inputs tied and outputs open, so they carry no logic of the design"
