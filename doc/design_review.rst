@@ -4,7 +4,8 @@ Katydid-PCU design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows R1 to R8 are the faults that review could show, and rows R9 to R13 come from a second
 review. Rows R14 to R24 come from a review of the final revision's plan that read only the
-requirements and the specification. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+requirements and the specification. Rows R25 to R43 come from a review, on the same terms, of the
+plan for spare cells and the first metal fix. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -189,3 +190,98 @@ top-level testbench unless stated otherwise.
      - The stitching keeps bits ``4n`` to ``4n + 3`` per slice, and the scan shift check runs on the
        final netlists too.
      - make scan-shift-slice and scan-shift-top on the final revision's routed netlists
+   * - R25
+     - A fix on the compare or the merge path was promised 94 ps, but no path keeps 94 ps of slack. A path with 31 ps can take a spare only within about 3 um.
+     - high
+     - The reach is stated as a rule for where spares stand, not a reserve. A fix that fits no spare needs cells and new base layers. Each metal fix records its path's slack before and after.
+     - final_m1 run record, final_m1 slice sign-off (slack)
+   * - R26
+     - With the slice ports split at half the period, the top's side of the S2 answer path has no room for a spare at the merge.
+     - high
+     - None to the split. The routed top meets every port budget at sign-off, and the merge's slack is what a fix there may spend.
+     - final and final_m1 top sign-off (slack, port budgets)
+   * - R27
+     - The decision registers along the notch lie in the channels, beyond the reach of every cluster, and the reach rule exempts them.
+     - high
+     - Cells within 10 um of a slice are counted apart and the floorplan check reports how many lie beyond reach. A fix there must route farther or use cells. Open.
+     - make check-floorplan-final-top (spares line)
+   * - R28
+     - final_m1 is made on the final revision as make rebuilds it. A rebuild that drifted from the database that went to masks would still pass its comparison.
+     - high
+     - A digest of the final's cells and places at both levels is committed with its sign-off, and make checks the rebuild against it before the fix runs.
+     - make check-final-digest, make final-digest-changed
+   * - R29
+     - No spare kind makes B and not S in one gate, and a patch cut at every changed point can repeat gates for each bit that the action feeds.
+     - medium
+     - The patch is cut at the nearest nets of the routed netlist and mapped by synthesis onto the spare kinds, and the record gives its gates and distances.
+     - final_m1 run record, final_m1 slice sign-off (equiv)
+   * - R30
+     - Clocking a spare flop from the nearest leaf can put it behind the wrong clock gate, move a port register's skew, and leave it without reset.
+     - medium
+     - The leaf must feed flops of the same clock and clock gate and no port register, only a branch is added, the new logic carries the register's reset term, and hold and skew are reported at both corners.
+     - not exercised by final_m1, which uses no flop
+   * - R31
+     - Spare flops with a constant clock, unmatched registers, flops outside the chains and tie nets with 33 loads could trip the timing, equivalence, scan and structure checks.
+     - medium
+     - Every spare input, clock included, is tied low, so sign-off sees a constant clock. The scan check leaves spares out and counts them in their own line.
+     - final slice and top sign-off (constrained, equiv, structure, electrical), make check-floorplan-final
+   * - R32
+     - The final top's frozen table keeps logic and placement, yet the plan allows repair cells there.
+     - medium
+     - A repair cell fails the comparison and must be listed with a reason. The final top's ECO found nothing to repair.
+     - final top sign-off (frozen), the final top's ECO log
+   * - R33
+     - The final_m1 layers were to be chosen after the fix, the top's comparison could see the slices' new wires four times, and the base layers were listed in part.
+     - medium
+     - The slice table names M1 and M5 to M9 with their vias before the fix. The top's table reads the top's DEF, where each slice is one macro. Base layers are every layer below M1.
+     - final_m1 slice and top sign-off (frozen)
+   * - R34
+     - A cluster 11 um off its node and 3.9 um wide leaves points 37 um from a spare, over the reach, and the sum left out the late derate.
+     - medium
+     - Reach 29 um with the derate, grid pitch 20 um, at most 10 um off the node, and the check measures to the cluster's farthest spare.
+     - make check-floorplan-final (spares)
+   * - R35
+     - The utilization band was stated three ways and its measure was not given.
+     - medium
+     - The band is stated once, as sign-off's routed figure over the core less the SRAMs.
+     - final slice sign-off (goal slice_utilization_pct)
+   * - R36
+     - The drop percentages had no stated reference, and the final's lanes might push the slice past its share.
+     - medium
+     - Percentages are of 0.7 V, the sign-off supply. The final's drop is measured on its own workload at both levels.
+     - final and final_m1 sign-off (ir)
+   * - R37
+     - The top's 25 clusters relied on a grid origin that was not stated.
+     - low
+     - The origin is stated, the count is the number of nodes that admit a cluster, and the script stops on any other count.
+     - the final layout's log (spares), make check-floorplan-final-top
+   * - R38
+     - The spare check would fail on final_m1, whose used spares are connected.
+     - low
+     - The check runs on the final revision only, before any spare is used.
+     - make check-floorplan-final
+   * - R39
+     - New wires on M2 to M4 could not keep fill shapes there.
+     - low
+     - The slice's fill cells have no metal above M1, and no metal fill is drawn.
+     - final_m1 slice sign-off (frozen base_layers)
+   * - R40
+     - A cut net matched by random simulation can differ in rare states.
+     - low
+     - The patched netlist is proved against the new netlist by sign-off's equivalence check.
+     - final_m1 slice sign-off (equiv)
+   * - R41
+     - A final part and a final_m1 part cannot be told apart, yet they act differently on overlapping thresholds.
+     - low
+     - Software must not configure overlapping thresholds on a final part.
+     - Katydid-PCU interface, section Decision computation
+   * - R42
+     - The order in which the two patches apply was ambiguous.
+     - low
+     - Make copies the frozen sources and applies the final patch, then the final_m1 patch.
+     - make final-m1-src
+   * - R43
+     - Cell counts, areas and measured figures disagreed across the plan.
+     - low
+     - Figures are restated from the synthesized netlists and the cluster widths, and measured figures are marked as such.
+     - specification, Production revision and metal fixes

@@ -916,6 +916,196 @@ enumerator refreshes back to back while lookups arrive every cycle. The slice gr
 its straps carry the slice's supply pins, so any margin that the final revision needs is found in the
 top's M7 straps and M8 and M9 mesh, which change neither pins nor outline.
 
+Production revision and metal fixes
+-----------------------------------
+
+The final revision goes to production, so it carries spare cells. A fault found once the base layers
+are made can then be mended in the metal masks alone. The first such fix is the revision
+``final_m1``, which changes the action rule for overlapping thresholds.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares stand in clusters. Each cluster holds the kinds that a late change of control or compare logic
+usually needs, in the drive that the design's own logic uses, and one tie cell (``TIELOx1``) that
+holds every spare input low. Outputs are left open. The kit has no two-input multiplexer, so an
+``AO22x1`` and a spare inverter make one.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Slice
+     - Top
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1 each
+   * - ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
+     - 1 each
+     - 1 each
+   * - ``SDFHx1`` (the design's flop)
+     - 2
+     - 1
+   * - ``TIELOx1``
+     - 1
+     - 1
+   * - cell width, in two rows of 0.27 um
+     - 7.6 um (2.1 um2)
+     - 5.4 um (1.5 um2)
+
+The spread comes from the cycle. We allow an ECO a tenth of the 943 ps cycle (94 ps) for one spare
+gate and its detour. At the slow corner a ``NAND2x1`` takes about 25 ps and adds 5.1 ps per fF of load,
+and the platform's wire estimate is 0.173 fF and 32 ohm per um. A spare at a Manhattan distance
+``d`` adds about ``25 + 1.76 d + 0.011 d^2`` ps, so 88 ps at 30 um. With the 5% late derate and an
+input pin of about 0.5 fF at the far end, the reach is 29 um. It is measured to the spare, not to the
+cluster's middle: the floorplan check takes each logic cell's distance to the middle of its nearest
+cluster plus half the cluster's width and height, and requires at most 29 um. Clusters sit on a
+square grid of 20 um pitch whose first node is half a pitch inside the core's lower left corner. A
+cluster may move up to 10 um off its node to find room.
+
+The reach is a rule for where spares stand, not a slack reserve. No path is constrained tighter to
+keep room for a fix, so a fix on a path with less slack than its detour cannot be made from spares,
+and would need cells and therefore new base layers. The run record of each metal fix gives the path's
+slack before and after.
+
+The count comes from the logic and the grid. At the slice, the 15 clusters that the grid admits hold
+210 spare gates and flops, 1.9% of its 11,237 synthesized cells. The top's 4,243 cells are spread
+thinly over the middle slot, so there the grid sets the count: 29 clusters with one of each kind,
+290 spares or 6.8% of its cells. Spares are not sized to fill area. They take 30.8 um2 of the slice,
+0.8 points of its utilization, and 42.3 um2 of the top.
+
+Clusters are placed by ``flow/spares.tcl``. It walks the grid nodes and puts each cluster in the
+nearest pair of rows where it fits within 10 um (Manhattan) of its node. It keeps 2 um from an SRAM
+(its halo is 1 um), 5.5 um from a slice (so no cluster enters the top's 9.8 um channels), 8 um from
+every signal pin (the port groups) and 2 um from the core edge, and stays out of the SRAM pin rooms
+and all other blockages. At the top every placed cell is an obstacle too. A node with no such place
+gets no cluster, and the script stops unless the planned number of clusters results, so a change of
+the floorplan cannot drop a cluster silently. At the slice the clusters are fixed right after scan
+stitching and before the timing-driven placement, so the placer works around them. At the top they go
+into the free sites of the routed base before the ECO's incremental routing, so that no base cell
+moves. Spare gates and tie nets are marked do-not-touch, so repair never sizes or buffers them.
+
+Cells within 10 um of a slice lie in the top's channels or along a slice, where no cluster may stand.
+The reach rule leaves them out, and the floorplan check reports how many of them lie beyond reach. The
+decision registers along the notch are among them, so a fix there must route farther than 29 um or
+use cells.
+
+Spare flops stay out of the clock tree and the scan chains. Their clock, data, scan-enable and
+scan-in pins are all tied low, so they have no clock and the tree builder never sees them, and they
+are created after the chains are stitched, so no chain passes through them. An ECO that needs a flop
+connects its clock pin to a leaf net of the clock tree that feeds flops of the same clock and the same
+clock gate as the RTL register it implements, never a leaf that feeds port registers, and adds only a
+branch to that leaf. Its data pin takes the new logic, which must include the reset term that the RTL
+gives the register. ``SE`` stays tied low, so the new flop is not scanned, and the run record counts
+such unscanned flops. Hold and port-register skew are reported before and after at both corners.
+
+The floorplan check of the final revision covers the spares: the planned number of clusters, each
+with exactly its kinds, every spare input (clock pins included) on its cluster's tie net, every
+output open, and the reach. It runs on the final revision's placed slice and routed top, before any
+metal fix uses a spare.
+
+Overlapping thresholds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface takes buy first, so an instrument whose buy threshold is at or below its sell threshold
+gives buy for any score that meets both rules. In ``final_m1`` such a score gives no action, and a
+score that meets one rule alone keeps its action. The base and final revisions keep the 1.0 rule.
+"Katydid-PCU interface", section Decision computation, gives the rule of each revision with examples.
+Nothing in the PCU tells a final part from a ``final_m1`` part, so software must not configure
+overlapping thresholds on a final part.
+
+The RTL change is one condition in the enumerator's action select. With ``B`` the buy compare and
+``S`` the sell compare, the action's buy bit becomes ``B and not S`` and its sell bit stays ``S and not
+B``. The patch in ``eco/`` that carries it also carries the reference model's rule and the testbench's
+directed cases. Make copies the frozen sources, applies the final revision's patch and then this one,
+in that order, to a copy of its own.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The fix is made on the final revision's routed slice. Every layer below ``M1`` (wells, fins, active,
+gate, gate cut, the contact and local interconnect layers, the threshold implants and ``V0``) stays
+exactly as it is, with every cell and every fill cell in its place. The ECO synthesizes the patched RTL
+and compares the new netlist with the routed one by random simulation from matched registers, ports
+and SRAM outputs. Compare points (flop data inputs, clock-gate enables, SRAM inputs and ports) whose
+values differ are the changed points. It then looks, in the new netlist's fan-in of those points, for
+the nearest nets whose values equal a net of the routed netlist or its complement. The gates between
+that cut and the changed points form the patch, which synthesis maps onto the spare kinds alone. A
+match found by simulation is not a proof, so the patched netlist is proved against the new netlist
+by sign-off's equivalence check.
+
+Each patch gate takes the nearest free spare of its kind to the pins it joins. Its inputs leave the
+tie net, the changed points' loads move to the patch's outputs, and logic left without a load stays in
+place, unconnected. Only the touched nets are routed: the patch's own nets, the nets that gain or lose
+a load, and the tie nets that lose a spare. The router sees every other wire as fixed wiring, so held
+nets keep their shapes exactly. No cell is added, removed, moved or resized. Should the patched path
+miss timing, another spare or mapping is chosen, since an added or resized cell would need new base
+layers.
+
+The masks that may change are the metal and via layers from ``M1`` and ``V1`` up. The touched nets are
+routed on ``M2`` to ``M4``, so only ``V1``, ``M2``, ``V2``, ``M3``, ``V3`` and ``M4`` may change, and
+the ``[frozen]`` table names ``M1`` and ``M5`` to ``M9`` with their vias as unchanged before the fix is
+run. The slice's fill cells carry no metal above ``M1``, so they keep their shapes. The run record names
+the masks that actually change.
+
+The top has no RTL change. Its ``final_m1`` layout is the final top, cell for cell and wire for wire,
+with the ``final_m1`` slice's views and GDS. Its ``[frozen]`` table reads the top's own DEF, in which
+each slice is one macro, so it compares the top's own cells and wires, and the slice's changes are
+judged by the slice's own configuration. The slice's abstract and pins are the final's.
+
+Sign-off compares ``final_m1`` with the final revision as make rebuilds it. The rebuild is exact at a
+fixed thread count, and a check compares a digest of the rebuilt final's cells and places, at both
+levels, with the digest committed when the final revision was signed off, before the fix runs. A
+rebuild that drifted from the parts made would stop there.
+
+Targets by revision
+~~~~~~~~~~~~~~~~~~~
+
+Slice utilization is sign-off's routed figure, the cells over the core less the SRAMs, as the
+``slice_utilization_pct`` goal computes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - base
+     - final
+     - final_m1
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - at least 0
+     - at least 0
+   * - slice utilization, routed
+     - not a goal (55.3% at 1.0)
+     - 53 to 62%, spares included
+     - as final
+   * - static IR drop, slice and top, of 0.7 V
+     - 0.5% and 1.5%
+     - 0.5% and 1.5%
+     - 0.5% and 1.5%
+   * - spares, slice and top
+     - none
+     - 15 and 29 clusters, all unused
+     - as final, less those the fix uses
+   * - ``[frozen]``, slice
+     - none
+     - against the base's routed slice: pins, pin order, outline
+     - against the final's routed slice: base layers, pins, pin order, outline, ``M1`` and ``M5`` to ``M9`` with their vias
+   * - ``[frozen]``, top
+     - none
+     - against the base's routed top: logic, placement, pins, pin order, outline, spares excepted
+     - against the final's routed top: base layers, pins, pin order, outline, every metal and via layer
+   * - candidates per 1,000 cycles, lookup latency
+     - at least 500, at most 11 (643 and 9 measured at 1.0)
+     - as base
+     - as base
+
+The final top's ECO repairs timing only where the final slice's views make a path fail. It found
+nothing to repair at 1.0, and if it adds a repair cell, its logic and placement comparison fails and
+the cell must be listed with a reason. The spares add only leakage and no switching, so the IR split
+of the final revision holds with them, and the metal fix adds one or two switching gates to a slice.
+The final slice's routed utilization band of 53 to 62% holds the spares' 0.8 points.
+
 Protocol models
 ---------------
 
