@@ -127,14 +127,15 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final synth-slice place-slice eq-placed \
-  synth-top early-slice early-top check-floorplan-slice check-floorplan-changed-outline pin-table-off-edge
+CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final bench-slice-final-m1 bench-top-final-m1 \
+  synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
+  check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step FINAL_BENCH_CHECKS=lock,design,bench,coverage; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; \
@@ -144,16 +145,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level of both revisions: the base slice to GDS and its views,
-# the base top on them, then the final revision's slice in the base's floorplan and the top's ECO,
-# then a whole sign-off run of each configuration, slices first, and the project's own checks on each
-# revision. Every run goes ahead, so that one failure does not hide the next.
+# Full rebuild and sign-off of every level of the three revisions: the base slice to GDS and its
+# views, the base top on them, the final revision's slice in the base's floorplan with its spares and
+# the top's ECO, then final_m1's metal fix on the final slice and its top. Then a whole sign-off run of
+# each configuration, and the project's own checks on each revision. Every run goes ahead, so that
+# one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release applies the release bars to every configuration
 SIGNOFF_FLAGS ?=
 SIGNOFF_CPUS ?= 0-14
-# The two slices are judged side by side on half the cores each, and the tops one at a time,
-# since a top's run takes most of the memory.
+# Two slices are judged side by side on half the cores each, and a slice beside a top. Tops go one at
+# a time, since a top's run takes most of the memory.
 SIGNOFF_SLICE_JOBS ?= 7
 SIGNOFF_SLICE_CPUS ?= 0-6
 SIGNOFF_FINAL_SLICE_CPUS ?= 7-14
@@ -163,17 +165,31 @@ FINAL_CHECK_INPUTS := CHECK_SLICE_NETLIST=$(SLICE_DIR)/6_final.v CHECK_TOP_NETLI
   CHECK_SLICE_SPEF=build/signoff/pcu_slice/parasitics/CORNER.spef \
   CHECK_TOP_SPEF=build/signoff/katydid_pcu/parasitics/CORNER.spef
 
-FINAL_REVISION_CHECK_INPUTS := CHECK_DIR=build/checks/final \
-  CHECK_SLICE_NETLIST=$(FINAL_SLICE_DIR)/6_final.v CHECK_TOP_NETLIST=$(FINAL_TOP_DIR)/6_final.v \
-  CHECK_SLICE_SPEF=build/signoff/pcu_slice_final/parasitics/CORNER.spef \
-  CHECK_TOP_SPEF=build/signoff/katydid_pcu_final/parasitics/CORNER.spef \
-  CHECK_SLICE_REPORT=build/signoff/pcu_slice_final/report.json \
-  CHECK_TOP_REPORT=build/signoff/katydid_pcu_final/report.json \
-  CHECK_SLICE_LEF=$(FINAL_SLICE_DIR)/pcu_slice.lef \
+# $(call revision_check_inputs,REVISION,SOURCE_COPY)
+revision_check_inputs = CHECK_DIR=build/checks/$(1) \
+  CHECK_SLICE_NETLIST=build/$(1)/pcu_slice/6_final.v CHECK_TOP_NETLIST=build/$(1)/katydid_pcu/6_final.v \
+  CHECK_SLICE_SPEF=build/signoff/pcu_slice_$(1)/parasitics/CORNER.spef \
+  CHECK_TOP_SPEF=build/signoff/katydid_pcu_$(1)/parasitics/CORNER.spef \
+  CHECK_SLICE_REPORT=build/signoff/pcu_slice_$(1)/report.json \
+  CHECK_TOP_REPORT=build/signoff/katydid_pcu_$(1)/report.json \
+  CHECK_SLICE_LEF=build/$(1)/pcu_slice/pcu_slice.lef \
   CHECK_SLICE_FLOORPLAN=check-floorplan-final \
   CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final.log \
-  CHECK_PACKAGE=$(FINAL_SRC)/rtl/pcu_pkg.sv \
-  CHECK_TOP_RTL="$(patsubst rtl/%,$(FINAL_SRC)/rtl/%,$(TOP_RTL))"
+  CHECK_PACKAGE=$(2)/rtl/pcu_pkg.sv \
+  CHECK_TOP_RTL="$(patsubst rtl/%,$(2)/rtl/%,$(TOP_RTL))"
+
+FINAL_REVISION_CHECK_INPUTS := $(call revision_check_inputs,final,$(FINAL_SRC))
+FINAL_M1_CHECK_INPUTS := $(call revision_check_inputs,final_m1,$(FINAL_M1_SRC))
+
+.PHONY: own-checks-final own-checks-final-m1
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS)
+
+own-checks-final-m1:
+	$(MAKE) --no-print-directory own-checks $(FINAL_M1_CHECK_INPUTS)
+
+# $(call signoff_run,CONFIGURATION,CPUS,JOBS,LOG)
+signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_FLAGS) > $(4) 2>&1
 
 signoff:
 	$(MAKE) --no-print-directory gds-slice slice-views
@@ -181,26 +197,40 @@ signoff:
 	$(MAKE) --no-print-directory final-src
 	$(MAKE) --no-print-directory gds-slice-final slice-views-final
 	$(MAKE) --no-print-directory gds-top-final top-views-final
+	$(MAKE) --no-print-directory final-m1-src
+	$(MAKE) --no-print-directory gds-slice-final-m1 slice-views-final-m1
+	$(MAKE) --no-print-directory gds-top-final-m1 top-views-final-m1
 	@failed=""; \
 	echo "=== signoff run signoff/pcu_slice.toml and signoff/pcu_slice_final.toml, side by side"; \
-	taskset -c $(SIGNOFF_SLICE_CPUS) signoff run signoff/pcu_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff_pcu_slice.log 2>&1 & base=$$!; \
-	taskset -c $(SIGNOFF_FINAL_SLICE_CPUS) signoff run signoff/pcu_slice_final.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
-	  > build/signoff_pcu_slice_final.log 2>&1 & final=$$!; \
+	$(call signoff_run,pcu_slice,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice.log) & base=$$!; \
+	$(call signoff_run,pcu_slice_final,$(SIGNOFF_FINAL_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_final.log) & final=$$!; \
 	wait $$base || failed="$$failed pcu_slice"; \
 	wait $$final || failed="$$failed pcu_slice_final"; \
 	cat build/signoff_pcu_slice.log build/signoff_pcu_slice_final.log; \
-	for level in katydid_pcu katydid_pcu_final; do \
+	echo "=== signoff run signoff/pcu_slice_final_m1.toml and signoff/katydid_pcu.toml, side by side"; \
+	$(call signoff_run,pcu_slice_final_m1,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_final_m1.log) & m1=$$!; \
+	$(call signoff_run,katydid_pcu,$(SIGNOFF_FINAL_SLICE_CPUS),$(SIGNOFF_JOBS),build/signoff_katydid_pcu.log) & top=$$!; \
+	wait $$m1 || failed="$$failed pcu_slice_final_m1"; \
+	wait $$top || failed="$$failed katydid_pcu"; \
+	cat build/signoff_pcu_slice_final_m1.log build/signoff_katydid_pcu.log; \
+	for level in katydid_pcu_final katydid_pcu_final_m1; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
 	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
+	$(MAKE) --no-print-directory check-floorplan-final-top || failed="$$failed check-floorplan-final-top"; \
+	$(MAKE) --no-print-directory check-floorplan-final-missing-cluster || failed="$$failed check-floorplan-final-missing-cluster"; \
 	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
+	$(MAKE) --no-print-directory check-final-m1-abstract || failed="$$failed check-final-m1-abstract"; \
+	$(MAKE) --no-print-directory check-final-digest final-digest-changed || failed="$$failed check-final-digest"; \
+	$(MAKE) --no-print-directory patch-break-slice-final-m1 || failed="$$failed patch-break-slice-final-m1"; \
 	echo "=== own checks, base revision"; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
 	echo "=== own checks, final revision"; \
-	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS) || failed="$$failed own-checks-final"; \
+	$(MAKE) --no-print-directory own-checks-final || failed="$$failed own-checks-final"; \
+	echo "=== own checks, final_m1 revision"; \
+	$(MAKE) --no-print-directory own-checks-final-m1 || failed="$$failed own-checks-final-m1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration and check passed"
 

@@ -233,7 +233,7 @@ top-level testbench unless stated otherwise.
    * - R33
      - The final_m1 layers were to be chosen after the fix, the top's comparison could see the slices' new wires four times, and the base layers were listed in part.
      - medium
-     - The slice table names M1 and M5 to M9 with their vias before the fix. The top's table reads the top's DEF, where each slice is one macro. Base layers are every layer below M1.
+     - The slice table names M5 to M9 with their vias before the fix (M1 carries the pads of the V1 vias on cell pins). The top's table reads the top's DEF, where each slice is one macro. Base layers are every layer below M1.
      - final_m1 slice and top sign-off (frozen)
    * - R34
      - A cluster 11 um off its node and 3.9 um wide leaves points 37 um from a spare, over the reach, and the sum left out the late derate.

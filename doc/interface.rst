@@ -553,7 +553,73 @@ piecewise-linear sigmoid of Table 1 in "Modelo de red neuronal digital para pred
    * - negative
      - ``~squash(~x)``, bitwise complement of 8 and 16 bits
 
-The action is buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else none.
+The action rule depends on the revision. In the base and final revisions (the 1.0 rule) the action is
+buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else none, so a score
+that meets both rules gives buy. In ``final_m1`` a score that meets both rules gives none, and a score
+that meets one rule alone gives that rule's action. The two rules differ only where the buy threshold is
+at or below the sell threshold and the score lies between the two, both ends included. A lookup that
+hits such a decision in ``final_m1`` gives ``NO_DECISION``, declined (rule 4 of the lookup). Nothing
+in the PCU tells a final part from a ``final_m1`` part, so software must not configure overlapping
+thresholds on a final part.
+
+.. list-table:: Action by revision
+   :header-rows: 1
+
+   * - Buy threshold
+     - Sell threshold
+     - Score
+     - Rules met
+     - Base and final
+     - ``final_m1``
+   * - 10
+     - -10
+     - 10
+     - buy
+     - buy
+     - buy
+   * - 10
+     - -10
+     - -10
+     - sell
+     - sell
+     - sell
+   * - 10
+     - -10
+     - 0
+     - neither
+     - none
+     - none
+   * - -5
+     - 5
+     - 0
+     - both
+     - buy
+     - none
+   * - -5
+     - 5
+     - 5
+     - both
+     - buy
+     - none
+   * - -5
+     - 5
+     - 6
+     - buy
+     - buy
+     - buy
+   * - -5
+     - 5
+     - -6
+     - sell
+     - sell
+     - sell
+   * - 3
+     - 3
+     - 3
+     - both
+     - buy
+     - none
+
 The price is ``R + offset`` modulo ``2^24``, where ``R = P + sd * k`` for a bid candidate and
 ``R = P + S + sd * k`` for an ask candidate, also modulo ``2^24``. The size is the order size. For
 example, with every weight 0 except ``w[0] = 100`` and shift 0, ``acc = 100`` and the score is 3.

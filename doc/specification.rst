@@ -1043,9 +1043,10 @@ miss timing, another spare or mapping is chosen, since an added or resized cell 
 layers.
 
 The masks that may change are the metal and via layers from ``M1`` and ``V1`` up. The touched nets are
-routed on ``M2`` to ``M4``, so only ``V1``, ``M2``, ``V2``, ``M3``, ``V3`` and ``M4`` may change, and
-the ``[frozen]`` table names ``M1`` and ``M5`` to ``M9`` with their vias as unchanged before the fix is
-run. The slice's fill cells carry no metal above ``M1``, so they keep their shapes. The run record names
+routed on ``M2`` to ``M4``. Each ``V1`` via that lands on a cell pin carries a small ``M1`` pad, and the
+router places it anew on every pin of a touched net, so ``M1``, ``V1``, ``M2``, ``V2``, ``M3``, ``V3``
+and ``M4`` may change. The ``[frozen]`` table names ``M5`` to ``M9`` with their vias as unchanged
+before the fix is run. The slice's fill cells carry no metal above ``M1``, so they keep their shapes. The run record names
 the masks that actually change.
 
 The top has no RTL change. Its ``final_m1`` layout is the final top, cell for cell and wire for wire,
@@ -1090,7 +1091,7 @@ Slice utilization is sign-off's routed figure, the cells over the core less the 
    * - ``[frozen]``, slice
      - none
      - against the base's routed slice: pins, pin order, outline
-     - against the final's routed slice: base layers, pins, pin order, outline, ``M1`` and ``M5`` to ``M9`` with their vias
+     - against the final's routed slice: base layers, pins, pin order, outline, ``M5`` to ``M9`` with their vias
    * - ``[frozen]``, top
      - none
      - against the base's routed top: logic, placement, pins, pin order, outline, spares excepted

@@ -207,6 +207,23 @@ def splice(arguments):
     print(f"route_split: spliced the routing of {replaced} nets")
 
 
+def only(arguments):
+    """The same DEF with the routing of the named nets alone, for a picture."""
+    lines = read_lines(arguments.defin)
+    keep = set(read_lines(arguments.nets)) - {""}
+    start, end = section(lines, "NETS")
+    result = lines[:start + 1]
+    for name, first, last in statements(lines, start, end):
+        text = "\n".join(lines[first:last + 1])
+        if name in keep or "+ ROUTED" not in text:
+            result += lines[first:last + 1]
+        else:
+            result += (text[:text.index("+ ROUTED")].rstrip() + " ;").split("\n")
+    result += lines[end:]
+    with open(arguments.out, "w") as stream:
+        stream.write("\n".join(result))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -220,10 +237,16 @@ def main():
     splice_parser.add_argument("--routed", required=True, help="the scratch DEF with the nets routed")
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
+    only_parser = commands.add_parser("only")
+    only_parser.add_argument("defin")
+    only_parser.add_argument("--nets", required=True)
+    only_parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "hold":
             hold(arguments)
+        elif arguments.command == "only":
+            only(arguments)
         else:
             splice(arguments)
     except (ValueError, StopIteration, KeyError, IndexError) as error:

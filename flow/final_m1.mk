@@ -191,3 +191,25 @@ eco-paths-final-m1: $(FINAL_SLICE_DIR)/6_final.odb $(FINAL_M1_SLICE_DIR)/6_final
 	    || { tail -n 10 $(FINAL_M1_DIR)/eco_paths_$$revision.log; exit 1; }; \
 	  echo "$$revision: $$(tr '\n' ' ' < $(FINAL_M1_DIR)/eco_paths_$$revision.txt)"; \
 	done
+
+# Pictures of the final_m1 slice, whole and around the patch's spares
+.PHONY: pictures-final-m1
+pictures-final-m1: runs/pcu_slice_final_m1_routed.png runs/pcu_slice_final_m1_patch.png runs/pcu_slice_final_patch.png
+
+runs/pcu_slice_final_m1_routed.png: $(FINAL_M1_SLICE_DIR)/6_final.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/logs/final_m1_pcu_slice
+	LEVEL=pcu_slice PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=480 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_m1_pcu_slice/picture_routed.log 2>&1
+	$(IMAGE_CONVERT) $@ -colors 16 $@
+
+# The window holds the spares that the fix uses and the registers it feeds, and only the touched
+# nets' wires are drawn
+PATCH_AREA ?= 58 27 72 35
+runs/pcu_slice_final_m1_patch.png runs/pcu_slice_final_patch.png: runs/pcu_slice_%_patch.png: build/%/pcu_slice/6_final.def \
+    $(FINAL_M1_SLICE_DIR)/6_final.def flow/picture.tcl eco/route_split.py
+	@mkdir -p $(PNR_DIR)/logs/final_m1_pcu_slice
+	python3 eco/route_split.py only $< --nets $(FINAL_M1_SLICE_DIR)/eco_nets.txt --out $(FINAL_M1_DIR)/picture_$*.def
+	LEVEL=pcu_slice PICTURE_DEF=$(FINAL_M1_DIR)/picture_$*.def PICTURE_FILE=$@ PICTURE_WIDTH=480 PICTURE_AREA='$(PATCH_AREA)' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/final_m1_pcu_slice/picture_$*.log 2>&1
+	$(IMAGE_CONVERT) $@ -colors 16 $@

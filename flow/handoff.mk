@@ -1,18 +1,35 @@
-# Hand-off to chip integration of both revisions and both levels. Included by the Makefile after
-# flow/final.mk, whose result folders it reads.
+# Hand-off to chip integration of the three revisions at both levels. Included by the Makefile after
+# flow/final.mk and flow/final_m1.mk, whose result folders it reads.
 
-$(if $(FINAL_TOP_DIR),,$(error flow/handoff.mk must be included after flow/final.mk))
+$(if $(FINAL_M1_TOP_DIR),,$(error flow/handoff.mk must be included after flow/final_m1.mk))
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff handoff-base handoff-final pin-table-off-edge
+.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-pins pin-table-off-edge
 
-handoff: handoff-base handoff-final
+handoff: handoff-base handoff-final handoff-final-m1
+	@$(MAKE) --no-print-directory handoff-pins
 
 handoff-base: $(HANDOFF_DIR)/base/pcu_slice/README.rst $(HANDOFF_DIR)/base/katydid_pcu/README.rst
 
 handoff-final: $(HANDOFF_DIR)/final/pcu_slice/README.rst $(HANDOFF_DIR)/final/katydid_pcu/README.rst
+
+handoff-final-m1: $(HANDOFF_DIR)/final_m1/pcu_slice/README.rst $(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst
+
+# Every revision keeps the base's pins, so each pin table must equal the base's
+handoff-pins:
+	@status=0; \
+	for level in pcu_slice katydid_pcu; do \
+	  for revision in final final_m1; do \
+	    if cmp -s $(HANDOFF_DIR)/base/$$level/$$level.pins.csv $(HANDOFF_DIR)/$$revision/$$level/$$level.pins.csv; then \
+	      echo "handoff-pins: PASS, $$revision $$level has the base's pin table"; \
+	    else \
+	      echo "handoff-pins: FAIL, $$revision $$level's pin table differs from the base's"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # Flow results and sources of one level
 # $(call handoff_inputs,LEVEL,RESULTS)
@@ -21,7 +38,8 @@ handoff_inputs = $(addprefix $(2)/,6_final.odb 6_final.def 6_final.gds 6_final.v
   constraints/$(1).func.sdc constraints/$(1).shift.sdc scripts/pin_table.py flow/handoff.mk
 
 HANDOFF_TITLE.base := base revision, 16 model terms
-HANDOFF_TITLE.final := final revision, 18 model terms
+HANDOFF_TITLE.final := final revision, 18 model terms, with spare cells
+HANDOFF_TITLE.final_m1 := final_m1 revision, the final with the overlap rule as a metal fix
 
 # The folder is made afresh, and its README is written last, so that an interrupted copy is
 # redone. The kit has a single RC rule set, so one extraction serves every corner.
@@ -99,6 +117,12 @@ $(HANDOFF_DIR)/final/pcu_slice/README.rst: $(call handoff_inputs,pcu_slice,$(FIN
 
 $(HANDOFF_DIR)/final/katydid_pcu/README.rst: $(call handoff_inputs,katydid_pcu,$(FINAL_TOP_DIR))
 	$(call hand_off,final,katydid_pcu,$(FINAL_TOP_DIR))
+
+$(HANDOFF_DIR)/final_m1/pcu_slice/README.rst: $(call handoff_inputs,pcu_slice,$(FINAL_M1_SLICE_DIR))
+	$(call hand_off,final_m1,pcu_slice,$(FINAL_M1_SLICE_DIR))
+
+$(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst: $(call handoff_inputs,katydid_pcu,$(FINAL_M1_TOP_DIR))
+	$(call hand_off,final_m1,katydid_pcu,$(FINAL_M1_TOP_DIR))
 
 # The pin table must refuse a pin that is off every die edge, and name that pin alone.
 PIN_TABLE_CASE ?= tests/cases/pin_off_edge.def

@@ -14,7 +14,13 @@ if {$::env(LEVEL) eq "katydid_pcu"} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width $::env(PICTURE_WIDTH) \
+# A window in microns, for a close view
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+
+save_image -width $::env(PICTURE_WIDTH) {*}$area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -22,7 +22,7 @@ katydid_pcu_final,bench_fresh_hit_pct,13
 katydid_pcu_final,bench_lookup_latency_cycles,9
 katydid_pcu_final,bench_sustained_end_ns,3837
 katydid_pcu_final,bench_sustained_start_ns,1005
-katydid_pcu_final,cell_area_um2,1017.14
+katydid_pcu_final,cell_area_um2,1059.43
 katydid_pcu_final,core_area_um2,60331.9
 katydid_pcu_final,die_area_um2,62561.5
 katydid_pcu_final,excepted_endpoints,152
@@ -30,11 +30,29 @@ katydid_pcu_final,exceptions,10
 katydid_pcu_final,hold_slack_ns,0.006504
 katydid_pcu_final,max_delays_ns,0.943
 katydid_pcu_final,period_ns,0.943
-katydid_pcu_final,power_mw,183.789
+katydid_pcu_final,power_mw,184.909
 katydid_pcu_final,setup_slack_ns,0.116049
 katydid_pcu_final,synth_cells,4243
 katydid_pcu_final,timed_endpoints,8356
 katydid_pcu_final,wire_length_um,143811
+katydid_pcu_final_m1,bench_candidates_per_kcycle,643
+katydid_pcu_final_m1,bench_fresh_hit_pct,13
+katydid_pcu_final_m1,bench_lookup_latency_cycles,9
+katydid_pcu_final_m1,bench_sustained_end_ns,3837
+katydid_pcu_final_m1,bench_sustained_start_ns,1005
+katydid_pcu_final_m1,cell_area_um2,1059.43
+katydid_pcu_final_m1,core_area_um2,60331.9
+katydid_pcu_final_m1,die_area_um2,62561.5
+katydid_pcu_final_m1,excepted_endpoints,152
+katydid_pcu_final_m1,exceptions,10
+katydid_pcu_final_m1,hold_slack_ns,0.006504
+katydid_pcu_final_m1,max_delays_ns,0.943
+katydid_pcu_final_m1,period_ns,0.943
+katydid_pcu_final_m1,power_mw,184.91
+katydid_pcu_final_m1,setup_slack_ns,0.100398
+katydid_pcu_final_m1,synth_cells,4243
+katydid_pcu_final_m1,timed_endpoints,8356
+katydid_pcu_final_m1,wire_length_um,143967
 pcu_slice,bench_candidates_per_kcycle,643
 pcu_slice,bench_fresh_hit_pct,13
 pcu_slice,bench_lookup_latency_cycles,9
@@ -57,7 +75,7 @@ pcu_slice_final,bench_fresh_hit_pct,13
 pcu_slice_final,bench_lookup_latency_cycles,9
 pcu_slice_final,bench_sustained_end_ns,3837
 pcu_slice_final,bench_sustained_start_ns,1005
-pcu_slice_final,cell_area_um2,2288.54
+pcu_slice_final,cell_area_um2,2334.62
 pcu_slice_final,core_area_um2,8429.34
 pcu_slice_final,die_area_um2,8831.05
 pcu_slice_final,excepted_endpoints,0
@@ -70,3 +88,21 @@ pcu_slice_final,slice_utilization_pct,57.3675
 pcu_slice_final,synth_cells,11237
 pcu_slice_final,timed_endpoints,13224
 pcu_slice_final,wire_length_um,112847
+pcu_slice_final_m1,bench_candidates_per_kcycle,643
+pcu_slice_final_m1,bench_fresh_hit_pct,13
+pcu_slice_final_m1,bench_lookup_latency_cycles,9
+pcu_slice_final_m1,bench_sustained_end_ns,3837
+pcu_slice_final_m1,bench_sustained_start_ns,1005
+pcu_slice_final_m1,cell_area_um2,2334.62
+pcu_slice_final_m1,core_area_um2,8429.34
+pcu_slice_final_m1,die_area_um2,8831.05
+pcu_slice_final_m1,excepted_endpoints,0
+pcu_slice_final_m1,exceptions,2
+pcu_slice_final_m1,hold_slack_ns,0.006349
+pcu_slice_final_m1,period_ns,0.943
+pcu_slice_final_m1,power_mw,41.1412
+pcu_slice_final_m1,setup_slack_ns,0.028125
+pcu_slice_final_m1,slice_utilization_pct,58.5015
+pcu_slice_final_m1,synth_cells,11212
+pcu_slice_final_m1,timed_endpoints,13224
+pcu_slice_final_m1,wire_length_um,112884

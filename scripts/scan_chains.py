@@ -325,8 +325,8 @@ def main():
             print(f"chain {bit:2d}: {len(flops):5d} flops, {'inverting' if parity else 'in phase'}, "
                   f"first {flops[0] if flops else '-'}, last {flops[-1] if flops else '-'}")
         flop_total = sum(length for _, length, _ in chains)
-        flop_count = count_flops(modules, arguments.top)
-        print(f"chains: {len(chains)}, {flop_total} of {flop_count} flops")
+        flop_count, spare_count = count_flops(modules, arguments.top)
+        print(f"chains: {len(chains)}, {flop_total} of {flop_count} flops, {spare_count} spare flops off the chains")
         if flop_total != flop_count:
             raise NetlistError(f"{flop_count - flop_total} flops are on no chain")
     except (NetlistError, OSError, ValueError) as error:
@@ -347,13 +347,20 @@ def main():
 
 
 def count_flops(modules, name):
+    """Flops that belong on a chain, and spare flops, which stay off every chain."""
     total = 0
-    for master, _, _ in modules[name].instances:
+    spares = 0
+    for master, instance, _ in modules[name].instances:
         if master in modules:
-            total += count_flops(modules, master)
+            inner, inner_spares = count_flops(modules, master)
+            total += inner
+            spares += inner_spares
         elif re.match(r"(DFF|SDF)", master):
-            total += 1
-    return total
+            if instance.lstrip("\\").startswith("spare_"):
+                spares += 1
+            else:
+                total += 1
+    return total, spares
 
 
 if __name__ == "__main__":

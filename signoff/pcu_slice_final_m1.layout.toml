@@ -48,9 +48,10 @@ reason = "the netlist names the unpacked product array by lane and bit, the RTL 
 
 # The fix is metal-only: the patch's gates are spares that the final revision
 # already placed, so every cell, the fill and the base layers stay, and only the
-# wires of the touched nets change, on M2 to M4 and the vias between them.
+# wires of the touched nets change, on M2 to M4 and the vias between them. The
+# V1 vias that land on cell pins carry an M1 pad, so M1 is not held.
 [frozen]
 start = "build/final/pcu_slice/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "final_m1 is a metal-only change of the final slice: cells, fill, pins and outline are the final's, and the layers listed are not needed by the fix"
