@@ -213,3 +213,10 @@ runs/pcu_slice_final_m1_patch.png runs/pcu_slice_final_patch.png: runs/pcu_slice
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl \
 	  > $(PNR_DIR)/logs/final_m1_pcu_slice/picture_$*.log 2>&1
 	$(IMAGE_CONVERT) $@ -colors 16 $@
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The masks that the fix changes: every GDS layer of the final_m1 slice against the final's, merged
+.PHONY: mask-diff-final-m1
+mask-diff-final-m1: $(FINAL_SLICE_DIR)/6_final.gds $(FINAL_M1_SLICE_DIR)/6_final.gds
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_layer_diff.py $^ pcu_slice | tee $(FINAL_M1_DIR)/mask_diff.txt
