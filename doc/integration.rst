@@ -3,11 +3,13 @@ Katydid-PCU integration
 
 Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7 for
 1.06 GHz. It holds four placements of the hardened slice ``pcu_slice`` (one GDS, placed as
-``u_slice0`` to ``u_slice3``) and 22 SRAM macros. There are two revisions in the same outline and
+``u_slice0`` to ``u_slice3``) and 22 SRAM macros. There are three revisions in the same outline and
 pins. The base revision goes to the bring-up boards and the final revision to production.
+``final_m1`` is the final revision with its first change made in the metal layers alone, so a
+``final_m1`` part uses the final revision's base-layer masks.
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
-(``base`` or ``final``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
+(``base``, ``final`` or ``final_m1``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
 GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
 the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
 a level are copies of one extraction, because the kit has a single RC rule set. The slice's views
@@ -144,7 +146,7 @@ The top has 20 scan chains. None crosses a clock or a level, and every clock gat
      - Chains
      - Clock
      - Flops, base revision
-     - Flops, final revision
+     - Flops, final and final_m1
    * - ``4n`` to ``4n + 3``
      - chains 0 to 3 of slice ``n`` (``u_slice0`` to ``u_slice3``)
      - ``clk_core``
@@ -164,7 +166,8 @@ The top has 20 scan chains. None crosses a clock or a level, and every clock gat
 The lengths are those printed by scan stitching in the placement logs
 (``build/pnr/logs/pcu_slice/place.log``, ``build/pnr/logs/final_pcu_slice/place.log`` and
 ``build/pnr/logs/katydid_pcu/place.log``). The final revision's top is the base's routed top, so its
-own chains are the base's.
+own chains are the base's. The spare flops of the final revision (30 in each slice and 29 in the top)
+are on no chain, and their clock, data and scan pins are tied low.
 
 There is no test-mode pin. The block shifts with ``scan_en`` at 1 and both clock pins at 100 MHz
 (10 ns), which is the shift mode of the constraints (``LEVEL.shift.sdc``). While ``scan_en`` is 1
@@ -215,23 +218,23 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
    * - Level
      - Limit
      - Base revision
-     - Final revision
+     - Final and final_m1
    * - slice
      - 0.5%
      - 0.36%
-     - 0.37%
+     - 0.35%
    * - top
      - 1.5%
      - 0.93%
-     - 0.94%
+     - 0.95%
    * - in all
      - 2%
      - 1.29%
-     - 1.31%
+     - 1.29%
 
 The figures come from the sign-off runs whose main figures ``runs/signoff.csv`` holds, each revision
-on its own sustained workload. The base top draws 182.4 mW there and the final top 183.8 mW, most of
-it in the four slices (40.5 mW each in the base and 40.9 mW in the final). The run record "Top static
+on its own sustained workload. The base top draws 182.4 mW there and the final and final_m1 tops
+184.9 mW, most of it in the four slices (40.5 mW each in the base and 41.1 mW in the others). The run record "Top static
 drop" explains the grid of the top and where its worst node lies.
 
 SRAMs
@@ -288,7 +291,7 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The sign-off figures of both revisions are below. The setup and hold slacks of paths through an SRAM
+The sign-off figures of the three revisions are below. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
 
 .. list-table::
@@ -297,21 +300,25 @@ are estimates, as above.
    * - Figure
      - Base revision
      - Final revision
+     - final_m1
    * - setup slack at SS, slice and top
      - +46.5 ps and +134.3 ps
-     - +38.1 ps and +116.0 ps
+     - +28.1 ps and +99.7 ps
+     - +28.1 ps and +100.4 ps
    * - hold slack at FF, slice and top
      - +6.5 ps and +6.5 ps
-     - +5.1 ps and +6.5 ps
+     - +6.4 ps and +6.5 ps
+     - +6.3 ps and +6.5 ps
 
-The flat timing of both levels together, from the release run, is in ``runs/release.rst``.
+The flat timing of both levels together, from the release run, is in ``runs/release_1_1.rst``.
 
 Revisions
 ---------
 
-The final revision adds two trade-flow terms to the model inside the slice. Everything the chip sees
-at the block's boundary stays the same, and the pin tables of the two revisions must be identical
-(``diff`` of the two ``LEVEL.pins.csv`` files).
+The final revision adds two trade-flow terms to the model inside the slice and spare cells at both
+levels. ``final_m1`` changes the action rule for overlapping thresholds ("Katydid-PCU interface",
+section Decision computation). Everything the chip sees at the block's boundary stays the same, and
+``make handoff`` fails unless the pin tables of every revision equal the base's.
 
 .. list-table::
    :header-rows: 1
@@ -319,27 +326,38 @@ at the block's boundary stays the same, and the pin tables of the two revisions 
    * - Item
      - Base revision
      - Final revision
+     - final_m1
    * - RTL ``TERMS`` (and ``MAC_LANES``)
      - 16
      - 18
+     - 18
+   * - action where both thresholds are met
+     - buy
+     - buy
+     - none
    * - slice netlist
      - 10,765 cells at synthesis
-     - 11,242 cells at synthesis, with two more multiply lanes
+     - 11,237 cells at synthesis, with two more multiply lanes, and 15 spare clusters
+     - the final's, with three spares connected (NAND2, INV, NOR2) and the old buy net's loads moved
+   * - slice layout
+     - base
+     - placed and routed again in the base's floorplan
+     - the final's cells and fill, with seven nets routed again
+   * - top netlist and layout
+     - base
+     - the base's with 29 spare clusters in free sites
+     - the final's
    * - slice and top timing views
      - base
      - new, from the final slice
-   * - top netlist
+     - new, from the final_m1 slice
+   * - outline, pins, pin order, SRAMs, power grid and bump map
      - base
      - identical to the base
-   * - outline, pins and pin order
-     - base
-     - identical to the base
-   * - SRAMs, power grid and bump map
-     - base
      - identical to the base
 
-The synthesis cell counts come from "Katydid-PCU specification", section Levels and partitions.
-The final top is an ECO on the base's routed top that repairs only the paths that the final slice's
-views make fail. On the release layouts it found nothing to repair, so the final top's routed
-netlist and DEF are the base's, and only its timing views and GDS (which holds the final slice)
-differ.
+A ``final_m1`` part differs from a final part in the slice's ``V1``, ``M2``, ``V2``, ``M3``, ``V3``
+and ``M4`` masks alone (``make mask-diff-final-m1``, run record "Spare cells and the first metal
+fix"). Every layer below ``M1``, ``M1`` itself, ``V4`` to ``V9`` and ``M5`` to ``M9`` are the final's,
+and the top's masks are the final's. Nothing in the PCU tells the two apart, so software must not
+configure overlapping thresholds on a final part.

@@ -897,7 +897,7 @@ skew at both levels.
    * - Target
      - Value
    * - slice utilization in the base's outline
-     - about 55%, at most 57% by the floorplan check
+     - 50 to 57% placed (floorplan check), 53 to 62% routed (sign-off's goal)
    * - candidates per 1,000 cycles of the chip, sustained workload
      - at least 500 (the base gives 643)
    * - lookup latency

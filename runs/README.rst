@@ -220,6 +220,46 @@ Runs
      - not run
      - 1,130.3 (8.6%)
      - `Final revision trial <final_trial.rst>`_
+   * - final-3
+     - ``pcu_slice``, final with spares
+     - GDS, sign-off
+     - +28.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,334.6 (58.5%)
+     - `Spare cells and the first metal fix <final_m1.rst>`_
+   * - final-4
+     - ``katydid_pcu``, final with spares
+     - routed ECO, GDS, sign-off
+     - +99.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,059.4 (8.4%)
+     - `Spare cells and the first metal fix <final_m1.rst>`_
+   * - m1-1
+     - ``pcu_slice``, final_m1
+     - metal fix, GDS, sign-off
+     - +28.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,334.6 (58.5%)
+     - `Spare cells and the first metal fix <final_m1.rst>`_
+   * - m1-2
+     - ``katydid_pcu``, final_m1
+     - the final top on the final_m1 views, sign-off
+     - +100.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,059.4 (8.4%)
+     - `Spare cells and the first metal fix <final_m1.rst>`_
    * - release, base slice
      - ``pcu_slice``
      - GDS, release sign-off
@@ -264,7 +304,8 @@ Runs
 Cell area counts standard cells and taps, and the percentage is the utilization over the core less
 the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720 x 98.280 um). The
 top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
-52,771 um2 in all. The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
+52,771 um2 in all. The figures of final-3, final-4, m1-1 and m1-2 are sign-off's, and the
+release run of 1.1 repeated them from a clean checkout (`Release 1.1 <release_1_1.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
 from a clean checkout of the release commit. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
 views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
 IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
