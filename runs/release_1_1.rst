@@ -129,11 +129,11 @@ byte-identical to those of the development build, in which ``make handoff`` wrot
 revisions' views and found every pin table equal to the base's.
 
 CI (``.ci/run``) passed on a clean clone of 3dafd7a in 38 minutes, pinned to 7 cores beside the
-release run.
+release run, and alone on a clean clone of 4324fa9, whose code is the release commit's, in 21 minutes
+21 seconds (17 steps passed).
 
 Not run
 -------
 
 - ``make handoff`` in the release checkout: started after the run, it began to rebuild the base
   views and top because a stage follows file dates, and was stopped.
-- CI alone on all cores, so its time without the release run beside it is not known.
