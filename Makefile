@@ -24,17 +24,6 @@ SLICE_PLACED_DEF := $(SLICE_DIR)/3_place.def
 SLICE_PLACED_NETLIST := $(SLICE_DIR)/3_place.v
 TOP_PLACED_DEF := $(TOP_DIR)/3_place.def
 
--include flow/pnr.mk
--include scripts/checks.mk
--include eco/eco.mk
--include flow/final.mk
--include flow/final_m1.mk
--include flow/handoff.mk
-
-.PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
-.PHONY: bench bench-slice bench-top model ci signoff FORCE
-.NOTPARALLEL: bench early
-
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not when a checkout touches their dates.
 # $(call stamp,STAMP,FILES,SETTINGS)
@@ -43,6 +32,27 @@ define stamp
 	@{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
+
+# $(call content_rule,TARGET,INPUT_FILES,SETTINGS): TARGET depends on TARGET.inputs, the hash of its
+# inputs' content and its settings, which is rewritten only when that hash changes. A stage whose
+# recipe fails removes the stamp, so that the next run makes it again.
+define content_rule
+$(1): $(1).inputs
+$(1).inputs: $(2) FORCE
+	$$(call stamp,$$@,$(2),$(3))
+endef
+
+-include flow/pnr.mk
+-include scripts/checks.mk
+-include eco/eco.mk
+-include flow/final.mk
+-include flow/final_m1.mk
+-include flow/fast.mk
+-include flow/handoff.mk
+
+.PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
+.PHONY: bench bench-slice bench-top model ci signoff FORCE
+.NOTPARALLEL: bench early
 
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_LIBERTY)
 
@@ -180,18 +190,50 @@ revision_check_inputs = CHECK_DIR=build/checks/$(1) \
 
 FINAL_REVISION_CHECK_INPUTS := $(call revision_check_inputs,final,$(FINAL_SRC))
 FINAL_M1_CHECK_INPUTS := $(call revision_check_inputs,final_m1,$(FINAL_M1_SRC))
+# The fast revision has its own top, constraints and Vt plan
+FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FINAL_M1_SRC)) \
+  CHECK_SLICE_FLOORPLAN=check-floorplan-fast-slice \
+  CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_fast_slice.log \
+  CHECK_TOP_FLOORPLAN=check-floorplan-fast-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_fast_top.log \
+  CHECK_TOP_DEF=build/fast/katydid_pcu/3_place.def \
+  CHECK_TOP_FUNC_SDC=constraints/katydid_pcu.fast.func.sdc CHECK_TOP_SHIFT_SDC=constraints/katydid_pcu.fast.shift.sdc \
+  CHECK_ALLOW_RVT='$(FAST_ALLOW_RVT)'
 
-.PHONY: own-checks-final own-checks-final-m1
+.PHONY: own-checks-final own-checks-final-m1 own-checks-fast slvt-share-over
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS)
 
 own-checks-final-m1:
 	$(MAKE) --no-print-directory own-checks $(FINAL_M1_CHECK_INPUTS)
 
+own-checks-fast:
+	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_INPUTS)
+
+# The SLVT share check must fail on the fast slice with every LVT cell made SLVT, and the RVT check on
+# a stray RVT cell
+slvt-share-over: build/fast/pcu_slice/6_final.v build/fast/katydid_pcu/6_final.v
+	@mkdir -p build/checks/negative
+	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/fast/pcu_slice/6_final.v > build/checks/negative/slvt_slice.v
+	@sed '0,/INVx2_ASAP7_75t_L /s//INVx2_ASAP7_75t_R /' build/fast/katydid_pcu/6_final.v > build/checks/negative/rvt_top.v
+	@status=0; python3 scripts/check_targets.py --only slvt --slice-netlist build/checks/negative/slvt_slice.v \
+	  --top-netlist build/fast/katydid_pcu/6_final.v --top-def none --slice-lef none --slice-report none \
+	  --top-report none > build/checks/negative/slvt.log 2>&1 || status=$$?; cat build/checks/negative/slvt.log; \
+	test $$status -ne 0 && grep -q '^FAIL  slvt .*pcu_slice' build/checks/negative/slvt.log \
+	  || { echo "slvt-share-over: the share check passed an all-SLVT slice"; exit 1; }
+	@status=0; python3 scripts/check_targets.py --only rvt --allow-rvt '$(FAST_ALLOW_RVT)' \
+	  --slice-netlist build/fast/pcu_slice/6_final.v --top-netlist build/checks/negative/rvt_top.v --top-def none \
+	  --slice-lef none --slice-report none --top-report none > build/checks/negative/rvt.log 2>&1 || status=$$?; \
+	cat build/checks/negative/rvt.log; \
+	test $$status -ne 0 && grep -q '^FAIL  rvt .*katydid_pcu.*INVx2_ASAP7_75t_R' build/checks/negative/rvt.log \
+	  || { echo "slvt-share-over: the RVT check passed a stray RVT cell"; exit 1; }
+	@echo "slvt-share-over: both checks refused their bad netlists, as they should"
+
 # $(call signoff_run,CONFIGURATION,CPUS,JOBS,LOG)
 signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_FLAGS) > $(4) 2>&1
 
-signoff:
+# Every layout of the four revisions, to GDS and views
+.PHONY: layouts
+layouts:
 	$(MAKE) --no-print-directory gds-slice slice-views
 	$(MAKE) --no-print-directory gds-top top-views
 	$(MAKE) --no-print-directory final-src
@@ -200,6 +242,11 @@ signoff:
 	$(MAKE) --no-print-directory final-m1-src
 	$(MAKE) --no-print-directory gds-slice-final-m1 slice-views-final-m1
 	$(MAKE) --no-print-directory gds-top-final-m1 top-views-final-m1
+	$(MAKE) --no-print-directory gds-slice-fast slice-views-fast
+	$(MAKE) --no-print-directory gds-top-fast top-views-fast
+
+signoff:
+	$(MAKE) --no-print-directory layouts
 	@failed=""; \
 	echo "=== signoff run signoff/pcu_slice.toml and signoff/pcu_slice_final.toml, side by side"; \
 	$(call signoff_run,pcu_slice,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice.log) & base=$$!; \

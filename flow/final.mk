@@ -15,7 +15,7 @@ define final_stage
 	@LEVEL=$(1) NETLIST=$(3)/synth.v SDC=constraints/$(1).func.sdc RESULTS_DIR=$(3) \
 	  REPORTS_DIR=$(PNR_DIR)/reports/final_$(1) SLICE_DIR=$(4) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(5) \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/final_$(1)/$(2).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/$(2).log; exit 1; }
+	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/$(2).log; rm -f $@.inputs; exit 1; }
 	@grep -h '^floorplan:\|^freeze:\|^spares: [0-9]\|^scan: chain\|^3_4_repair_timing:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
 	  $(PNR_DIR)/logs/final_$(1)/$(2).log || true
 endef
@@ -27,7 +27,7 @@ define final_view
 	@LEVEL=$(1) SDC=constraints/$(1).func.sdc RESULTS_DIR=$(2) REPORTS_DIR=$(PNR_DIR)/reports/final_$(1) \
 	  SLICE_DIR=$(3) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(4) VIEW_STAGE=6_final \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/final_$(1)/views_$(4).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/views_$(4).log; exit 1; }
+	  || { tail -n 30 $(PNR_DIR)/logs/final_$(1)/views_$(4).log; rm -f $@.inputs; exit 1; }
 
 endef
 
@@ -49,33 +49,45 @@ $(FINAL_SLICE_DIR)/synth.v: $(FINAL_SLICE_DIR)/synth.inputs
 	@rm -f $@
 	$(call synthesize,pcu_slice,$(FINAL_SLICE_DIR)/synth,$@,$(FINAL_SLICE_RTL),$(SLICE_SDC),,rst_core_n)
 
-# Slice: the base's routed floorplan, then the usual stages
-$(FINAL_SLICE_DIR)/frozen.tcl: $(SLICE_DIR)/6_final.odb flow/freeze.tcl $(FLOW_COMMON)
-	$(call final_stage,pcu_slice,freeze,$(FINAL_SLICE_DIR),,FREEZE_DB=$< FREEZE_FILE=$@)
+# Slice: the base's routed floorplan, then the usual stages, each following its inputs' content
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/frozen.tcl,$(SLICE_DIR)/6_final.odb flow/freeze.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/frozen.tcl:
+	$(call final_stage,pcu_slice,freeze,$(FINAL_SLICE_DIR),,FREEZE_DB=$(SLICE_DIR)/6_final.odb FREEZE_FILE=$@)
 
-$(FINAL_SLICE_DIR)/2_floorplan.odb: $(FINAL_SLICE_DIR)/synth.v $(FINAL_SLICE_DIR)/frozen.tcl $(SLICE_SDC) \
-    flow/slice_floorplan.tcl flow/slice_grid.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/2_floorplan.odb,$(FINAL_SLICE_DIR)/synth.v $(FINAL_SLICE_DIR)/frozen.tcl \
+  $(SLICE_SDC) flow/slice_floorplan.tcl flow/slice_grid.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/2_floorplan.odb:
 	$(call final_stage,pcu_slice,slice_floorplan,$(FINAL_SLICE_DIR),,FROZEN_FLOORPLAN=$(FINAL_SLICE_DIR)/frozen.tcl)
 
-$(FINAL_SLICE_DIR)/3_place.odb: $(FINAL_SLICE_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/3_place.odb,$(FINAL_SLICE_DIR)/2_floorplan.odb flow/place.tcl \
+  flow/spares.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/3_place.odb:
 	$(call final_stage,pcu_slice,place,$(FINAL_SLICE_DIR),,SPARES=1)
 
-$(FINAL_SLICE_DIR)/4_cts.odb: $(FINAL_SLICE_DIR)/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/4_cts.odb,$(FINAL_SLICE_DIR)/3_place.odb flow/cts.tcl flow/clock.tcl \
+  $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/4_cts.odb:
 	$(call final_stage,pcu_slice,cts,$(FINAL_SLICE_DIR))
 
-$(FINAL_SLICE_DIR)/5_groute.odb: $(FINAL_SLICE_DIR)/4_cts.odb flow/groute.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/5_groute.odb,$(FINAL_SLICE_DIR)/4_cts.odb flow/groute.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/5_groute.odb:
 	$(call final_stage,pcu_slice,groute,$(FINAL_SLICE_DIR))
 
-$(FINAL_SLICE_DIR)/5_route.odb: $(FINAL_SLICE_DIR)/5_groute.odb flow/droute.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/5_route.odb,$(FINAL_SLICE_DIR)/5_groute.odb flow/droute.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/5_route.odb:
 	$(call final_stage,pcu_slice,droute,$(FINAL_SLICE_DIR))
 
-$(FINAL_SLICE_DIR)/5_eco.odb: $(FINAL_SLICE_DIR)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/5_eco.odb,$(FINAL_SLICE_DIR)/5_route.odb flow/eco.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/5_eco.odb:
 	$(call final_stage,pcu_slice,eco,$(FINAL_SLICE_DIR))
 
-$(FINAL_SLICE_DIR)/6_final.odb: $(FINAL_SLICE_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/6_final.odb,$(FINAL_SLICE_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/6_final.odb:
 	$(call final_stage,pcu_slice,final,$(FINAL_SLICE_DIR))
 
-$(FINAL_SLICE_DIR)/pcu_slice.lef: $(FINAL_SLICE_DIR)/6_final.odb flow/views.tcl
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/pcu_slice.lef,$(FINAL_SLICE_DIR)/6_final.odb $(FINAL_SLICE_DIR)/6_final.spef \
+  flow/views.tcl $(SLICE_SDC) $(FLOW_COMMON)))
+$(FINAL_SLICE_DIR)/pcu_slice.lef:
 	$(foreach corner,SS TT FF,$(call final_view,pcu_slice,$(FINAL_SLICE_DIR),,$(corner)))
 
 $(FINAL_SLICE_DIR)/pcu_slice.ss.lib $(FINAL_SLICE_DIR)/pcu_slice.tt.lib $(FINAL_SLICE_DIR)/pcu_slice.ff.lib: \
@@ -83,18 +95,25 @@ $(FINAL_SLICE_DIR)/pcu_slice.ss.lib $(FINAL_SLICE_DIR)/pcu_slice.tt.lib $(FINAL_
 
 # Top: the base's routed top on the final slice's views. Its netlist is the base's, since the
 # change stays inside the slice.
-$(FINAL_TOP_DIR)/synth.v: $(TOP_DIR)/synth.v
+$(eval $(call content_rule,$(FINAL_TOP_DIR)/synth.v,$(TOP_DIR)/synth.v))
+$(FINAL_TOP_DIR)/synth.v:
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cp $(TOP_DIR)/synth.v $@
 
-$(FINAL_TOP_DIR)/5_eco.odb: $(TOP_DIR)/6_final.odb $(FINAL_SLICE_DIR)/pcu_slice.lef $(FINAL_TOP_DIR)/synth.v \
-    flow/eco.tcl flow/spares.tcl $(FLOW_COMMON)
+FINAL_SLICE_VIEWS := $(addprefix $(FINAL_SLICE_DIR)/pcu_slice.,lef ss.lib tt.lib ff.lib)
+
+$(eval $(call content_rule,$(FINAL_TOP_DIR)/5_eco.odb,$(TOP_DIR)/6_final.odb $(FINAL_SLICE_VIEWS) $(FINAL_TOP_DIR)/synth.v \
+  flow/eco.tcl flow/spares.tcl $(FLOW_COMMON)))
+$(FINAL_TOP_DIR)/5_eco.odb:
 	$(call final_stage,katydid_pcu,eco,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),ECO_START=$(TOP_DIR)/6_final.odb SPARES=1)
 
-$(FINAL_TOP_DIR)/6_final.odb: $(FINAL_TOP_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_TOP_DIR)/6_final.odb,$(FINAL_TOP_DIR)/5_eco.odb flow/final.tcl $(FLOW_COMMON)))
+$(FINAL_TOP_DIR)/6_final.odb:
 	$(call final_stage,katydid_pcu,final,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR))
 
-$(FINAL_TOP_DIR)/katydid_pcu.lef: $(FINAL_TOP_DIR)/6_final.odb flow/views.tcl
+$(eval $(call content_rule,$(FINAL_TOP_DIR)/katydid_pcu.lef,$(FINAL_TOP_DIR)/6_final.odb $(FINAL_TOP_DIR)/6_final.spef \
+  flow/views.tcl $(TOP_SDC) $(FINAL_SLICE_VIEWS) $(FLOW_COMMON)))
+$(FINAL_TOP_DIR)/katydid_pcu.lef:
 	$(foreach corner,SS TT FF,$(call final_view,katydid_pcu,$(FINAL_TOP_DIR),$(FINAL_SLICE_DIR),$(corner)))
 
 $(FINAL_TOP_DIR)/katydid_pcu.ss.lib $(FINAL_TOP_DIR)/katydid_pcu.tt.lib $(FINAL_TOP_DIR)/katydid_pcu.ff.lib: \
@@ -104,21 +123,24 @@ $(FINAL_SLICE_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_final.v $(FINAL_SLICE_DIR)/6
 $(FINAL_TOP_DIR)/6_final.def $(FINAL_TOP_DIR)/6_final.v $(FINAL_TOP_DIR)/6_final.spef: $(FINAL_TOP_DIR)/6_final.odb ;
 
 # GDS
-$(FINAL_SLICE_DIR)/6_final.gds: $(FINAL_SLICE_DIR)/6_final.def flow/gds.py
+$(eval $(call content_rule,$(FINAL_SLICE_DIR)/6_final.gds,$(FINAL_SLICE_DIR)/6_final.def flow/gds.py))
+$(FINAL_SLICE_DIR)/6_final.gds:
 	@mkdir -p $(PNR_DIR)/logs/final_pcu_slice
 	@echo "gds: final pcu_slice -> $@"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FINAL_SLICE_DIR)/6_final.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
-	  > $(PNR_DIR)/logs/final_pcu_slice/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_pcu_slice/gds.log; exit 1; }
+	  > $(PNR_DIR)/logs/final_pcu_slice/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_pcu_slice/gds.log; rm -f $@.inputs; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/final_pcu_slice/gds.log | tail -n 3
 
-$(FINAL_TOP_DIR)/6_final.gds: $(FINAL_TOP_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_final.gds $(FINAL_SLICE_DIR)/pcu_slice.lef flow/gds.py
+$(eval $(call content_rule,$(FINAL_TOP_DIR)/6_final.gds,$(FINAL_TOP_DIR)/6_final.def $(FINAL_SLICE_DIR)/6_final.gds \
+  $(FINAL_SLICE_DIR)/pcu_slice.lef flow/gds.py))
+$(FINAL_TOP_DIR)/6_final.gds:
 	@mkdir -p $(PNR_DIR)/logs/final_katydid_pcu
 	@echo "gds: final katydid_pcu -> $@"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FINAL_TOP_DIR)/6_final.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS) $(FINAL_SLICE_DIR)/pcu_slice.lef" -rd gds="$(GDS_CELLS) $(FINAL_SLICE_DIR)/6_final.gds" \
 	  -rd empty='$(GDS_EMPTY)' \
-	  > $(PNR_DIR)/logs/final_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_katydid_pcu/gds.log; exit 1; }
+	  > $(PNR_DIR)/logs/final_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_katydid_pcu/gds.log; rm -f $@.inputs; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/final_katydid_pcu/gds.log | tail -n 3
 
 # The placed final slice against the floorplan and scan targets, with the final revision's

@@ -30,7 +30,7 @@ define m1_stage
 	@LEVEL=$(1) SDC=constraints/$(1).func.sdc RESULTS_DIR=$(3) REPORTS_DIR=$(PNR_DIR)/reports/final_m1_$(1) \
 	  SLICE_DIR=$(4) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) $(5) \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/final_m1_$(1)/$(2).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/logs/final_m1_$(1)/$(2).log; exit 1; }
+	  || { tail -n 30 $(PNR_DIR)/logs/final_m1_$(1)/$(2).log; rm -f $@.inputs; exit 1; }
 	@grep -h '^metal_eco:\|^6_final:\|DRT-0199.*Number of violations' $(PNR_DIR)/logs/final_m1_$(1)/$(2).log | tail -n 12 || true
 endef
 
@@ -43,71 +43,88 @@ gds-top-final-m1: $(FINAL_M1_TOP_DIR)/6_final.gds
 top-views-final-m1: $(FINAL_M1_TOP_DIR)/katydid_pcu.lef
 revision-final-m1: gds-slice-final-m1 slice-views-final-m1 gds-top-final-m1
 
-$(FINAL_M1_SLICE_DIR)/5_1_patched.def: $(FINAL_SLICE_DIR)/6_final.odb $(FINAL_M1_SLICE_DIR)/patch/patch.tcl \
-    $(FINAL_M1_SLICE_DIR)/final_digest.ok \
-    flow/metal_eco.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/5_1_patched.def,$(FINAL_SLICE_DIR)/6_final.odb \
+  $(FINAL_M1_SLICE_DIR)/patch/patch.tcl $(FINAL_M1_SLICE_DIR)/final_digest.ok flow/metal_eco.tcl $(FLOW_COMMON)))
+$(FINAL_M1_SLICE_DIR)/5_1_patched.def:
 	$(call m1_stage,pcu_slice,metal_eco,$(FINAL_M1_SLICE_DIR),,ECO_START=$(FINAL_SLICE_DIR)/6_final.odb \
 	  PATCH_TCL=$(FINAL_M1_SLICE_DIR)/patch/patch.tcl)
 
-$(FINAL_M1_SLICE_DIR)/5_2_held.def: $(FINAL_M1_SLICE_DIR)/5_1_patched.def eco/route_split.py
-	python3 eco/route_split.py hold $< --nets $(FINAL_M1_SLICE_DIR)/eco_nets.txt --lef $(TECH_LEF) --out $@
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/5_2_held.def,$(FINAL_M1_SLICE_DIR)/5_1_patched.def eco/route_split.py))
+$(FINAL_M1_SLICE_DIR)/5_2_held.def:
+	python3 eco/route_split.py hold $(FINAL_M1_SLICE_DIR)/5_1_patched.def --nets $(FINAL_M1_SLICE_DIR)/eco_nets.txt \
+	  --lef $(TECH_LEF) --out $@
 
-$(FINAL_M1_SLICE_DIR)/5_3_routed.def: $(FINAL_M1_SLICE_DIR)/5_2_held.def flow/metal_route.tcl
-	$(call m1_stage,pcu_slice,metal_route,$(FINAL_M1_SLICE_DIR),,HELD_DEF=$< ROUTED_DEF=$@ ECO_LAYERS=$(FINAL_M1_ECO_LAYERS))
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/5_3_routed.def,$(FINAL_M1_SLICE_DIR)/5_2_held.def flow/metal_route.tcl,\
+  $(FINAL_M1_ECO_LAYERS)))
+$(FINAL_M1_SLICE_DIR)/5_3_routed.def:
+	$(call m1_stage,pcu_slice,metal_route,$(FINAL_M1_SLICE_DIR),,HELD_DEF=$(FINAL_M1_SLICE_DIR)/5_2_held.def ROUTED_DEF=$@ \
+	  ECO_LAYERS=$(FINAL_M1_ECO_LAYERS))
 
-$(FINAL_M1_SLICE_DIR)/6_final.def: $(FINAL_M1_SLICE_DIR)/5_3_routed.def eco/route_split.py
-	python3 eco/route_split.py splice $(FINAL_M1_SLICE_DIR)/5_1_patched.def --routed $< \
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/6_final.def,$(FINAL_M1_SLICE_DIR)/5_3_routed.def \
+  $(FINAL_M1_SLICE_DIR)/5_1_patched.def eco/route_split.py))
+$(FINAL_M1_SLICE_DIR)/6_final.def:
+	python3 eco/route_split.py splice $(FINAL_M1_SLICE_DIR)/5_1_patched.def --routed $(FINAL_M1_SLICE_DIR)/5_3_routed.def \
 	  --nets $(FINAL_M1_SLICE_DIR)/eco_nets.txt --out $@
 
-$(FINAL_M1_SLICE_DIR)/6_final.odb: $(FINAL_M1_SLICE_DIR)/6_final.def flow/metal_final.tcl
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/6_final.odb,$(FINAL_M1_SLICE_DIR)/6_final.def flow/metal_final.tcl \
+  $(FLOW_COMMON)))
+$(FINAL_M1_SLICE_DIR)/6_final.odb:
 	$(call m1_stage,pcu_slice,metal_final,$(FINAL_M1_SLICE_DIR))
 
 $(FINAL_M1_SLICE_DIR)/6_final.v $(FINAL_M1_SLICE_DIR)/6_final.spef: $(FINAL_M1_SLICE_DIR)/6_final.odb ;
 
-$(FINAL_M1_SLICE_DIR)/pcu_slice.lef: $(FINAL_M1_SLICE_DIR)/6_final.odb flow/views.tcl
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/pcu_slice.lef,$(FINAL_M1_SLICE_DIR)/6_final.odb \
+  $(FINAL_M1_SLICE_DIR)/6_final.spef flow/views.tcl $(SLICE_SDC) $(FLOW_COMMON)))
+$(FINAL_M1_SLICE_DIR)/pcu_slice.lef:
 	$(foreach corner,SS TT FF,$(call final_view,pcu_slice,$(FINAL_M1_SLICE_DIR),,$(corner)))
 
 $(FINAL_M1_SLICE_DIR)/pcu_slice.ss.lib $(FINAL_M1_SLICE_DIR)/pcu_slice.tt.lib $(FINAL_M1_SLICE_DIR)/pcu_slice.ff.lib: \
   $(FINAL_M1_SLICE_DIR)/pcu_slice.lef ;
 
-$(FINAL_M1_SLICE_DIR)/6_final.gds: $(FINAL_M1_SLICE_DIR)/6_final.def flow/gds.py
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/6_final.gds,$(FINAL_M1_SLICE_DIR)/6_final.def flow/gds.py))
+$(FINAL_M1_SLICE_DIR)/6_final.gds:
 	@mkdir -p $(PNR_DIR)/logs/final_m1_pcu_slice
 	@echo "gds: final_m1 pcu_slice -> $@"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
-	  > $(PNR_DIR)/logs/final_m1_pcu_slice/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_m1_pcu_slice/gds.log; exit 1; }
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FINAL_M1_SLICE_DIR)/6_final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
+	  > $(PNR_DIR)/logs/final_m1_pcu_slice/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_m1_pcu_slice/gds.log; rm -f $@.inputs; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/final_m1_pcu_slice/gds.log | tail -n 3
 
 # Top: the final revision's routed top, whole, on the final_m1 slice's views. Its netlist is the
 # final's, which is the base's.
-$(FINAL_M1_TOP_DIR)/synth.v: $(FINAL_TOP_DIR)/synth.v
+$(eval $(call content_rule,$(FINAL_M1_TOP_DIR)/synth.v,$(FINAL_TOP_DIR)/synth.v))
+$(FINAL_M1_TOP_DIR)/synth.v:
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cp $(FINAL_TOP_DIR)/synth.v $@
 
-# The top's DEF equals the final's, which sign-off refuses as a start for its frozen comparison, so
-# a comment line names the revision. The comparison then reads both and finds every layer equal.
-$(FINAL_M1_TOP_DIR)/6_final.odb: $(FINAL_TOP_DIR)/6_final.odb $(FINAL_M1_SLICE_DIR)/pcu_slice.lef \
-    $(FINAL_M1_TOP_DIR)/synth.v flow/metal_final.tcl
+# The top's layout is the final's, written again with the final_m1 slices' views; make
+# check-final-m1-top shows that the two DEFs are equal.
+FINAL_M1_SLICE_VIEWS := $(addprefix $(FINAL_M1_SLICE_DIR)/pcu_slice.,lef ss.lib tt.lib ff.lib)
+
+$(eval $(call content_rule,$(FINAL_M1_TOP_DIR)/6_final.odb,$(FINAL_TOP_DIR)/6_final.odb $(FINAL_M1_SLICE_VIEWS) \
+  $(FINAL_M1_TOP_DIR)/synth.v flow/metal_final.tcl $(FLOW_COMMON)))
+$(FINAL_M1_TOP_DIR)/6_final.odb:
 	$(call m1_stage,katydid_pcu,metal_final,$(FINAL_M1_TOP_DIR),$(FINAL_M1_SLICE_DIR),ECO_START=$(FINAL_TOP_DIR)/6_final.odb)
-	@sed -i '1a # final_m1: the final revision top, cell for cell and wire for wire, on the final_m1 slices' \
-	  $(FINAL_M1_TOP_DIR)/6_final.def
 
 $(FINAL_M1_TOP_DIR)/6_final.def $(FINAL_M1_TOP_DIR)/6_final.v $(FINAL_M1_TOP_DIR)/6_final.spef: $(FINAL_M1_TOP_DIR)/6_final.odb ;
 
-$(FINAL_M1_TOP_DIR)/katydid_pcu.lef: $(FINAL_M1_TOP_DIR)/6_final.odb flow/views.tcl
+$(eval $(call content_rule,$(FINAL_M1_TOP_DIR)/katydid_pcu.lef,$(FINAL_M1_TOP_DIR)/6_final.odb \
+  $(FINAL_M1_TOP_DIR)/6_final.spef flow/views.tcl $(TOP_SDC) $(FINAL_M1_SLICE_VIEWS) $(FLOW_COMMON)))
+$(FINAL_M1_TOP_DIR)/katydid_pcu.lef:
 	$(foreach corner,SS TT FF,$(call final_view,katydid_pcu,$(FINAL_M1_TOP_DIR),$(FINAL_M1_SLICE_DIR),$(corner)))
 
 $(FINAL_M1_TOP_DIR)/katydid_pcu.ss.lib $(FINAL_M1_TOP_DIR)/katydid_pcu.tt.lib $(FINAL_M1_TOP_DIR)/katydid_pcu.ff.lib: \
   $(FINAL_M1_TOP_DIR)/katydid_pcu.lef ;
 
-$(FINAL_M1_TOP_DIR)/6_final.gds: $(FINAL_M1_TOP_DIR)/6_final.def $(FINAL_M1_SLICE_DIR)/6_final.gds \
-    $(FINAL_M1_SLICE_DIR)/pcu_slice.lef flow/gds.py
+$(eval $(call content_rule,$(FINAL_M1_TOP_DIR)/6_final.gds,$(FINAL_M1_TOP_DIR)/6_final.def $(FINAL_M1_SLICE_DIR)/6_final.gds \
+  $(FINAL_M1_SLICE_DIR)/pcu_slice.lef flow/gds.py))
+$(FINAL_M1_TOP_DIR)/6_final.gds:
 	@mkdir -p $(PNR_DIR)/logs/final_m1_katydid_pcu
 	@echo "gds: final_m1 katydid_pcu -> $@"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(FINAL_M1_TOP_DIR)/6_final.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS) $(FINAL_M1_SLICE_DIR)/pcu_slice.lef" -rd gds="$(GDS_CELLS) $(FINAL_M1_SLICE_DIR)/6_final.gds" \
 	  -rd empty='$(GDS_EMPTY)' \
-	  > $(PNR_DIR)/logs/final_m1_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_m1_katydid_pcu/gds.log; exit 1; }
+	  > $(PNR_DIR)/logs/final_m1_katydid_pcu/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_m1_katydid_pcu/gds.log; rm -f $@.inputs; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/final_m1_katydid_pcu/gds.log | tail -n 3
 
 # Functional patch of the change request: the logic that differs between the routed final slice and
@@ -121,8 +138,9 @@ FIND_PATCH = python3 eco/find_patch.py --old $(FINAL_SLICE_DIR)/6_final.v --new 
 
 patch-slice-final-m1: $(FINAL_M1_PATCH_DIR)/patch.json
 
-$(FINAL_M1_PATCH_DIR)/patch.json: $(FINAL_SLICE_DIR)/6_final.odb $(FINAL_M1_SLICE_DIR)/synth.v eco/find_patch.py \
-  tools/patch_map.tcl
+$(eval $(call content_rule,$(FINAL_M1_PATCH_DIR)/patch.json,$(FINAL_SLICE_DIR)/6_final.odb $(FINAL_SLICE_DIR)/6_final.v \
+  $(FINAL_M1_SLICE_DIR)/synth.v eco/find_patch.py tools/patch_map.tcl tools/tools.mk))
+$(FINAL_M1_PATCH_DIR)/patch.json:
 	@mkdir -p $(FINAL_M1_PATCH_DIR)
 	@$(FIND_PATCH) --out $(FINAL_M1_PATCH_DIR) > $(FINAL_M1_PATCH_DIR)/find_patch.log 2>&1 \
 	  || { tail -n 20 $(FINAL_M1_PATCH_DIR)/find_patch.log; exit 1; }
@@ -148,7 +166,9 @@ check-final-digest: $(FINAL_SLICE_DIR)/6_final.def $(FINAL_TOP_DIR)/6_final.def
 	python3 scripts/layout_digest.py pcu_slice=$(FINAL_SLICE_DIR)/6_final.def \
 	  katydid_pcu=$(FINAL_TOP_DIR)/6_final.def --check $(FINAL_DIGEST)
 
-$(FINAL_M1_SLICE_DIR)/final_digest.ok: $(FINAL_SLICE_DIR)/6_final.def $(FINAL_TOP_DIR)/6_final.def $(FINAL_DIGEST)
+$(eval $(call content_rule,$(FINAL_M1_SLICE_DIR)/final_digest.ok,$(FINAL_SLICE_DIR)/6_final.def $(FINAL_TOP_DIR)/6_final.def \
+  $(FINAL_DIGEST) scripts/layout_digest.py))
+$(FINAL_M1_SLICE_DIR)/final_digest.ok:
 	@mkdir -p $(dir $@)
 	$(MAKE) --no-print-directory check-final-digest
 	@touch $@
@@ -220,3 +240,38 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: mask-diff-final-m1
 mask-diff-final-m1: $(FINAL_SLICE_DIR)/6_final.gds $(FINAL_M1_SLICE_DIR)/6_final.gds
 	@FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_layer_diff.py $^ pcu_slice | tee $(FINAL_M1_DIR)/mask_diff.txt
+
+# The final_m1 top is the final top: the two DEFs must be equal, byte for byte. Sign-off has no
+# frozen table for it, since a layout equal to its start is no change to judge.
+.PHONY: check-final-m1-top check-final-m1-top-changed
+
+# $(call same_def,REFERENCE,CANDIDATE)
+define same_def
+	@if cmp -s $(1) $(2); then \
+	  echo "check-final-m1-top: PASS, $(2) equals $(1)"; \
+	else \
+	  echo "check-final-m1-top: FAIL, $(2) differs from $(1):"; cmp $(1) $(2) | head -n 3; exit 1; \
+	fi
+endef
+
+check-final-m1-top: $(FINAL_TOP_DIR)/6_final.def $(FINAL_M1_TOP_DIR)/6_final.def
+	$(call same_def,$(FINAL_TOP_DIR)/6_final.def,$(FINAL_M1_TOP_DIR)/6_final.def)
+
+# The comparison must refuse a copy with one spare cell moved by one site
+check-final-m1-top-changed: $(FINAL_TOP_DIR)/6_final.def $(FINAL_M1_TOP_DIR)/6_final.def
+	@mkdir -p $(FINAL_M1_DIR)/negative
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(\n    - spare_0_tie TIELOx1_ASAP7_75t_L \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  open(sys.argv[2], "w").write(moved)' $(FINAL_M1_TOP_DIR)/6_final.def $(FINAL_M1_DIR)/negative/top_moved.def
+	@! cmp -s $(FINAL_M1_TOP_DIR)/6_final.def $(FINAL_M1_DIR)/negative/top_moved.def \
+	  || { echo "check-final-m1-top-changed: could not move a cell"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory same-def-negative > $(FINAL_M1_DIR)/negative/top_check.log 2>&1 || status=$$?; \
+	cat $(FINAL_M1_DIR)/negative/top_check.log | grep 'check-final-m1-top'; \
+	if [ $$status -eq 0 ]; then echo "check-final-m1-top-changed: the check passed a moved cell"; exit 1; fi; \
+	grep -q 'FAIL, .*top_moved.def differs' $(FINAL_M1_DIR)/negative/top_check.log \
+	  || { echo "check-final-m1-top-changed: the check failed for another reason"; exit 1; }; \
+	echo "check-final-m1-top-changed: the check refused a moved cell, as it should"
+
+.PHONY: same-def-negative
+same-def-negative:
+	$(call same_def,$(FINAL_TOP_DIR)/6_final.def,$(FINAL_M1_DIR)/negative/top_moved.def)

@@ -1,14 +1,14 @@
-# Hand-off to chip integration of the three revisions at both levels. Included by the Makefile after
-# flow/final.mk and flow/final_m1.mk, whose result folders it reads.
+# Hand-off to chip integration of the four revisions at both levels. Included by the Makefile after
+# flow/final.mk, flow/final_m1.mk and flow/fast.mk, whose result folders it reads.
 
-$(if $(FINAL_M1_TOP_DIR),,$(error flow/handoff.mk must be included after flow/final_m1.mk))
+$(if $(FAST_TOP_DIR),,$(error flow/handoff.mk must be included after flow/fast.mk))
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-pins pin-table-off-edge
+.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-fast handoff-pins pin-table-off-edge
 
-handoff: handoff-base handoff-final handoff-final-m1
+handoff: handoff-base handoff-final handoff-final-m1 handoff-fast
 	@$(MAKE) --no-print-directory handoff-pins
 
 handoff-base: $(HANDOFF_DIR)/base/pcu_slice/README.rst $(HANDOFF_DIR)/base/katydid_pcu/README.rst
@@ -17,11 +17,13 @@ handoff-final: $(HANDOFF_DIR)/final/pcu_slice/README.rst $(HANDOFF_DIR)/final/ka
 
 handoff-final-m1: $(HANDOFF_DIR)/final_m1/pcu_slice/README.rst $(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst
 
+handoff-fast: $(HANDOFF_DIR)/fast/pcu_slice/README.rst $(HANDOFF_DIR)/fast/katydid_pcu/README.rst
+
 # Every revision keeps the base's pins, so each pin table must equal the base's
 handoff-pins:
 	@status=0; \
 	for level in pcu_slice katydid_pcu; do \
-	  for revision in final final_m1; do \
+	  for revision in final final_m1 fast; do \
 	    if cmp -s $(HANDOFF_DIR)/base/$$level/$$level.pins.csv $(HANDOFF_DIR)/$$revision/$$level/$$level.pins.csv; then \
 	      echo "handoff-pins: PASS, $$revision $$level has the base's pin table"; \
 	    else \
@@ -31,18 +33,23 @@ handoff-pins:
 	done; \
 	exit $$status
 
-# Flow results and sources of one level
-# $(call handoff_inputs,LEVEL,RESULTS)
+# Flow results and sources of one level; the constraints are the revision's (the fast speed grade has
+# its own)
+# $(call handoff_inputs,LEVEL,RESULTS,REVISION)
+handoff_sdc = $(if $(filter fast,$(2)),constraints/$(1).fast.func.sdc $(or $(wildcard constraints/$(1).fast.shift.sdc),\
+  constraints/$(1).shift.sdc),constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 handoff_inputs = $(addprefix $(2)/,6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef $(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).lib)) \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc scripts/pin_table.py flow/handoff.mk
+  $(call handoff_sdc,$(1),$(3)) scripts/pin_table.py flow/handoff.mk
 
 HANDOFF_TITLE.base := base revision, 16 model terms
 HANDOFF_TITLE.final := final revision, 18 model terms, with spare cells
 HANDOFF_TITLE.final_m1 := final_m1 revision, the final with the overlap rule as a metal fix
+HANDOFF_TITLE.fast := fast revision, the final_m1 function as a speed grade at 833 ps
 
 # The folder is made afresh, and its README is written last, so that an interrupted copy is
-# redone. The kit has a single RC rule set, so one extraction serves every corner.
+# redone. Each folder follows its inputs' content, so a hand-off after a sign-off run in the same
+# checkout copies again only what changed and rebuilds no stage. The kit has a single RC rule set, so one extraction serves every corner.
 # $(call hand_off,REVISION,LEVEL,RESULTS)
 define hand_off
 	@echo "handoff: $(1) $(2) from $(3)"
@@ -57,7 +64,7 @@ define hand_off
 	  cp $(3)/$(2).$$corner.lib $(HANDOFF_DIR)/$(1)/$(2)/$(2).$$corner.lib; \
 	  cp $(3)/6_final.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2).$$corner.spef; \
 	done
-	@cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
+	@cp $(call handoff_sdc,$(2),$(1)) $(HANDOFF_DIR)/$(1)/$(2)/
 	@python3 scripts/pin_table.py $(3)/6_final.def -o $(HANDOFF_DIR)/$(1)/$(2)/$(2).pins.csv
 	@title='$(2), $(HANDOFF_TITLE.$(1))'; \
 	{ echo "$$title"; echo "$$title" | tr -c '\n' '='; printf '%s\n' \
@@ -87,7 +94,7 @@ define hand_off
 	  '     - routed netlist (``6_final.v``)' \
 	  '   * - ``$(2).ss.spef``, ``$(2).tt.spef``, ``$(2).ff.spef``' \
 	  '     - parasitics of the routed level, three identical copies of ``6_final.spef``' \
-	  '   * - ``$(2).func.sdc``, ``$(2).shift.sdc``' \
+	  '   * - $(foreach sdc,$(call handoff_sdc,$(2),$(1)),``$(notdir $(sdc))``)' \
 	  '     - constraints of the functional and the scan shift mode, as in ``constraints/``' \
 	  '   * - ``$(2).pins.csv``' \
 	  '     - pin table, one row per signal pin shape: direction, layer, die edge, centre x and y,' \
@@ -106,23 +113,37 @@ define hand_off
 	} > $(HANDOFF_DIR)/$(1)/$(2)/README.rst
 endef
 
-$(HANDOFF_DIR)/base/pcu_slice/README.rst: $(call handoff_inputs,pcu_slice,$(SLICE_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/base/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(SLICE_DIR),base)))
+$(HANDOFF_DIR)/base/pcu_slice/README.rst:
 	$(call hand_off,base,pcu_slice,$(SLICE_DIR))
 
-$(HANDOFF_DIR)/base/katydid_pcu/README.rst: $(call handoff_inputs,katydid_pcu,$(TOP_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/base/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(TOP_DIR),base)))
+$(HANDOFF_DIR)/base/katydid_pcu/README.rst:
 	$(call hand_off,base,katydid_pcu,$(TOP_DIR))
 
-$(HANDOFF_DIR)/final/pcu_slice/README.rst: $(call handoff_inputs,pcu_slice,$(FINAL_SLICE_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/final/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FINAL_SLICE_DIR),final)))
+$(HANDOFF_DIR)/final/pcu_slice/README.rst:
 	$(call hand_off,final,pcu_slice,$(FINAL_SLICE_DIR))
 
-$(HANDOFF_DIR)/final/katydid_pcu/README.rst: $(call handoff_inputs,katydid_pcu,$(FINAL_TOP_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/final/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FINAL_TOP_DIR),final)))
+$(HANDOFF_DIR)/final/katydid_pcu/README.rst:
 	$(call hand_off,final,katydid_pcu,$(FINAL_TOP_DIR))
 
-$(HANDOFF_DIR)/final_m1/pcu_slice/README.rst: $(call handoff_inputs,pcu_slice,$(FINAL_M1_SLICE_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_m1/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FINAL_M1_SLICE_DIR),final_m1)))
+$(HANDOFF_DIR)/final_m1/pcu_slice/README.rst:
 	$(call hand_off,final_m1,pcu_slice,$(FINAL_M1_SLICE_DIR))
 
-$(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst: $(call handoff_inputs,katydid_pcu,$(FINAL_M1_TOP_DIR))
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FINAL_M1_TOP_DIR),final_m1)))
+$(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst:
 	$(call hand_off,final_m1,katydid_pcu,$(FINAL_M1_TOP_DIR))
+
+$(eval $(call content_rule,$(HANDOFF_DIR)/fast/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FAST_SLICE_DIR),fast)))
+$(HANDOFF_DIR)/fast/pcu_slice/README.rst:
+	$(call hand_off,fast,pcu_slice,$(FAST_SLICE_DIR))
+
+$(eval $(call content_rule,$(HANDOFF_DIR)/fast/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FAST_TOP_DIR),fast)))
+$(HANDOFF_DIR)/fast/katydid_pcu/README.rst:
+	$(call hand_off,fast,katydid_pcu,$(FAST_TOP_DIR))
 
 # The pin table must refuse a pin that is off every die edge, and name that pin alone.
 PIN_TABLE_CASE ?= tests/cases/pin_off_edge.def

@@ -25,7 +25,7 @@ define pnr_stage
 	  SLICE_DIR=$(SLICE_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/$(2).tcl \
 	  > $(PNR_DIR)/logs/$(1)/$(2).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/$(2).log; exit 1; }
+	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/$(2).log; rm -f $@.inputs; exit 1; }
 	@grep -h '^floorplan:\|^scan: chain\|^3_4_repair_timing:\|^4_groute:\|^groute:\|^clock:\|^4_2_\|^5_2_\|^5_3_\|^eco:\|^6_final:' \
 	  $(PNR_DIR)/logs/$(1)/$(2).log || true
 endef
@@ -39,20 +39,21 @@ floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
 groute-top: $(TOP_DIR)/4_groute.odb
 
-$(SLICE_DIR)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice_floorplan.tcl flow/slice_grid.tcl $(FLOW_COMMON)
+# Every stage follows its inputs' content through a stamp (content_rule in the Makefile).
+$(eval $(call content_rule,$(SLICE_DIR)/2_floorplan.odb,$(SLICE_NETLIST) $(SLICE_SDC) flow/slice_floorplan.tcl \
+  flow/slice_grid.tcl $(FLOW_COMMON)))
+$(SLICE_DIR)/2_floorplan.odb:
 	$(call pnr_stage,pcu_slice,slice_floorplan,$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(SLICE_DIR)/3_place.odb,$(SLICE_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)))
+$(SLICE_DIR)/3_place.odb:
 	$(call pnr_stage,pcu_slice,place,$(SLICE_NETLIST),$(SLICE_SDC))
 
 # The top is laid out on views of the routed slice. SLICE_VIEW_STAGE=3_place
-# gives views of the placed slice for an early look at the top, and a stamp of
-# the stage and its files makes a change either way rebuild the views.
+# gives views of the placed slice for an early look at the top, and the stamp
+# of the views holds the stage, so that a change either way rebuilds them.
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_INPUTS = $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef)
-
-$(SLICE_DIR)/views.inputs: FORCE
-	$(call stamp,$@,$(SLICE_VIEW_INPUTS),$(SLICE_VIEW_STAGE))
 
 # One session a corner: with several loaded, every view gets the slow clock-to-output.
 # $(call level_view,LEVEL,STAGE,CORNER)
@@ -62,21 +63,29 @@ define level_view
 	@LEVEL=$(1) SDC=constraints/$(1).func.sdc RESULTS_DIR=build/$(1) REPORTS_DIR=$(PNR_DIR)/reports/$(1) \
 	  SLICE_DIR=$(SLICE_DIR) THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(3) VIEW_STAGE=$(2) \
 	  taskset -c $(PNR_CPUS) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/$(1)/views_$(3).log 2>&1 \
-	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/views_$(3).log; exit 1; }
+	  || { tail -n 30 $(PNR_DIR)/logs/$(1)/views_$(3).log; rm -f $@.inputs; exit 1; }
 
 endef
 
-$(SLICE_DIR)/pcu_slice.lef: $(SLICE_DIR)/views.inputs $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/views.tcl
+$(eval $(call content_rule,$(SLICE_DIR)/pcu_slice.lef,$(SLICE_VIEW_INPUTS) flow/views.tcl $(SLICE_SDC) $(FLOW_COMMON),\
+  $(SLICE_VIEW_STAGE)))
+$(SLICE_DIR)/pcu_slice.lef:
 	$(foreach corner,SS TT FF,$(call level_view,pcu_slice,$(SLICE_VIEW_STAGE),$(corner)))
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_DIR)/pcu_slice.lef $(SLICE_DIR)/pcu_slice.ss.lib flow/top_floorplan.tcl \
-    flow/top_grid.tcl flow/top_geometry.tcl $(FLOW_COMMON)
+SLICE_VIEWS := $(addprefix $(SLICE_DIR)/pcu_slice.,lef ss.lib tt.lib ff.lib)
+
+$(eval $(call content_rule,$(TOP_DIR)/2_floorplan.odb,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) flow/top_floorplan.tcl \
+  flow/top_grid.tcl flow/top_geometry.tcl $(FLOW_COMMON)))
+$(TOP_DIR)/2_floorplan.odb:
 	$(call pnr_stage,katydid_pcu,top_floorplan,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb flow/place.tcl flow/top_geometry.tcl $(FLOW_COMMON)
+$(eval $(call content_rule,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_floorplan.odb flow/place.tcl flow/top_geometry.tcl \
+  $(FLOW_COMMON)))
+$(TOP_DIR)/3_place.odb:
 	$(call pnr_stage,katydid_pcu,place,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_place.odb flow/top_groute.tcl
+$(eval $(call content_rule,$(TOP_DIR)/4_groute.odb,$(TOP_DIR)/3_place.odb flow/top_groute.tcl $(FLOW_COMMON)))
+$(TOP_DIR)/4_groute.odb:
 	$(call pnr_stage,katydid_pcu,top_groute,$(TOP_NETLIST),$(TOP_SDC))
 
 # Each stage writes its DEF and netlist with its database
@@ -158,20 +167,34 @@ eco-top: $(TOP_DIR)/5_eco.odb
 final-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
 
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
+# Both levels' later stages, with a stamp of each stage's inputs. The top's also hold the slice's
+# views, which its timing reads.
+$(TOP_DIR)/4_cts.odb.inputs: $(SLICE_VIEWS)
+
+build/%/4_cts.odb: build/%/4_cts.odb.inputs
 	$(call pnr_stage,$*,cts,build/$*/synth.v,constraints/$*.func.sdc)
+build/%/4_cts.odb.inputs: build/%/3_place.odb flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
 
-build/%/5_groute.odb: build/%/4_cts.odb flow/groute.tcl $(FLOW_COMMON)
+build/%/5_groute.odb: build/%/5_groute.odb.inputs
 	$(call pnr_stage,$*,groute,build/$*/synth.v,constraints/$*.func.sdc)
+build/%/5_groute.odb.inputs: build/%/4_cts.odb flow/groute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
 
-build/%/5_route.odb: build/%/5_groute.odb flow/droute.tcl $(FLOW_COMMON)
+build/%/5_route.odb: build/%/5_route.odb.inputs
 	$(call pnr_stage,$*,droute,build/$*/synth.v,constraints/$*.func.sdc)
+build/%/5_route.odb.inputs: build/%/5_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
 
-build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl $(FLOW_COMMON)
+build/%/5_eco.odb: build/%/5_eco.odb.inputs
 	$(call pnr_stage,$*,eco,build/$*/synth.v,constraints/$*.func.sdc)
+build/%/5_eco.odb.inputs: build/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
 
-build/%/6_final.odb: build/%/5_eco.odb flow/final.tcl $(FLOW_COMMON)
+build/%/6_final.odb: build/%/6_final.odb.inputs
 	$(call pnr_stage,$*,final,build/$*/synth.v,constraints/$*.func.sdc)
+build/%/6_final.odb.inputs: build/%/5_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),)
 
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
@@ -188,21 +211,25 @@ GDS_EMPTY = fakeram.*
 
 $(TOP_DIR)/6_final.gds: GDS_LEFS += $(SLICE_DIR)/pcu_slice.lef
 $(TOP_DIR)/6_final.gds: GDS_CELLS += $(SLICE_DIR)/6_final.gds
-$(TOP_DIR)/6_final.gds: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef
+$(TOP_DIR)/6_final.gds.inputs: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef
 
-build/%/6_final.gds: build/%/6_final.def flow/gds.py
+build/%/6_final.gds: build/%/6_final.gds.inputs
 	@mkdir -p $(PNR_DIR)/logs/$*
 	@echo "gds: $* -> $@"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=build/$*/6_final.def -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
-	  > $(PNR_DIR)/logs/$*/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*/gds.log; exit 1; }
+	  > $(PNR_DIR)/logs/$*/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*/gds.log; rm -f $@.inputs; exit 1; }
 	@grep -h '^gds:' $(PNR_DIR)/logs/$*/gds.log | tail -n 3
+build/%/6_final.gds.inputs: build/%/6_final.def flow/gds.py FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(GDS_LEFS) $(GDS_CELLS))
 
 # Views of the routed top for chip integration
 .PHONY: top-views handoff
 top-views: $(TOP_DIR)/katydid_pcu.lef
 
-$(TOP_DIR)/katydid_pcu.lef: $(TOP_DIR)/6_final.odb flow/views.tcl
+$(eval $(call content_rule,$(TOP_DIR)/katydid_pcu.lef,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/views.tcl \
+  $(TOP_SDC) $(SLICE_VIEWS) $(FLOW_COMMON)))
+$(TOP_DIR)/katydid_pcu.lef:
 	$(foreach corner,SS TT FF,$(call level_view,katydid_pcu,6_final,$(corner)))
 
 $(TOP_DIR)/katydid_pcu.ss.lib $(TOP_DIR)/katydid_pcu.tt.lib $(TOP_DIR)/katydid_pcu.ff.lib: $(TOP_DIR)/katydid_pcu.lef ;

@@ -68,12 +68,3 @@ scheme = "qualified"
 from = ["u_tod_cross.held_word", "u_tod_cross.held_valid"]
 to = ["u_tod_cross.stamp_word", "u_tod_cross.tod_valid", "u_tod_cross.u_stamp_gate.u_icg.ENA"]
 reason = "the held word and its valid bit are loaded only when the synchronized toggle has moved, a whole clk_tod period after they changed"
-
-# The top has no RTL change in final_m1. Its layout is the final top's, with
-# the final_m1 slice's views and GDS in place of the final's, so no base layer
-# and no wire of the top changes.
-[frozen]
-start = "build/final/katydid_pcu/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "the final_m1 top is the final top with the final_m1 slices, whose abstract and pins equal the final's"
