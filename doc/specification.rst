@@ -1050,9 +1050,10 @@ before the fix is run. The slice's fill cells carry no metal above ``M1``, so th
 the masks that actually change.
 
 The top has no RTL change. Its ``final_m1`` layout is the final top, cell for cell and wire for wire,
-with the ``final_m1`` slice's views and GDS. Its ``[frozen]`` table reads the top's own DEF, in which
-each slice is one macro, so it compares the top's own cells and wires, and the slice's changes are
-judged by the slice's own configuration. The slice's abstract and pins are the final's.
+with the ``final_m1`` slice's views and GDS. Its DEF is written again from the final top's database and
+must equal the final top's DEF byte for byte (``make check-final-m1-top``, shown to fail on a copy with
+one cell moved). Sign-off has no ``[frozen]`` table for it, since a layout equal to its start holds no
+change to judge. The slice's abstract and pins are the final's.
 
 Sign-off compares ``final_m1`` with the final revision as make rebuilds it. The rebuild is exact at a
 fixed thread count, and a check compares a digest of the rebuilt final's cells and places, at both
@@ -1095,7 +1096,7 @@ Slice utilization is sign-off's routed figure, the cells over the core less the 
    * - ``[frozen]``, top
      - none
      - against the base's routed top: logic, placement, pins, pin order, outline, spares excepted
-     - against the final's routed top: base layers, pins, pin order, outline, every metal and via layer
+     - none; the DEF equals the final top's (``make check-final-m1-top``)
    * - candidates per 1,000 cycles, lookup latency
      - at least 500, at most 11 (643 and 9 measured at 1.0)
      - as base
@@ -1106,6 +1107,184 @@ nothing to repair at 1.0, and if it adds a repair cell, its logic and placement 
 the cell must be listed with a reason. The spares add only leakage and no switching, so the IR split
 of the final revision holds with them, and the metal fix adds one or two switching gates to a slice.
 The final slice's routed utilization band of 53 to 62% holds the spares' 0.8 points.
+
+Fast speed grade
+----------------
+
+The ``fast`` revision is the ``final_m1`` function closed at 1.2 GHz (``clk_core`` at 833 ps) in the
+base's outline, pins and pin order. It is a part of its own, with its own synthesis, placement, trees
+and routing, for a chip whose core clock runs above 1.06 GHz. A chip that runs at 1.06 GHz or below
+orders ``final_m1``. The RTL, the testbench and both patches are ``final_m1``'s, applied by make to a
+copy, so every port-visible cycle, the 11-cycle lookup bound and the one-cycle grant are unchanged.
+
+Targets
+~~~~~~~
+
+Everything that the specification states for the core clock holds at the new period. Only the period
+and the limits that follow from it change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``fast``
+     - 1.06 GHz revisions
+   * - ``clk_core`` period, functional mode
+     - 833 ps
+     - 943 ps
+   * - setup at SS (0.63 V, 100 C), hold at FF, 5% OCV, uncertainty 28 ps setup and 10 ps hold
+     - as 1.06 GHz
+     - 
+   * - change-bus input delay, decision-bus output delay
+     - 380 ps, 330 ps
+     - 380 ps, 330 ps
+   * - slice port budget, each side of the boundary
+     - 416 ps
+     - 470 ps
+   * - top scan ports in the functional mode
+     - 416 ps
+     - 470 ps
+   * - time-of-day input delay, at 161.13 MHz
+     - 3.1 ns
+     - 3.1 ns
+   * - max delay of the time-of-day crossing and of the reset pins, in both modes
+     - 833 ps
+     - 943 ps
+   * - scan shift
+     - 100 MHz
+     - 100 MHz
+   * - SLVT cells, each level and in all
+     - at most 28%
+     - at most 28% (none used)
+   * - static IR drop, slice and top
+     - 0.5% and 1.5%
+     - 0.5% and 1.5%
+   * - spares, slice and top
+     - 15 and 48 clusters, channel cells within reach
+     - 15 and 29 clusters (final and ``final_m1``)
+   * - ``[frozen]``, both levels
+     - against the base's routed level: pins, pin order, outline
+     - by revision, see above
+
+The constraints are ``constraints/pcu_slice.fast.func.sdc``, ``constraints/katydid_pcu.fast.func.sdc``
+and ``constraints/katydid_pcu.fast.shift.sdc``. The slice's shift mode has no core-period figure and
+keeps its SDC.
+
+Period split across the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers every slice port on its own side, so a boundary path is a register, a short wire
+across the channel and a port register on the other side. Each side gets half the period, 416 ps,
+which leaves 1 ps unassigned. Timed at 833 ps on the ``final_m1`` layouts, the slice's worst input
+path (``dsp_data`` to its port register) has 125 ps to spare within its 416 ps, and the top's worst
+path into a slice pin 130 ps, so neither side needs more than its half and the split stays even.
+
+Failing paths of final_m1 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed ``final_m1`` layouts at 833 ps with the fast constraints, on the parasitics that
+sign-off extracted (``make path-classes-final-m1``). ``scripts/path_classes.tcl`` sorts every endpoint
+by the class of its worst path (``flow/path_class.tcl`` gives the rules). Hold at FF passes everywhere,
+by 6.4 ps at worst, and the top alone passes setup by 25.2 ps. Every setup miss is inside the slices:
+
+.. list-table:: Setup at SS, 833 ps, flat (four slices and the top)
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ps)
+   * - multiply stage (weights and features to ``s2_product``)
+     - 228
+     - -82.4
+   * - sum stage (``s2_product`` to ``s3_sum``)
+     - 44
+     - -71.7
+   * - enumerator to write queue
+     - 272
+     - -69.8
+   * - refresh pick (forward buffer and pending bits to the sweep)
+     - 316
+     - -63.9
+   * - grant and address steering to the SRAMs
+     - 20
+     - -57.4
+   * - version read and bump (``dsp_`` register to the state)
+     - 280
+     - -43.7
+   * - answer read (SRAM data, four-macro select, tag compare)
+     - 0
+     - +39.4 (slice), +31.5 (template read at the top)
+   * - merge around the notch to the decision pins
+     - 0
+     - +109.0
+   * - change-bus inputs (380 ps input delay)
+     - 0
+     - +136.7
+   * - slice boundary
+     - 0
+     - +130.5
+   * - time-of-day crossing, decision outputs
+     - 0
+     - above +150
+
+The misses are deep logic, not wire: the ``final_m1`` netlist was mapped for 943 ps, and its worst
+paths carry RVT cells that timing repair chose for area at 943 ps. The SRAM read and the grant have
+margin left because the macros' places keep those paths short.
+
+Plan for each class
+~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis for 833 ps. The multiply, sum, refresh-pick and version paths are the ones that a
+   timing-driven mapping restructures, so the slice and the top are synthesized again against the fast
+   SDCs. Synthesis estimates the slice at 833 ps with 1 ps to spare, for 2% more cell area than the
+   943 ps netlist.
+2. Repair in LVT alone. The flow bars RVT from sizing and repair in this revision (``flow/fast.tcl``),
+   so the RVT cells that sit on the final revision's worst paths have no counterpart here. The only RVT
+   cells are the hold delay cells ``HB1xp67`` to ``HB4xp67``: one RVT delay cell gives more delay than
+   its LVT twin in the same site, so fewer of them crowd the SRAM inputs. Taps carry no transistors.
+3. SLVT by slack and class. ``flow/fast.tcl`` (``swap_slvt``) swaps to SLVT the cells of every setup
+   path whose slack is below a margin, worst path first: 40 ps after placement, 25 ps after the tree,
+   20 ps at global route and 5 ps on the extracted ECO. It skips clock-tree cells, clock gates, spares
+   and cells under ``dont_touch``, swaps in place (the SLVT cell has the same footprint, so nothing
+   moves or reroutes), and logs the count of each class. It stops at 25% of a level's cells, three
+   points below the cap, so that cells which later repairs remove cannot lift the share over 28%.
+   Sizing and buffering come after the swap at each stage.
+4. Placement and macros. The macros keep the base's places. The SRAM read and the grant pass at
+   833 ps on the ``final_m1`` layout, so the data flow gives no reason to move them.
+5. Clock latency and useful skew. None is planned: every failing class lies between registers of one
+   slice on one tree, and the 943 ps trees meet the port-register skew limit already.
+6. RTL. None is planned. An RTL change would be made only where a report shows a path that the layout
+   cannot close, and it would keep every port-visible cycle.
+
+Hold after the swap
+~~~~~~~~~~~~~~~~~~~
+
+An SLVT cell is faster at FF too, so a swapped path loses hold slack. The swaps come before hold
+repair at every stage, and the ECO repairs hold on the extracted wires after its swap. Paths that get
+SLVT are setup-critical and long, so hold on them has the most room.
+
+SRAM power at the faster clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM power figures of the Power section are stated at 1.06 GHz, and sign-off uses them as locked.
+An SRAM's read and write power scales with its access rate, so at 1.2 GHz each macro draws 943/833 =
+1.13 times as much: 4.5 mW for ``fakeram_256x64`` and 6.8 mW for ``fakeram_256x128`` and
+``fakeram7_64x256``. The standard cells' power comes from the fast layout's own activity at 833 ps. The
+run record gives the static drop of both levels with the macro power scaled so, from a run of
+sign-off's IR check on a configuration with the scaled figures, and states whether the split still
+holds.
+
+Spares
+~~~~~~
+
+The slice's spares are the final revision's: 15 clusters on the same grid, fixed before the
+timing-driven placement. The top is placed afresh, so its clusters go in before placement too, where
+only the slices, SRAMs and blockages are obstacles. A cluster may stand 1 um from a slice (the macro
+halo) in place of 5.5 um, so grid nodes next to a channel find free rows inside it. That gives 48
+clusters (480 spares) at the top, and every logic cell of the top, channel cells and the decision
+registers along the notch included, lies within the 29 um reach. The floorplan check of the fast
+revision judges the channel cells like every other cell. The reach is still a rule for where spares
+stand, not a slack reserve.
 
 Protocol models
 ---------------

@@ -24,6 +24,7 @@ setup_timing placement
 report_summary 4_1_tree
 
 repair_design
+revision_step cts_before_setup_repair
 repair_timing -setup -setup_margin $cfg(cts_setup_margin)
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $cfg(hold_margin)

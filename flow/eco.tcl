@@ -24,9 +24,15 @@ set ::clock_tree_built 1
 setup_timing $spef
 report_summary 5_3_extracted
 
+# A revision may change cells in place on the extracted timing, before the
+# repair is judged, and may ask for electrical repair by setting
+# eco_electrical to the count of its violations
+set eco_electrical 0
+revision_step eco_extracted
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-set repair [expr {$setup < 0 || $hold < $cfg(eco_hold_margin)}]
+set repair [expr {$setup < 0 || $hold < $cfg(eco_hold_margin) || $eco_electrical > 0}]
 
 # The final revision's top takes its spare cells here, in the free sites of
 # the routed base, so that no cell of the base moves
@@ -38,8 +44,11 @@ if {$repair || $spares} {
     insert_spares 1
   }
   if {$repair} {
-    puts [format "eco: setup %.1f ps, hold %.1f ps against a margin of %.1f ps, repairing" \
-      $setup $hold $cfg(eco_hold_margin)]
+    puts [format "eco: setup %.1f ps, hold %.1f ps against a margin of %.1f ps, %d electrical violations, repairing" \
+      $setup $hold $cfg(eco_hold_margin) $eco_electrical]
+    if {$eco_electrical > 0} {
+      revision_step eco_electrical_repair
+    }
     if {$setup < 0} {
       repair_timing -setup
     }

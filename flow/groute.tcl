@@ -18,6 +18,7 @@ report_summary 5_1_groute
 
 global_route -start_incremental
 repair_design
+revision_step groute_before_setup_repair
 repair_timing -setup -setup_margin $cfg(route_setup_margin)
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $cfg(hold_margin)

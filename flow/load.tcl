@@ -166,6 +166,14 @@ if {$level eq "katydid_pcu"} {
   source [file join $flow_dir top_geometry.tcl]
 }
 
+# Steps that a revision adds to the shared stage scripts. The released
+# revisions add none; REVISION=fast loads the speed grade's threshold choice,
+# which redefines this procedure.
+proc revision_step {step} {}
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "fast"} {
+  source [file join $flow_dir fast.tcl]
+}
+
 # Digest of every supply wire and via, to show that a grid was kept
 proc grid_digest {} {
   set shapes {}

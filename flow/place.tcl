@@ -60,6 +60,7 @@ detailed_placement
 estimate_parasitics -placement
 report_summary 3_3_repair_design
 
+revision_step place_before_setup_repair
 repair_timing -setup -setup_margin $cfg(setup_margin)
 detailed_placement
 check_placement

@@ -243,7 +243,7 @@ proc drive_scan_out {port source location invert} {
   lassign $location x y
   set suffix [string map {[ _ ] {}} $port]
 
-  set hold [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_hold_$suffix"]
+  set hold [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$::scan_gate_vt] "scan_out_hold_$suffix"]
   set held [odb::dbNet_create $block "scan_out_held_$suffix"]
   [$hold findITerm A] connect $source
   [$hold findITerm B] connect [port_net scan_en]
@@ -251,7 +251,7 @@ proc drive_scan_out {port source location invert} {
   $hold setLocation $x $y
   $hold setPlacementStatus PLACED
 
-  set master [$db findMaster [expr {$invert ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]]
+  set master [$db findMaster [expr {$invert ? "INVx2_ASAP7_75t_$::scan_gate_vt" : "BUFx2_ASAP7_75t_$::scan_gate_vt"}]]
   set cell [odb::dbInst_create $block $master "scan_out_drive_$suffix"]
   [$cell findITerm A] connect $held
   [$cell findITerm Y] connect $net

@@ -17,6 +17,10 @@ set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram_256x128}
 # timing closure spends it by hand.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
+# Threshold flavour of the gate and driver that hold each scan output low
+# outside shift; the fast speed grade takes LVT
+set scan_gate_vt R
+
 # Scan flops by the plain flop they replace
 set scan_swap_map {
   DFFHQNx1 SDFHx1
@@ -29,6 +33,8 @@ set pcu_slice(utilization) 0.51
 set pcu_slice(utilization_band) {0.49 0.53}
 # The final revision's 18 terms in the same outline
 set pcu_slice(utilization_band_final) {0.50 0.57}
+# The fast speed grade's netlist for 833 ps, with its placement repair
+set pcu_slice(utilization_band_fast) {0.50 0.60}
 # Placement repair grew the cell area by 1.057 in every run so far
 set pcu_slice(repair_growth) 1.05
 # The outline is frozen with the RTL (commit 34136b0): the floorplan takes

@@ -42,8 +42,27 @@ set spare_pin_clearance 8.0
 set spare_edge_clearance 2.0
 
 # Cells within a channel's width of a slice are channel cells, which the
-# reach rule leaves out
+# reach rule of the final revision leaves out
 set spare_channel_width 10.0
+
+# The fast speed grade's spares reach the top's channel cells too
+# (specification, section "Fast speed grade"): its clusters may stand 1 um
+# from a slice, the macro halo, so that grid nodes next to a channel find
+# free rows inside it. Its top is placed afresh, so the clusters go in
+# before placement, where only fixed cells are obstacles.
+set spare_revision ""
+foreach variable {REVISION CHECK_REVISION} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set spare_revision $::env($variable)
+    break
+  }
+}
+set spare_reach_channels 0
+if {$spare_revision eq "fast"} {
+  set spare_block_clearance 1.0
+  set spare_reach_channels 1
+  set spare_clusters(katydid_pcu) 48
+}
 
 # Free x intervals of a row, from obstacle boxes in database units
 proc spare_row_free {row taken low high} {

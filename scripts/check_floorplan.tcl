@@ -258,9 +258,8 @@ if {[catch {
   }
   set ratio [expr {$cells / ($core_area - $macros)}]
   set band $cfg(utilization_band)
-  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final" \
-      && [info exists cfg(utilization_band_final)]} {
-    set band $cfg(utilization_band_final)
+  if {[info exists ::env(CHECK_REVISION)] && [info exists cfg(utilization_band_$::env(CHECK_REVISION))]} {
+    set band $cfg(utilization_band_$::env(CHECK_REVISION))
   }
   lassign $band low high
   result utilization [expr {$ratio >= $low && $ratio <= $high && $unplaced == 0}] \
@@ -270,7 +269,8 @@ if {[catch {
   # Spares of the final revision: the planned clusters, each complete, every
   # input tied low and every output open, and every logic cell outside the
   # channels within reach of a cluster
-  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "final"} {
+  # The fast speed grade's spares reach the channel cells too.
+  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {final fast}} {
     source [file join $root flow spares.tcl]
     if {[info exists ::env(CHECK_DROP_CLUSTER)]} {
       foreach inst [$block getInsts] {
@@ -393,6 +393,9 @@ if {[catch {
     }
     if {$out_of_reach > 0} {
       lappend spare_faults "$out_of_reach cells beyond $spare_reach um, such as $far_cell"
+    }
+    if {$spare_reach_channels && $channel_far > 0} {
+      lappend spare_faults "$channel_far channel cells beyond $spare_reach um"
     }
     result spares [expr {[llength $spare_faults] == 0}] \
       [format "%d clusters, %d spare cells, farthest logic cell %.1f um from a spare of its nearest cluster (reach %.0f um), %d of %d channel cells beyond reach (farthest %.1f um)%s" \

@@ -34,8 +34,9 @@ def check_utilization(level, log):
     result("utilization", status == "PASS", f"{level}: {detail}")
 
 
-def vt_counts(modules, name):
-    """Standard cells and SLVT cells under a module, each block copy counted."""
+def vt_counts(modules, name, rvt=None):
+    """Standard cells and SLVT cells under a module, each block copy counted. RVT cells are
+    counted by master into rvt, once for each module that holds them."""
     cells = 0
     slvt = 0
     for master, _, _ in modules[name].instances:
@@ -46,7 +47,24 @@ def vt_counts(modules, name):
         elif "_ASAP7_75t_" in master and not PHYSICAL_ONLY.match(master):
             cells += 1
             slvt += master.endswith("_ASAP7_75t_SL")
+            if rvt is not None and master.endswith("_ASAP7_75t_R"):
+                rvt[master] = rvt.get(master, 0) + 1
     return cells, slvt
+
+
+def check_rvt(slice_netlist, top_netlist, allowed):
+    """Every RVT cell of each level must be of a master that the revision's plan names."""
+    modules = read_netlists([slice_netlist, top_netlist])
+    pattern = re.compile(allowed)
+    for name in ("pcu_slice", "katydid_pcu"):
+        if name not in modules:
+            raise NetlistError(f"no module {name}")
+        rvt = {}
+        vt_counts(modules, name, rvt)
+        stray = {master: count for master, count in rvt.items() if not pattern.fullmatch(master)}
+        listed = ", ".join(f"{master} {count}" for master, count in sorted(rvt.items())) or "none"
+        result("rvt", not stray, f"{name}: RVT cells {listed}"
+               + (f"; not in the plan ({allowed}): {', '.join(sorted(stray))}" if stray else f" (plan: {allowed})"))
 
 
 def check_slvt(slice_netlist, top_netlist):
@@ -166,6 +184,9 @@ def main():
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
+    parser.add_argument("--allow-rvt", metavar="REGEX",
+                        help="the RVT masters that the revision's plan allows; every other RVT cell fails")
+    parser.add_argument("--only", metavar="CHECK", help="run one check alone (slvt, rvt, channels or drop)")
     arguments = parser.parse_args()
 
     steps = [("utilization", check_utilization, (level, log)) for level, log in arguments.floorplan_log]
@@ -174,7 +195,13 @@ def main():
         ("channels", check_channels, (arguments.top_def, arguments.slice_lef)),
         ("drop", check_drop, (arguments.slice_report, arguments.top_report)),
     ]
-    if not arguments.floorplan_log:
+    if arguments.allow_rvt is not None:
+        steps.append(("rvt", check_rvt, (arguments.slice_netlist, arguments.top_netlist, arguments.allow_rvt)))
+    if arguments.only is not None:
+        steps = [step for step in steps if step[0] == arguments.only]
+        if not steps:
+            result(arguments.only, False, "no such check, or not asked for")
+    elif not arguments.floorplan_log:
         result("utilization", False, "no floorplan check to read")
     for name, step, step_arguments in steps:
         try:

@@ -33,6 +33,15 @@ CHECK_PACKAGE ?= rtl/pcu_pkg.sv
 # Floorplan checks whose logs give the utilization, by level
 CHECK_SLICE_FLOORPLAN ?= check-floorplan-slice
 CHECK_SLICE_FLOORPLAN_LOG ?= $(PNR_DIR)/logs/check_floorplan_pcu_slice.log
+CHECK_TOP_FLOORPLAN ?= check-floorplan-top
+CHECK_TOP_FLOORPLAN_LOG ?= $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log
+
+# The top's constraints for flat timing, by mode (the fast speed grade has its own)
+CHECK_TOP_FUNC_SDC ?= constraints/katydid_pcu.func.sdc
+CHECK_TOP_SHIFT_SDC ?= constraints/katydid_pcu.shift.sdc
+
+# RVT masters that a revision's plan allows (a regular expression); empty leaves RVT unjudged
+CHECK_ALLOW_RVT ?=
 CHECK_LEVEL_DEFS := pcu_slice=$(CHECK_SLICE_DEF) katydid_pcu=$(CHECK_TOP_DEF)
 
 .PHONY: own-checks scan-shift-slice scan-shift-top reset-x-rtl reset-x-netlist flat-timing check-targets
@@ -145,7 +154,8 @@ flat-timing:
 	    top_spef=$$(echo '$(CHECK_TOP_SPEF)' | sed "s/CORNER/$$corner/g"); \
 	  fi; \
 	  log=$(CHECK_DIR)/flat/$${mode}_$$corner.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SOURCE=$(FLAT_SOURCE) FLAT_REPORT=$(CHECK_DIR)/flat/$${mode}_$$corner.rpt \
+	  if [ $$mode = func ]; then sdc=$(CHECK_TOP_FUNC_SDC); else sdc=$(CHECK_TOP_SHIFT_SDC); fi; \
+	  FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SOURCE=$(FLAT_SOURCE) FLAT_REPORT=$(CHECK_DIR)/flat/$${mode}_$$corner.rpt \
 	    SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_SPEF=$$slice_spef TOP_SPEF=$$top_spef \
 	    FLOW_HOME=$(FLOW_HOME) timeout 1800 $(CHECK_PIN) $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
 	    || failed=$$((failed + 1)); \
@@ -157,11 +167,11 @@ flat-timing:
 # Utilization, from the floorplan check of the placed levels, and the other targets
 check-targets:
 	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_SLICE_FLOORPLAN_LOG) $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log
-	@$(MAKE) --no-print-directory $(CHECK_SLICE_FLOORPLAN) check-floorplan-top > $(CHECK_DIR)/floorplan.log 2>&1 || true
+	@rm -f $(CHECK_SLICE_FLOORPLAN_LOG) $(CHECK_TOP_FLOORPLAN_LOG)
+	@$(MAKE) --no-print-directory $(CHECK_SLICE_FLOORPLAN) $(CHECK_TOP_FLOORPLAN) > $(CHECK_DIR)/floorplan.log 2>&1 || true
 	@python3 scripts/check_targets.py \
 	  --floorplan-log pcu_slice $(CHECK_SLICE_FLOORPLAN_LOG) \
-	  --floorplan-log katydid_pcu $(PNR_DIR)/logs/check_floorplan_katydid_pcu.log \
+	  --floorplan-log katydid_pcu $(CHECK_TOP_FLOORPLAN_LOG) $(if $(CHECK_ALLOW_RVT),--allow-rvt '$(CHECK_ALLOW_RVT)') \
 	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --top-def $(CHECK_TOP_DEF) --slice-lef $(CHECK_SLICE_LEF) \
 	  --slice-report $(CHECK_SLICE_REPORT) --top-report $(CHECK_TOP_REPORT)

@@ -46,7 +46,11 @@ foreach slice $slices {
 
 # The top's constraints. Final layouts have a built tree, placed ones ideal clocks.
 set ::clock_tree_built [expr {$source eq "final"}]
-read_sdc [file join $root constraints katydid_pcu.$mode.sdc]
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  read_sdc $::env(FLAT_SDC)
+} else {
+  read_sdc [file join $root constraints katydid_pcu.$mode.sdc]
+}
 
 # The top's SDC names only its own macros. The slices' parameter macros have a
 # typical view too, so they take the same doubled derate as in the slice's SDC.

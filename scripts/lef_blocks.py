@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""A LEF macro with its pins and obstructions in name order, for comparing two abstracts."""
+"""A LEF macro with its pins and obstructions in name order, for comparing two abstracts.
+
+With --pins the obstructions are left out, for abstracts of two layouts that share only their
+outline and pins."""
 
 import re
 import sys
@@ -32,11 +35,22 @@ def canonical(path):
 
 
 if __name__ == "__main__":
+    arguments = sys.argv[1:]
+    pins_only = "--pins" in arguments
+    paths = [argument for argument in arguments if argument != "--pins"]
+    if len(paths) != 1:
+        print("usage: lef_blocks.py [--pins] LEF", file=sys.stderr)
+        sys.exit(2)
     try:
-        head, blocks = canonical(sys.argv[1])
+        head, blocks = canonical(paths[0])
     except (OSError, ValueError) as error:
         print(f"lef_blocks: {error}", file=sys.stderr)
         sys.exit(1)
+    if pins_only:
+        blocks = [block for block in blocks if block[0].strip() != "OBS"]
+        if not blocks:
+            print(f"lef_blocks: {paths[0]} has no pins", file=sys.stderr)
+            sys.exit(1)
     print("\n".join(head))
     for block in blocks:
         print("\n".join(block))
