@@ -137,7 +137,7 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final bench-slice-final-m1 bench-top-final-m1 \
+CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final bench-slice-final-m1 bench-top-final-m1 bench-top-fast \
   synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
   check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed
 
@@ -155,11 +155,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level of the three revisions: the base slice to GDS and its
+# Full rebuild and sign-off of every level of the four revisions: the base slice to GDS and its
 # views, the base top on them, the final revision's slice in the base's floorplan with its spares and
-# the top's ECO, then final_m1's metal fix on the final slice and its top. Then a whole sign-off run of
-# each configuration, and the project's own checks on each revision. Every run goes ahead, so that
-# one failure does not hide the next.
+# the top's ECO, final_m1's metal fix on the final slice and its top, and the fast speed grade at both
+# levels. Then a whole sign-off run of each configuration, and the project's own checks on each
+# revision. Every run goes ahead, so that one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release applies the release bars to every configuration
 SIGNOFF_FLAGS ?=
@@ -191,7 +191,7 @@ revision_check_inputs = CHECK_DIR=build/checks/$(1) \
 FINAL_REVISION_CHECK_INPUTS := $(call revision_check_inputs,final,$(FINAL_SRC))
 FINAL_M1_CHECK_INPUTS := $(call revision_check_inputs,final_m1,$(FINAL_M1_SRC))
 # The fast revision has its own top, constraints and Vt plan
-FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FINAL_M1_SRC)) \
+FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FAST_SRC)) \
   CHECK_SLICE_FLOORPLAN=check-floorplan-fast-slice \
   CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_fast_slice.log \
   CHECK_TOP_FLOORPLAN=check-floorplan-fast-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_fast_top.log \
@@ -242,6 +242,7 @@ layouts:
 	$(MAKE) --no-print-directory final-m1-src
 	$(MAKE) --no-print-directory gds-slice-final-m1 slice-views-final-m1
 	$(MAKE) --no-print-directory gds-top-final-m1 top-views-final-m1
+	$(MAKE) --no-print-directory fast-src
 	$(MAKE) --no-print-directory gds-slice-fast slice-views-fast
 	$(MAKE) --no-print-directory gds-top-fast top-views-fast
 
@@ -254,13 +255,13 @@ signoff:
 	wait $$base || failed="$$failed pcu_slice"; \
 	wait $$final || failed="$$failed pcu_slice_final"; \
 	cat build/signoff_pcu_slice.log build/signoff_pcu_slice_final.log; \
-	echo "=== signoff run signoff/pcu_slice_final_m1.toml and signoff/katydid_pcu.toml, side by side"; \
+	echo "=== signoff run signoff/pcu_slice_final_m1.toml and signoff/pcu_slice_fast.toml, side by side"; \
 	$(call signoff_run,pcu_slice_final_m1,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_final_m1.log) & m1=$$!; \
-	$(call signoff_run,katydid_pcu,$(SIGNOFF_FINAL_SLICE_CPUS),$(SIGNOFF_JOBS),build/signoff_katydid_pcu.log) & top=$$!; \
+	$(call signoff_run,pcu_slice_fast,$(SIGNOFF_FINAL_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_fast.log) & fast=$$!; \
 	wait $$m1 || failed="$$failed pcu_slice_final_m1"; \
-	wait $$top || failed="$$failed katydid_pcu"; \
-	cat build/signoff_pcu_slice_final_m1.log build/signoff_katydid_pcu.log; \
-	for level in katydid_pcu_final katydid_pcu_final_m1; do \
+	wait $$fast || failed="$$failed pcu_slice_fast"; \
+	cat build/signoff_pcu_slice_final_m1.log build/signoff_pcu_slice_fast.log; \
+	for level in katydid_pcu katydid_pcu_final katydid_pcu_final_m1 katydid_pcu_fast; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
 	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
@@ -268,8 +269,12 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
 	$(MAKE) --no-print-directory check-floorplan-final-top || failed="$$failed check-floorplan-final-top"; \
 	$(MAKE) --no-print-directory check-floorplan-final-missing-cluster || failed="$$failed check-floorplan-final-missing-cluster"; \
+	$(MAKE) --no-print-directory check-floorplan-fast || failed="$$failed check-floorplan-fast"; \
 	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-abstract || failed="$$failed check-final-m1-abstract"; \
+	$(MAKE) --no-print-directory check-final-m1-top check-final-m1-top-changed || failed="$$failed check-final-m1-top"; \
+	$(MAKE) --no-print-directory check-fast-abstract check-fast-abstract-changed || failed="$$failed check-fast-abstract"; \
+	$(MAKE) --no-print-directory slvt-share-over || failed="$$failed slvt-share-over"; \
 	$(MAKE) --no-print-directory check-final-digest final-digest-changed || failed="$$failed check-final-digest"; \
 	$(MAKE) --no-print-directory patch-break-slice-final-m1 || failed="$$failed patch-break-slice-final-m1"; \
 	echo "=== own checks, base revision"; \
@@ -278,6 +283,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-final || failed="$$failed own-checks-final"; \
 	echo "=== own checks, final_m1 revision"; \
 	$(MAKE) --no-print-directory own-checks-final-m1 || failed="$$failed own-checks-final-m1"; \
+	echo "=== own checks, fast revision"; \
+	$(MAKE) --no-print-directory own-checks-fast || failed="$$failed own-checks-fast"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration and check passed"
 

@@ -1,32 +1,32 @@
 {
   "top": "katydid_pcu",
   "files": [
-    "build/final_m1/src/rtl/pcu_pkg.sv",
-    "build/final_m1/src/rtl/pcu_clock_gate.sv",
-    "build/final_m1/src/rtl/pcu_sram_256x64.sv",
-    "build/final_m1/src/rtl/pcu_sram_64x256.sv",
-    "build/final_m1/src/rtl/pcu_features.sv",
-    "build/final_m1/src/rtl/pcu_squash.sv",
-    "build/final_m1/src/rtl/pcu_enumerator.sv",
-    "build/final_m1/src/rtl/pcu_slice_state.sv",
-    "build/final_m1/src/rtl/pcu_param_staging.sv",
-    "build/final_m1/src/rtl/pcu_forward_buffer.sv",
-    "build/final_m1/src/rtl/pcu_refresh_sweep.sv",
-    "build/final_m1/src/rtl/pcu_write_queue.sv",
-    "build/final_m1/src/rtl/pcu_decision_port.sv",
-    "build/final_m1/src/rtl/pcu_slice.sv",
-    "build/final_m1/src/rtl/pcu_reset_sync.sv",
-    "build/final_m1/src/rtl/pcu_sync.sv",
-    "build/final_m1/src/rtl/pcu_sram_256x128.sv",
-    "build/final_m1/src/rtl/pcu_tod_cross.sv",
-    "build/final_m1/src/rtl/pcu_ingress.sv",
-    "build/final_m1/src/rtl/pcu_dispatch.sv",
-    "build/final_m1/src/rtl/pcu_book_store.sv",
-    "build/final_m1/src/rtl/pcu_template_store.sv",
-    "build/final_m1/src/rtl/pcu_merge.sv",
-    "build/final_m1/src/rtl/pcu_formatter.sv",
-    "build/final_m1/src/rtl/pcu_beat_pipe.sv",
-    "build/final_m1/src/rtl/katydid_pcu.sv"
+    "build/fast/src/rtl/pcu_pkg.sv",
+    "build/fast/src/rtl/pcu_clock_gate.sv",
+    "build/fast/src/rtl/pcu_sram_256x64.sv",
+    "build/fast/src/rtl/pcu_sram_64x256.sv",
+    "build/fast/src/rtl/pcu_features.sv",
+    "build/fast/src/rtl/pcu_squash.sv",
+    "build/fast/src/rtl/pcu_enumerator.sv",
+    "build/fast/src/rtl/pcu_slice_state.sv",
+    "build/fast/src/rtl/pcu_param_staging.sv",
+    "build/fast/src/rtl/pcu_forward_buffer.sv",
+    "build/fast/src/rtl/pcu_refresh_sweep.sv",
+    "build/fast/src/rtl/pcu_write_queue.sv",
+    "build/fast/src/rtl/pcu_decision_port.sv",
+    "build/fast/src/rtl/pcu_slice.sv",
+    "build/fast/src/rtl/pcu_reset_sync.sv",
+    "build/fast/src/rtl/pcu_sync.sv",
+    "build/fast/src/rtl/pcu_sram_256x128.sv",
+    "build/fast/src/rtl/pcu_tod_cross.sv",
+    "build/fast/src/rtl/pcu_ingress.sv",
+    "build/fast/src/rtl/pcu_dispatch.sv",
+    "build/fast/src/rtl/pcu_book_store.sv",
+    "build/fast/src/rtl/pcu_template_store.sv",
+    "build/fast/src/rtl/pcu_merge.sv",
+    "build/fast/src/rtl/pcu_formatter.sv",
+    "build/fast/src/rtl/pcu_beat_pipe.sv",
+    "build/fast/src/rtl/katydid_pcu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,8 +56,8 @@
   "bench": {
     "top": "katydid_tb",
     "files": [
-      "build/final_m1/src/tb/pcu_ref_model.sv",
-      "build/final_m1/src/tb/katydid_tb.sv"
+      "build/fast/src/tb/pcu_ref_model.sv",
+      "build/fast/src/tb/katydid_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -78,22 +78,22 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/final_m1/src/tb/pcu_ref_model.sv",
+  "model": "build/fast/src/tb/pcu_ref_model.sv",
   "macros": [
     {
       "name": "pcu_slice"
     },
     {
       "name": "fakeram_256x128",
-      "model": "build/final_m1/src/tb/macros/fakeram_256x128.sv"
+      "model": "build/fast/src/tb/macros/fakeram_256x128.sv"
     },
     {
       "name": "fakeram_256x64",
-      "model": "build/final_m1/src/tb/macros/fakeram_256x64.sv"
+      "model": "build/fast/src/tb/macros/fakeram_256x64.sv"
     },
     {
       "name": "fakeram7_64x256",
-      "model": "build/final_m1/src/tb/macros/fakeram7_64x256.sv"
+      "model": "build/fast/src/tb/macros/fakeram7_64x256.sv"
     }
   ],
   "platform": "asap7",

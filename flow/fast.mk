@@ -5,15 +5,15 @@
 # Every stage follows its inputs' content: a stage's target depends on a stamp that holds the hash
 # of its input files and settings, and the stamp is rewritten only when that hash changes.
 
-$(if $(FINAL_M1_SRC),,$(error flow/fast.mk must be included after eco/eco.mk))
+$(if $(FAST_SRC),,$(error flow/fast.mk must be included after eco/eco.mk))
 
 FAST_DIR := build/fast
 FAST_SLICE_DIR := $(FAST_DIR)/pcu_slice
 FAST_TOP_DIR := $(FAST_DIR)/katydid_pcu
 FAST_SLICE_SDC := constraints/pcu_slice.fast.func.sdc
 FAST_TOP_SDC := constraints/katydid_pcu.fast.func.sdc
-FAST_SLICE_RTL = $(patsubst rtl/%,$(FINAL_M1_SRC)/rtl/%,$(SLICE_RTL))
-FAST_TOP_RTL = $(patsubst rtl/%,$(FINAL_M1_SRC)/rtl/%,$(TOP_RTL))
+FAST_SLICE_RTL = $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(SLICE_RTL))
+FAST_TOP_RTL = $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(TOP_RTL))
 FAST_FLOW := $(FLOW_COMMON) flow/fast.tcl flow/path_class.tcl
 FAST_PNR_CPUS ?= $(PNR_CPUS)
 
@@ -53,15 +53,15 @@ gds-top-fast: $(FAST_TOP_DIR)/6_final.gds
 top-views-fast: $(FAST_TOP_DIR)/katydid_pcu.lef
 revision-fast: gds-slice-fast slice-views-fast gds-top-fast top-views-fast
 
-# Synthesis at 833 ps of the final_m1 sources
-$(FAST_SLICE_DIR)/synth.inputs: $(FINAL_M1_SOURCES) FORCE
+# Synthesis at 833 ps of the fast sources
+$(FAST_SLICE_DIR)/synth.inputs: $(FAST_SOURCES) FORCE
 	$(call stamp,$@,$(FAST_SLICE_RTL) $(FAST_SLICE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(FAST_SLICE_DIR)/synth.v: $(FAST_SLICE_DIR)/synth.inputs
 	@rm -f $@
 	$(call synthesize,pcu_slice,$(FAST_SLICE_DIR)/synth,$@,$(FAST_SLICE_RTL),$(FAST_SLICE_SDC),,rst_core_n)
 
-$(FAST_TOP_DIR)/synth.inputs: $(FINAL_M1_SOURCES) FORCE
+$(FAST_TOP_DIR)/synth.inputs: $(FAST_SOURCES) FORCE
 	$(call stamp,$@,$(FAST_TOP_RTL) $(FAST_TOP_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(FAST_TOP_DIR)/synth.v: $(FAST_TOP_DIR)/synth.inputs
@@ -118,10 +118,15 @@ $(eval $(call fast_chain,pcu_slice,$(FAST_SLICE_DIR),,))
 # and routing
 FAST_SLICE_VIEWS := $(addprefix $(FAST_SLICE_DIR)/pcu_slice.,lef ss.lib tt.lib ff.lib)
 
-$(eval $(call content_rule,$(FAST_TOP_DIR)/2_floorplan.odb,$(FAST_TOP_DIR)/synth.v $(FAST_TOP_SDC) $(FAST_SLICE_VIEWS) \
-  flow/top_floorplan.tcl flow/top_grid.tcl flow/top_geometry.tcl $(FAST_FLOW)))
+# The base top's pins, which the fast top's floorplan replays
+$(eval $(call content_rule,$(FAST_TOP_DIR)/frozen.tcl,$(TOP_DIR)/6_final.odb flow/freeze.tcl $(FLOW_COMMON)))
+$(FAST_TOP_DIR)/frozen.tcl:
+	$(call fast_stage,katydid_pcu,freeze,$(FAST_TOP_DIR),$(SLICE_DIR),FREEZE_DB=$(TOP_DIR)/6_final.odb FREEZE_FILE=$@)
+
+$(eval $(call content_rule,$(FAST_TOP_DIR)/2_floorplan.odb,$(FAST_TOP_DIR)/synth.v $(FAST_TOP_DIR)/frozen.tcl $(FAST_TOP_SDC) \
+  $(FAST_SLICE_VIEWS) flow/top_floorplan.tcl flow/top_grid.tcl flow/top_geometry.tcl $(FAST_FLOW)))
 $(FAST_TOP_DIR)/2_floorplan.odb:
-	$(call fast_stage,katydid_pcu,top_floorplan,$(FAST_TOP_DIR),$(FAST_SLICE_DIR))
+	$(call fast_stage,katydid_pcu,top_floorplan,$(FAST_TOP_DIR),$(FAST_SLICE_DIR),FROZEN_FLOORPLAN=$(FAST_TOP_DIR)/frozen.tcl)
 
 $(eval $(call content_rule,$(FAST_TOP_DIR)/3_place.odb,$(FAST_TOP_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl \
   flow/top_geometry.tcl $(FAST_FLOW)))
@@ -182,8 +187,8 @@ path-classes-final-m1:
 path-classes-fast:
 	$(call path_classes,fast,$(FAST_SLICE_DIR),$(FAST_TOP_DIR),pcu_slice_fast,katydid_pcu_fast)
 
-# The placed fast slice and the routed fast top against the floorplan, scan and spare targets. The
-# top's spares must reach its channel cells too.
+# The placed fast levels against the floorplan, scan and spare targets. Both levels take their spares
+# before placement, and the top's must reach its channel cells too.
 .PHONY: check-floorplan-fast check-floorplan-fast-slice check-floorplan-fast-top
 check-floorplan-fast:
 	@status=0; \
@@ -205,14 +210,11 @@ endef
 check-floorplan-fast-slice: $(FAST_SLICE_DIR)/3_place.def
 	$(call fast_floorplan_check,pcu_slice,$<,$(PNR_DIR)/logs/check_floorplan_fast_slice.log,)
 
-# The routed top's scan_en tree carries the clock tree's and repair's buffers, so its fanout is
-# reported, not judged.
-check-floorplan-fast-top: $(FAST_TOP_DIR)/5_eco.def $(FAST_SLICE_DIR)/pcu_slice.lef
-	$(call fast_floorplan_check,katydid_pcu,$<,$(PNR_DIR)/logs/check_floorplan_fast_top.log,CHECK_ROUTED=1)
+check-floorplan-fast-top: $(FAST_TOP_DIR)/3_place.def $(FAST_SLICE_DIR)/pcu_slice.lef
+	$(call fast_floorplan_check,katydid_pcu,$<,$(PNR_DIR)/logs/check_floorplan_fast_top.log,)
 
 $(FAST_SLICE_DIR)/3_place.def: $(FAST_SLICE_DIR)/3_place.odb ;
 $(FAST_TOP_DIR)/3_place.def: $(FAST_TOP_DIR)/3_place.odb ;
-$(FAST_TOP_DIR)/5_eco.def: $(FAST_TOP_DIR)/5_eco.odb ;
 
 # The fast levels' abstracts against the base's: outline and every pin equal, obstructions aside,
 # since the routing inside differs
@@ -259,3 +261,51 @@ check-fast-abstract-slice-only:
 
 # SLVT and RVT shares: the fast revision's plan allows RVT only for the hold delay cells
 FAST_ALLOW_RVT := HB[1-4]xp67_ASAP7_75t_R
+
+# Static drop with the SRAM power scaled from 1.06 to 1.2 GHz (943/833), on scratch configurations that
+# scripts/scaled_power.py writes from the fast ones. A measurement for the run record, not sign-off.
+SCALED_DIR := build/checks/sram_scaled
+SRAM_POWER_SCALE := 1.13205
+.PHONY: ir-scaled-fast
+ir-scaled-fast:
+	@python3 scripts/scaled_power.py signoff/pcu_slice_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR)
+	@python3 scripts/scaled_power.py signoff/katydid_pcu_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR) \
+	  --slice-report build/signoff/pcu_slice_fast_scaled/report.json
+	@taskset -c $(SIGNOFF_SLICE_CPUS) signoff run $(SCALED_DIR)/pcu_slice_fast.toml --only power,ir -j $(SIGNOFF_SLICE_JOBS) \
+	  --out build/signoff/pcu_slice_fast_scaled > $(SCALED_DIR)/slice.log 2>&1 || true
+	@taskset -c $(SIGNOFF_SLICE_CPUS) signoff run $(SCALED_DIR)/katydid_pcu_fast.toml --only power,ir -j $(SIGNOFF_SLICE_JOBS) \
+	  --out build/signoff/katydid_pcu_fast_scaled > $(SCALED_DIR)/top.log 2>&1 || true
+	@grep -h '^\(PASS\|FAIL\|ERROR\)\|^figures\|^SIGNOFF' $(SCALED_DIR)/slice.log $(SCALED_DIR)/top.log
+	@python3 -c 'import json, sys; \
+	  drops = [json.load(open(path))["figures"]["ir_drop_pct"] for path in sys.argv[1:]]; \
+	  print(f"ir-scaled-fast: slice {drops[0]:.2f}%, top {drops[1]:.2f}%, {sum(drops):.2f}% in all (shares 0.5%, 1.5%, 2%)")' \
+	  build/signoff/pcu_slice_fast_scaled/report.json build/signoff/katydid_pcu_fast_scaled/report.json
+
+# The fast revision's testbench at 833 ps, on its patched sources
+.PHONY: bench-fast bench-slice-fast bench-top-fast
+bench-fast: bench-slice-fast bench-top-fast
+
+bench-slice-fast: fast-src final-designs
+	signoff run signoff/pcu_slice_fast.toml --only $(FINAL_BENCH_CHECKS)
+
+bench-top-fast: fast-src final-designs
+	signoff run signoff/katydid_pcu_fast.toml --only $(FINAL_BENCH_CHECKS)
+
+# Pictures of the fast revision's routed levels, cut to 16 colors like the others
+.PHONY: pictures-fast
+pictures-fast: runs/pcu_slice_fast_routed.png runs/katydid_pcu_fast_routed.png
+
+# $(call fast_picture,LEVEL,DEF,PICTURE)
+define fast_picture
+	@mkdir -p $(PNR_DIR)/logs/fast_$(1)
+	LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_FILE=$(3) PICTURE_WIDTH=480 SLICE_LEF=$(FAST_SLICE_DIR)/pcu_slice.lef \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/fast_$(1)/picture_routed.log 2>&1
+	$(IMAGE_CONVERT) $(3) -colors 16 $(3)
+endef
+
+runs/pcu_slice_fast_routed.png: $(FAST_SLICE_DIR)/6_final.def flow/picture.tcl
+	$(call fast_picture,pcu_slice,$<,$@)
+
+runs/katydid_pcu_fast_routed.png: $(FAST_TOP_DIR)/6_final.def $(FAST_SLICE_DIR)/pcu_slice.lef flow/picture.tcl
+	$(call fast_picture,katydid_pcu,$<,$@)

@@ -145,6 +145,34 @@ proc electrical_violations {} {
   return $violations
 }
 
+# Switching inputs that reach logic other than a buffer, as placement leaves
+# none. Timing repair after placement may take a port buffer out on a
+# bounded path (rst_core_n at 833 ps), and sign-off wants a buffer at every
+# port that switches.
+proc bare_inputs {} {
+  set bare_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+      } elseif {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare && !$clock} {
+      lappend bare_nets [$net getName]
+    }
+  }
+  return $bare_nets
+}
+
 proc revision_step {step} {
   switch -- $step {
     place_before_setup_repair { swap_slvt place }
@@ -152,12 +180,19 @@ proc revision_step {step} {
     groute_before_setup_repair { swap_slvt groute }
     eco_extracted {
       swap_slvt eco
-      uplevel #0 [list set eco_electrical [electrical_violations]]
+      set bare [llength [bare_inputs]]
+      puts "slvt: eco sees $bare inputs without a port buffer"
+      uplevel #0 [list set eco_electrical [expr {[electrical_violations] + $bare}]]
     }
     eco_electrical_repair {
+      global port_buffer
       unset_case_analysis [get_ports scan_en]
       repair_design
       set_case_analysis 0 [get_ports scan_en]
+      foreach net [bare_inputs] {
+        set buffer [insert_buffer -net $net -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+      }
     }
     default { error "revision_step: no step $step" }
   }

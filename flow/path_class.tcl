@@ -23,10 +23,13 @@ proc path_class {start end through} {
   if {[regexp {u_enumerator.*s2_product} $end]} { return multiply_stage }
   if {[regexp {u_enumerator.*s3_} $end]} { return sum_stage }
   if {[regexp {u_macro/rd_out} $start]} { return sram_read }
-  if {[regexp {u_ram|u_param_ram|u_book|u_template} $end] && [regexp {/(addr_in|ce_in|we_in|w_mask_in|wd_in)} $end]} {
-    return grant_address_to_sram
-  }
-  if {[regexp {(^|/)dsp_data_q} $start] && [regexp {u_port\.} $end]} { return grant_address_to_sram }
+  # The lookup's grant and address steering to the four decision macros, the sweep's address to the
+  # parameter macro, and the top's own macro inputs
+  set macro_input {/(addr_in|ce_in|we_in|w_mask_in|wd_in)}
+  if {[regexp {g_decision\[[0-3]\]\.u_ram} $end] && [regexp $macro_input $end]} { return grant_to_decision_srams }
+  if {[regexp {(^|/)dsp_data_q} $start] && [regexp {u_port\.} $end]} { return grant_to_decision_srams }
+  if {[regexp {u_param_ram} $end] && [regexp $macro_input $end]} { return parameter_sram_inputs }
+  if {[regexp {u_book|u_template} $end] && [regexp $macro_input $end]} { return top_sram_inputs }
   if {[regexp {u_enumerator} $start] || [regexp {u_enumerator} $end]} { return enumerator_other }
   if {[regexp {(^|/)dsp_data_q|(^|/)dsp_} $start] && [regexp {u_state\.} $end]} { return version_read_bump }
   if {[regexp {u_sweep|u_state\.pending|u_buffer} $start] || [regexp {u_sweep|u_state\.pending} $end]} {

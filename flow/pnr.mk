@@ -209,8 +209,9 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY = fakeram.*
 
-$(TOP_DIR)/6_final.gds: GDS_LEFS += $(SLICE_DIR)/pcu_slice.lef
-$(TOP_DIR)/6_final.gds: GDS_CELLS += $(SLICE_DIR)/6_final.gds
+# Private, so that the slice GDS that the top needs is not built with the top's lists
+$(TOP_DIR)/6_final.gds: private GDS_LEFS += $(SLICE_DIR)/pcu_slice.lef
+$(TOP_DIR)/6_final.gds: private GDS_CELLS += $(SLICE_DIR)/6_final.gds
 $(TOP_DIR)/6_final.gds.inputs: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcu_slice.lef
 
 build/%/6_final.gds: build/%/6_final.gds.inputs

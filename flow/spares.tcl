@@ -49,7 +49,8 @@ set spare_channel_width 10.0
 # (specification, section "Fast speed grade"): its clusters may stand 1 um
 # from a slice, the macro halo, so that grid nodes next to a channel find
 # free rows inside it. Its top is placed afresh, so the clusters go in
-# before placement, where only fixed cells are obstacles.
+# before placement, where only fixed cells are obstacles. The detour
+# allowance stays 94 ps (11% of 833 ps), so the reach stays 29 um.
 set spare_revision ""
 foreach variable {REVISION CHECK_REVISION} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {

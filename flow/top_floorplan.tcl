@@ -118,10 +118,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend south_ports $name
   }
 }
-set_io_pin_constraint -pin_names $change_ports -region [format "left:%.3f-%.3f" $channel_y0 $channel_y1]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $slot_x0 $slot_x1]
-place_pins -hor_layers $cfg(pin_layers_horizontal) -ver_layers $cfg(pin_layers_vertical) \
-  -min_distance 2 -min_distance_in_tracks {*}[strap_exclusions left $channel_y0 $channel_y1 M6]
+
+# A revision laid out afresh in the base's floorplan takes the base's change and south pins as drawn,
+# since the pin placer follows the netlist and would order them anew.
+if {[info exists ::env(FROZEN_FLOORPLAN)] && $::env(FROZEN_FLOORPLAN) ne ""} {
+  source $::env(FROZEN_FLOORPLAN)
+  set tech [[ord::get_db] getTech]
+  set replayed 0
+  foreach {name layer box} $frozen_pins {
+    if {$name ni $change_ports && $name ni $south_ports} {
+      continue
+    }
+    set bpin [odb::dbBPin_create [[ord::get_db_block] findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    $bpin setPlacementStatus FIRM
+    incr replayed
+  }
+  if {$replayed != [llength $change_ports] + [llength $south_ports]} {
+    error "floorplan: $replayed frozen pin shapes for [expr {[llength $change_ports] + [llength $south_ports]}] ports"
+  }
+} else {
+  set_io_pin_constraint -pin_names $change_ports -region [format "left:%.3f-%.3f" $channel_y0 $channel_y1]
+  set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $slot_x0 $slot_x1]
+  place_pins -hor_layers $cfg(pin_layers_horizontal) -ver_layers $cfg(pin_layers_vertical) \
+    -min_distance 2 -min_distance_in_tracks {*}[strap_exclusions left $channel_y0 $channel_y1 M6]
+}
 
 scan_swap
 

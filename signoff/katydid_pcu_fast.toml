@@ -5,19 +5,19 @@ design = "designs/katydid_pcu_fast.json"
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["build/final_m1/src/tb/macros/fakeram_256x128.sv"]
+model = ["build/fast/src/tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["build/final_m1/src/tb/macros/fakeram_256x64.sv"]
+model = ["build/fast/src/tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
-model = ["build/final_m1/src/tb/macros/fakeram7_64x256.sv"]
+model = ["build/fast/src/tb/macros/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -26,7 +26,7 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 

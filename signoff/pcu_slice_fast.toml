@@ -5,17 +5,17 @@ design = "designs/pcu_slice_fast.json"
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["build/final_m1/src/tb/macros/fakeram_256x64.sv"]
+model = ["build/fast/src/tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
-model = ["build/final_m1/src/tb/macros/fakeram7_64x256.sv"]
+model = ["build/fast/src/tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/final_m1/src/tb/macros/fakeram_256x128.sv"]
+model = ["build/fast/src/tb/macros/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -26,11 +26,11 @@ reason = "scan chains are stitched after placement"
 # The top never reads some answer bits, so a bench of the slice alone checks its answer port.
 [[extra_bench]]
 top = "pcu_slice_tb"
-files = ["build/final_m1/src/tb/pcu_ref_model.sv", "build/final_m1/src/tb/pcu_answer_check.sv", "build/final_m1/src/tb/pcu_slice_tb.sv"]
+files = ["build/fast/src/tb/pcu_ref_model.sv", "build/fast/src/tb/pcu_answer_check.sv", "build/fast/src/tb/pcu_slice_tb.sv"]
 plusargs = ["+seed=1 +period_ns=0.833", "+seed=2 +period_ns=0.833"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
