@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Rows R1 to R8 are the faults that review could show, and rows R9 to R13 come from a second
 review. Rows R14 to R24 come from a review of the final revision's plan that read only the
 requirements and the specification. Rows R25 to R43 come from a review, on the same terms, of the
-plan for spare cells and the first metal fix. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+plan for spare cells and the first metal fix. Rows R44 to R57 come from a review, on the same terms,
+of the plan for the fast speed grade. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -285,3 +286,73 @@ top-level testbench unless stated otherwise.
      - low
      - Figures are restated from the synthesized netlists and the cluster widths, and measured figures are marked as such.
      - specification, Production revision and metal fixes
+   * - R44
+     - The plan said the grant passes at 833 ps, yet its table listed the grant and address steering at -57.4 ps over 20 endpoints, so no item owned that path.
+     - high
+     - The class was misnamed: those paths run from the sweep's pending bits to the parameter SRAM's address. The rules now split the lookup's grant to the decision SRAMs (+33.8 ps on final_m1) from the parameter SRAM's inputs (-57.4 ps), and the plan gives each its line.
+     - make path-classes-final-m1, make path-classes-fast
+   * - R45
+     - The 943 ps budget tables, redone at 833 ps, give 273, 428 and 128 ps of margin to the answer read, grant and product stage, against 39, 34 and -82 ps measured.
+     - medium
+     - The tables take 30 ps a gate. The fast grade is planned on the measured paths by class, before and after, and says so.
+     - make path-classes-final-m1, runs/fast.rst
+   * - R46
+     - The multiply class needs about 87 ps, which SLVT alone buys only by swapping most of every lane (about 22% of the slice), leaving 3 points of the ceiling for five other failing classes.
+     - high
+     - Synthesis for 833 ps restructures those paths first, and the swap closes the rest. A register between the products and the adder tree is named as the fallback should the ceiling be reached.
+     - fast slice sign-off (slack), the SLVT counts in runs/fast.rst
+   * - R47
+     - A swapped launch flop speeds up its short paths too, which could take the worst hold slack from +6.4 to about -20 ps, and a hold buffer at an SRAM input costs setup on the grant.
+     - medium
+     - Swaps come before hold repair at every stage, and sign-off times setup and hold at both corners in both modes after the last repair.
+     - fast sign-off at both levels (slack), make own-checks-fast (flat timing)
+   * - R48
+     - The target table read setup at SS and hold at FF, so hold at SS seemed unchecked.
+     - medium
+     - The row now reads setup and hold at SS and FF in both modes, as sign-off times them.
+     - fast sign-off (slack, corners)
+   * - R49
+     - The answer read's +39 ps at 833 ps is smaller than the error of a typical-only SRAM view with a 10% derate, which could be 50 to 75 ps at SS.
+     - medium
+     - Every path that an SRAM starts or ends is marked an estimate, and the run record lists their slack.
+     - runs/fast.rst (SRAM paths)
+   * - R50
+     - Scaling all slice power by 943/833 takes the slice's 0.47% drop to 0.53%, over its 0.5% share, while sign-off keeps the SRAM power stated at 1.06 GHz.
+     - high
+     - The bench runs at 833 ps, so the cells' power is the fast layout's own. The drop is measured again with the SRAM power scaled to 1.2 GHz on a scratch configuration, and any excess is listed.
+     - fast sign-off (power, ir), make ir-scaled-fast
+   * - R51
+     - The 29 um reach came from a tenth of 943 ps. A tenth of 833 ps gives 25 um, and the notch registers' reach was not shown.
+     - medium
+     - The detour allowance stays 94 ps (11% of 833 ps), so the reach stays 29 um. At 25 um the slice's pin-edge buffers would lie 28.7 um away. The fast floorplan check judges every top cell, channel and notch registers included.
+     - make check-floorplan-fast
+   * - R52
+     - The synchronizers resolve in 110 ps less at 833 ps, and no mean time between failures is stated.
+     - medium
+     - The kit gives no resolution time constant, so the figure stays open. The plan gives the estimate for 20 ps and 15 ps.
+     - open, specification (Fast speed grade)
+   * - R53
+     - The reason given against useful skew (one tree) does not rule skew out.
+     - low
+     - The reasons are now that the failing stages follow one another, and that port registers must stay within 30 ps of the mean arrival.
+     - specification (Fast speed grade)
+   * - R54
+     - The fast targets had no utilization band, no port-register skew limit, and the top's worst class was unnamed.
+     - low
+     - The table gives the 53 to 62% routed band and the 30 ps limit, and the class table names the top's SRAM inputs (+25.2 ps).
+     - fast slice sign-off (goals, clocks)
+   * - R55
+     - The ceiling's reason (removed cells lifting the share) is not how the share could grow, and the count was undefined.
+     - low
+     - Repair and sizing choose LVT alone, so only the swap adds SLVT. The share counts every standard cell but taps, fill and decap.
+     - make own-checks-fast (slvt, rvt), make slvt-share-over
+   * - R56
+     - Single SLVT cells between LVT neighbours form small implant islands, and no DRC had run on a swapped layout.
+     - medium
+     - Sign-off's DRC runs on both fast levels.
+     - fast sign-off (drc)
+   * - R57
+     - The 1.2 GHz grade and its bus budgets are not in the requirements.
+     - low
+     - The specification says that chip integration asked for the grade and keeps the requirements' 380 ps and 330 ps.
+     - specification (Fast speed grade)

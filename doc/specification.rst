@@ -1114,14 +1114,18 @@ Fast speed grade
 The ``fast`` revision is the ``final_m1`` function closed at 1.2 GHz (``clk_core`` at 833 ps) in the
 base's outline, pins and pin order. It is a part of its own, with its own synthesis, placement, trees
 and routing, for a chip whose core clock runs above 1.06 GHz. A chip that runs at 1.06 GHz or below
-orders ``final_m1``. The RTL, the testbench and both patches are ``final_m1``'s, applied by make to a
-copy, so every port-visible cycle, the 11-cycle lookup bound and the one-cycle grant are unchanged.
+orders ``final_m1``. Make applies ``final_m1``'s two patches and one fix of the time-of-day crossing
+(``eco/fast.patch``, below) to a copy of the frozen RTL, and the testbench is the locked one. The
+11-cycle lookup bound, the one-cycle grant and every port-visible cycle are ``final_m1``'s, except
+that the first valid stamp after a core reset may come one ``clk_tod`` period later.
 
 Targets
 ~~~~~~~
 
-Everything that the specification states for the core clock holds at the new period. Only the period
-and the limits that follow from it change.
+Chip integration asked for this grade after release 1.1, with everything that the specification
+states for the core clock held at the new period. The chip's change-bus and decision-bus budgets stay
+380 ps and 330 ps, as the requirements give them, so the block's share of those paths shrinks by the
+110 ps that the period loses. Only the period and the limits that follow from it change.
 
 .. list-table::
    :header-rows: 1
@@ -1132,9 +1136,9 @@ and the limits that follow from it change.
    * - ``clk_core`` period, functional mode
      - 833 ps
      - 943 ps
-   * - setup at SS (0.63 V, 100 C), hold at FF, 5% OCV, uncertainty 28 ps setup and 10 ps hold
+   * - setup and hold at SS (0.63 V, 100 C) and FF, 5% OCV, uncertainty 28 ps setup and 10 ps hold
      - as 1.06 GHz
-     - 
+     - both corners, both modes
    * - change-bus input delay, decision-bus output delay
      - 380 ps, 330 ps
      - 380 ps, 330 ps
@@ -1159,6 +1163,12 @@ and the limits that follow from it change.
    * - static IR drop, slice and top
      - 0.5% and 1.5%
      - 0.5% and 1.5%
+   * - port registers, clock arrival
+     - within 30 ps of the mean
+     - within 30 ps of the mean
+   * - slice utilization, routed
+     - 53 to 62%, spares included
+     - 53 to 62% (final and ``final_m1``)
    * - spares, slice and top
      - 15 and 48 clusters, channel cells within reach
      - 15 and 29 clusters (final and ``final_m1``)
@@ -1205,15 +1215,21 @@ by 6.4 ps at worst, and the top alone passes setup by 25.2 ps. Every setup miss 
    * - refresh pick (forward buffer and pending bits to the sweep)
      - 316
      - -63.9
-   * - grant and address steering to the SRAMs
+   * - sweep address to the parameter SRAM (pending bits to ``u_param_ram``)
      - 20
      - -57.4
    * - version read and bump (``dsp_`` register to the state)
      - 280
      - -43.7
+   * - one-cycle grant and address steering to the four decision SRAMs
+     - 0
+     - +33.8
    * - answer read (SRAM data, four-macro select, tag compare)
      - 0
      - +39.4 (slice), +31.5 (template read at the top)
+   * - the top's own SRAM inputs (book address)
+     - 0
+     - +25.2
    * - merge around the notch to the decision pins
      - 0
      - +109.0
@@ -1228,16 +1244,19 @@ by 6.4 ps at worst, and the top alone passes setup by 25.2 ps. Every setup miss 
      - above +150
 
 The misses are deep logic, not wire: the ``final_m1`` netlist was mapped for 943 ps, and its worst
-paths carry RVT cells that timing repair chose for area at 943 ps. The SRAM read and the grant have
-margin left because the macros' places keep those paths short.
+paths carry RVT cells that timing repair chose for area at 943 ps. The answer read and the grant to the
+decision SRAMs have margin left because the macros' places keep those paths short. The budget tables
+of the Timing budgets section take 30 ps a gate and are far from these paths (their answer-read margin
+at 833 ps would be 273 ps against 39 ps measured), so the fast grade is planned on the measured paths
+alone.
 
 Plan for each class
 ~~~~~~~~~~~~~~~~~~~
 
-1. Synthesis for 833 ps. The multiply, sum, refresh-pick and version paths are the ones that a
-   timing-driven mapping restructures, so the slice and the top are synthesized again against the fast
-   SDCs. Synthesis estimates the slice at 833 ps with 1 ps to spare, for 2% more cell area than the
-   943 ps netlist.
+1. Synthesis for 833 ps. The multiply, sum, refresh-pick, parameter-address and version paths are
+   the ones that a timing-driven mapping restructures, so the slice and the top are synthesized again
+   against the fast SDCs. Synthesis estimates the slice at 833 ps with 1 ps to spare, for 2% more cell
+   area than the 943 ps netlist.
 2. Repair in LVT alone. The flow bars RVT from sizing and repair in this revision (``flow/fast.tcl``),
    so the RVT cells that sit on the final revision's worst paths have no counterpart here. The only RVT
    cells are the hold delay cells ``HB1xp67`` to ``HB4xp67``: one RVT delay cell gives more delay than
@@ -1247,21 +1266,56 @@ Plan for each class
    20 ps at global route and 5 ps on the extracted ECO. It skips clock-tree cells, clock gates, spares
    and cells under ``dont_touch``, swaps in place (the SLVT cell has the same footprint, so nothing
    moves or reroutes), and logs the count of each class. It stops at 25% of a level's cells, three
-   points below the cap, so that cells which later repairs remove cannot lift the share over 28%.
-   Sizing and buffering come after the swap at each stage.
-4. Placement and macros. The macros keep the base's places. The SRAM read and the grant pass at
-   833 ps on the ``final_m1`` layout, so the data flow gives no reason to move them.
-5. Clock latency and useful skew. None is planned: every failing class lies between registers of one
-   slice on one tree, and the 943 ps trees meet the port-register skew limit already.
-6. RTL. None is planned. An RTL change would be made only where a report shows a path that the layout
-   cannot close, and it would keep every port-visible cycle.
+   points below the cap. Sizing and buffering come after the swap at each stage and choose LVT alone,
+   so they can only take SLVT cells back, and no other step adds one. The share counts every standard
+   cell but taps, fill and decap, so spares, clock buffers and hold cells count. Should the ceiling be
+   reached with paths still failing in the enumerator, the fallback is a register between the products
+   and the adder tree, which costs one of the sweep's spare cycles and no port-visible cycle.
+4. Placement and macros. The macros keep the base's places. The answer read and the grant to the
+   decision SRAMs pass at 833 ps on the ``final_m1`` layout, so the data flow gives no reason to move
+   them.
+5. Clock latency and useful skew. None is planned. The multiply, sum and write-queue stages follow one
+   another and all fail, so they cannot lend each other time, and the port registers must stay within
+   sign-off's 30 ps of the mean arrival. The new trees are held to the same limits as the base's.
+6. RTL. No timing fix is planned in RTL. The testbench run at 833 ps found one fault of the
+   time-of-day crossing, which ``eco/fast.patch`` mends (below).
+
+Time-of-day stamp after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives time valid only to a sample taken after both resets have ended. At 833 ps the
+testbench's ``reset_core`` run caught a beat whose stamp was sampled 0.87 ns before ``rst_core_n``
+was released. The core side's toggle synchronizer is reset with the core, so when the ``clk_tod`` side
+had flipped the toggle just before the release, the first synchronized value after the release looked
+like a move, and the core loaded a word sampled before the release. At 943 ps the bench's clock phases
+never reach this case, but the released revisions have the same logic. ``eco/fast.patch`` lets the core
+side follow the toggle without loading for three cycles after its reset, until the synchronizer holds a
+value sampled after the release. The first valid stamp after a core reset can then come one
+``clk_tod`` period later, still within the interface's 20 ns. Nothing else of ``final_m1`` changes,
+and the locked testbench passes at 833 ps and at 943 ps.
+
+The time-of-day synchronizers get 110 ps less to resolve at 833 ps. The kit's Liberty gives no
+resolution time constant for its flops, so their mean time between failures is not stated here. With
+a time constant of 20 ps it would fall from about 29,000 to about 106 years a synchronizer, and with
+15 ps it stays above ten million years.
 
 Hold after the swap
 ~~~~~~~~~~~~~~~~~~~
 
-An SLVT cell is faster at FF too, so a swapped path loses hold slack. The swaps come before hold
-repair at every stage, and the ECO repairs hold on the extracted wires after its swap. Paths that get
-SLVT are setup-critical and long, so hold on them has the most room.
+An SLVT cell is faster at FF too, so a swapped path loses hold slack: a swapped launch flop speeds up
+its short paths as well, and an SLVT capture flop needs more hold time. The swaps come before hold
+repair at every stage, and the ECO repairs hold on the extracted wires after its swap. A hold buffer on
+a setup-critical path, such as an SRAM input, costs setup, so sign-off times setup and hold at both
+corners in both modes on the final layout, shift included, after the last repair.
+
+SRAM timing at the faster clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical view only, which sign-off takes with a 10% derate. Logic in the kit is 1.3
+to 1.45 times slower at SS than at TT, so if the macros slowed as much, a path that the macro launches
+would lose 50 to 75 ps more than the derate allows. At 943 ps the answer read had about 150 ps to
+absorb that, and at 833 ps it has about 40. Every figure of a path that starts or ends at an SRAM is
+therefore an estimate, and the run record lists the slack of those paths.
 
 SRAM power at the faster clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1283,8 +1337,10 @@ only the slices, SRAMs and blockages are obstacles. A cluster may stand 1 um fro
 halo) in place of 5.5 um, so grid nodes next to a channel find free rows inside it. That gives 48
 clusters (480 spares) at the top, and every logic cell of the top, channel cells and the decision
 registers along the notch included, lies within the 29 um reach. The floorplan check of the fast
-revision judges the channel cells like every other cell. The reach is still a rule for where spares
-stand, not a slack reserve.
+revision judges the channel cells like every other cell. The detour allowance stays 94 ps, now 11% of
+the cycle, so the reach stays 29 um. At 25 um (a tenth of 833 ps) the slice's port buffers along the
+pin edge, 8 um from any cluster's place, would lie up to 28.7 um away. The reach is still a rule for
+where spares stand, not a slack reserve.
 
 Protocol models
 ---------------
