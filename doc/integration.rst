@@ -1,15 +1,28 @@
 Katydid-PCU integration
 =======================
 
-Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7 for
-1.06 GHz. It holds four placements of the hardened slice ``pcu_slice`` (one GDS, placed as
-``u_slice0`` to ``u_slice3``) and 22 SRAM macros. There are three revisions in the same outline and
-pins. The base revision goes to the bring-up boards and the final revision to production.
-``final_m1`` is the final revision with its first change made in the metal layers alone, so a
-``final_m1`` part uses the final revision's base-layer masks.
+Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It holds
+four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to ``u_slice3``)
+and 22 SRAM macros. There are four revisions in the same outline and pins. The base revision goes to
+the bring-up boards and the final revision to production at 1.06 GHz. ``final_m1`` is the final
+revision with its first change made in the metal layers alone, so a ``final_m1`` part uses the final
+revision's base-layer masks. ``fast`` is the ``final_m1`` function laid out again for 1.2 GHz, with
+its own masks.
+
+.. list-table:: Which revision to order
+   :header-rows: 1
+
+   * - Chip's ``clk_core``
+     - Revision
+   * - up to 1.06 GHz (943 ps), production
+     - ``final_m1``
+   * - above 1.06 GHz, up to 1.2 GHz (833 ps)
+     - ``fast``
+   * - bring-up boards
+     - base
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
-(``base``, ``final`` or ``final_m1``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
+(``base``, ``final``, ``final_m1`` or ``fast``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
 GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
 the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
 a level are copies of one extraction, because the kit has a single RC rule set. The slice's views
@@ -75,7 +88,7 @@ Clocks
      - Pin (south edge, M5)
      - Drives
    * - ``clk_core``
-     - 0.943 ns (1.06 GHz)
+     - 0.943 ns (1.06 GHz), ``fast`` 0.833 ns (1.2 GHz)
      - x = 134.652 um
      - all logic but the time-of-day input stage, both top SRAMs and the four slice clock pins
    * - ``clk_tod``
@@ -113,7 +126,7 @@ zero. The chip must keep its side within them:
      - 4.0 ns
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``clk_core``
-     - 470 ps
+     - 470 ps, ``fast`` 416 ps
      - 4.0 ns
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``clk_tod``

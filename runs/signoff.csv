@@ -17,6 +17,24 @@ katydid_pcu,setup_slack_ns,0.134253
 katydid_pcu,synth_cells,4243
 katydid_pcu,timed_endpoints,8284
 katydid_pcu,wire_length_um,143811
+katydid_pcu_fast,bench_candidates_per_kcycle,643
+katydid_pcu_fast,bench_fresh_hit_pct,13
+katydid_pcu_fast,bench_lookup_latency_cycles,9
+katydid_pcu_fast,bench_sustained_end_ns,3394
+katydid_pcu_fast,bench_sustained_start_ns,892
+katydid_pcu_fast,cell_area_um2,1069.56
+katydid_pcu_fast,core_area_um2,60331.9
+katydid_pcu_fast,die_area_um2,62561.5
+katydid_pcu_fast,excepted_endpoints,152
+katydid_pcu_fast,exceptions,10
+katydid_pcu_fast,hold_slack_ns,0.007603
+katydid_pcu_fast,max_delays_ns,0.833
+katydid_pcu_fast,period_ns,0.833
+katydid_pcu_fast,power_mw,194.107
+katydid_pcu_fast,setup_slack_ns,0.044468
+katydid_pcu_fast,synth_cells,4288
+katydid_pcu_fast,timed_endpoints,8364
+katydid_pcu_fast,wire_length_um,144745
 katydid_pcu_final,bench_candidates_per_kcycle,643
 katydid_pcu_final,bench_fresh_hit_pct,13
 katydid_pcu_final,bench_lookup_latency_cycles,9
@@ -70,6 +88,24 @@ pcu_slice,setup_slack_ns,0.046504
 pcu_slice,synth_cells,10760
 pcu_slice,timed_endpoints,12764
 pcu_slice,wire_length_um,112401
+pcu_slice_fast,bench_candidates_per_kcycle,643
+pcu_slice_fast,bench_fresh_hit_pct,13
+pcu_slice_fast,bench_lookup_latency_cycles,9
+pcu_slice_fast,bench_sustained_end_ns,3394
+pcu_slice_fast,bench_sustained_start_ns,892
+pcu_slice_fast,cell_area_um2,2403.83
+pcu_slice_fast,core_area_um2,8429.34
+pcu_slice_fast,die_area_um2,8831.05
+pcu_slice_fast,excepted_endpoints,0
+pcu_slice_fast,exceptions,2
+pcu_slice_fast,hold_slack_ns,0.006649
+pcu_slice_fast,period_ns,0.833
+pcu_slice_fast,power_mw,43.119
+pcu_slice_fast,setup_slack_ns,0.029235
+pcu_slice_fast,slice_utilization_pct,60.2044
+pcu_slice_fast,synth_cells,11479
+pcu_slice_fast,timed_endpoints,13224
+pcu_slice_fast,wire_length_um,112191
 pcu_slice_final,bench_candidates_per_kcycle,643
 pcu_slice_final,bench_fresh_hit_pct,13
 pcu_slice_final,bench_lookup_latency_cycles,9

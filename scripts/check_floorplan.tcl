@@ -44,8 +44,9 @@ proc is_flop {master} {
   return [expr {![$master isBlock] && [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}]
 }
 
+# Timing repair may use the clock inverters (CKINVDC) as data repeaters too
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
 proc is_output {iterm} {
@@ -93,7 +94,7 @@ proc scan_reach {net} {
       } elseif {[is_repeater $master] || ([is_scan_hold $inst] && $pin eq "A")} {
         set output [output_of $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          set invert [string match INV* [$master getName]]
+          set invert [regexp {^(INV|CKINV)} [$master getName]]
           lappend queue [list [$output getNet] [expr {$parity ^ $invert}]]
         }
       }
@@ -102,20 +103,23 @@ proc scan_reach {net} {
   return $found
 }
 
-# Whether a pin is driven from a port through buffers alone
+# Whether a pin is driven from a port through repeaters alone, with an even
+# number of inversions
 proc driven_by_port {iterm port} {
   set net [$iterm getNet]
+  set parity 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {$parity == 0}]
       }
     }
     set next NULL
     foreach candidate [$net getITerms] {
       set master [[$candidate getInst] getMaster]
-      if {[is_output $candidate] && [regexp {^(BUF|HB)} [$master getName]]} {
+      if {[is_output $candidate] && [is_repeater $master]} {
         set next [[[$candidate getInst] findITerm A] getNet]
+        set parity [expr {$parity ^ [regexp {^(INV|CKINV)} [$master getName]]}]
       }
     }
     set net $next
