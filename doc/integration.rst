@@ -159,7 +159,7 @@ The top has 20 scan chains. None crosses a clock or a level, and every clock gat
      - Chains
      - Clock
      - Flops, base revision
-     - Flops, final and final_m1
+     - Flops, final, final_m1 and fast
    * - ``4n`` to ``4n + 3``
      - chains 0 to 3 of slice ``n`` (``u_slice0`` to ``u_slice3``)
      - ``clk_core``
@@ -232,22 +232,30 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
      - Limit
      - Base revision
      - Final and final_m1
+     - fast
    * - slice
      - 0.5%
      - 0.36%
      - 0.35%
+     - 0.46%
    * - top
      - 1.5%
      - 0.93%
      - 0.95%
+     - 0.99%
    * - in all
      - 2%
      - 1.29%
      - 1.29%
+     - 1.45%
 
 The figures come from the sign-off runs whose main figures ``runs/signoff.csv`` holds, each revision
-on its own sustained workload. The base top draws 182.4 mW there and the final and final_m1 tops
-184.9 mW, most of it in the four slices (40.5 mW each in the base and 41.1 mW in the others). The run record "Top static
+on its own sustained workload at its own clock. The base top draws 182.4 mW there, the final and
+final_m1 tops 184.9 mW and the fast top 194.1 mW, most of it in the four slices (40.5 mW each in the
+base, 41.1 mW in the final and final_m1, 43.1 mW in fast). The fast figures take the SRAM power as
+stated at 1.06 GHz. With it scaled to 1.2 GHz the fast slice drops 0.46% (measured) and the top about
+1.06% (estimated in proportion to its power), still within the split (run record "Fast speed grade
+at 833 ps"). The run record "Top static
 drop" explains the grid of the top and where its worst node lies.
 
 SRAMs
@@ -304,7 +312,9 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The sign-off figures of the three revisions are below. The setup and hold slacks of paths through an SRAM
+The sign-off figures of the four revisions are below. The fast revision's views are written from
+its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), which
+hand-off copies with them. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
 
 .. list-table::
@@ -314,23 +324,28 @@ are estimates, as above.
      - Base revision
      - Final revision
      - final_m1
+     - fast (833 ps)
    * - setup slack at SS, slice and top
      - +46.5 ps and +134.3 ps
      - +28.1 ps and +99.7 ps
      - +28.1 ps and +100.4 ps
+     - +29.2 ps and +44.5 ps
    * - hold slack at FF, slice and top
      - +6.5 ps and +6.5 ps
      - +6.4 ps and +6.5 ps
      - +6.3 ps and +6.5 ps
+     - +6.6 ps and +7.6 ps
 
-The flat timing of both levels together, from the release run, is in ``runs/release_1_1.rst``.
+The flat timing of both levels together, from the release run, is in ``runs/release_1_2.rst``.
 
 Revisions
 ---------
 
 The final revision adds two trade-flow terms to the model inside the slice and spare cells at both
 levels. ``final_m1`` changes the action rule for overlapping thresholds ("Katydid-PCU interface",
-section Decision computation). Everything the chip sees at the block's boundary stays the same, and
+section Decision computation). ``fast`` is ``final_m1``'s function for a ``clk_core`` of up to 1.2 GHz,
+with one fix: after a core reset the first valid time-of-day stamp is always a count sampled after
+the release, where the other revisions may give one sampled up to one ``clk_tod`` period before it. Everything the chip sees at the block's boundary stays the same, and
 ``make handoff`` fails unless the pin tables of every revision equal the base's.
 
 .. list-table::
@@ -340,32 +355,45 @@ section Decision computation). Everything the chip sees at the block's boundary 
      - Base revision
      - Final revision
      - final_m1
+     - fast
+   * - ``clk_core``
+     - 943 ps
+     - 943 ps
+     - 943 ps
+     - 833 ps
    * - RTL ``TERMS`` (and ``MAC_LANES``)
      - 16
+     - 18
      - 18
      - 18
    * - action where both thresholds are met
      - buy
      - buy
      - none
+     - none
    * - slice netlist
      - 10,765 cells at synthesis
      - 11,237 cells at synthesis, with two more multiply lanes, and 15 spare clusters
      - the final's, with three spares connected (NAND2, INV, NOR2) and the old buy net's loads moved
+     - 11,479 cells at synthesis for 833 ps, 15 spare clusters, 66 cells in SLVT
    * - slice layout
      - base
      - placed and routed again in the base's floorplan
      - the final's cells and fill, with seven nets routed again
+     - placed and routed again in the base's floorplan
    * - top netlist and layout
      - base
      - the base's with 29 spare clusters in free sites
      - the final's
+     - synthesized for 833 ps and laid out again with 48 spare clusters
    * - slice and top timing views
      - base
      - new, from the final slice
      - new, from the final_m1 slice
+     - new, at 833 ps
    * - outline, pins, pin order, SRAMs, power grid and bump map
      - base
+     - identical to the base
      - identical to the base
      - identical to the base
 
@@ -374,3 +402,7 @@ and ``M4`` masks alone (``make mask-diff-final-m1``, run record "Spare cells and
 fix"). Every layer below ``M1``, ``M1`` itself, ``V4`` to ``V9`` and ``M5`` to ``M9`` are the final's,
 and the top's masks are the final's. Nothing in the PCU tells the two apart, so software must not
 configure overlapping thresholds on a final part.
+
+A ``fast`` part has masks of its own at every layer. Its pins, outline and SRAM places are the
+base's, so it drops into the same place in the chip, but its timing views, constraints and power are
+its own and must be used together.

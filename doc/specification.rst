@@ -1323,10 +1323,11 @@ SRAM power at the faster clock
 The SRAM power figures of the Power section are stated at 1.06 GHz, and sign-off uses them as locked.
 An SRAM's read and write power scales with its access rate, so at 1.2 GHz each macro draws 943/833 =
 1.13 times as much: 4.5 mW for ``fakeram_256x64`` and 6.8 mW for ``fakeram_256x128`` and
-``fakeram7_64x256``. The standard cells' power comes from the fast layout's own activity at 833 ps. The
-run record gives the static drop of both levels with the macro power scaled so, from a run of
-sign-off's IR check on a configuration with the scaled figures, and states whether the split still
-holds.
+``fakeram7_64x256``. The testbench runs at 833 ps in this revision, so the standard cells' power comes
+from the fast layout's own activity at the new clock. ``make ir-scaled-fast`` runs sign-off's power and
+IR checks on the fast slice with the scaled SRAM figures, on a scratch configuration, and the run
+record gives that drop. A top run takes the slices' power only from a whole slice run, so the top's
+drop at the scaled figures is estimated from its whole run in proportion to its power.
 
 Spares
 ~~~~~~

@@ -262,24 +262,21 @@ check-fast-abstract-slice-only:
 # SLVT and RVT shares: the fast revision's plan allows RVT only for the hold delay cells
 FAST_ALLOW_RVT := HB[1-4]xp67_ASAP7_75t_R
 
-# Static drop with the SRAM power scaled from 1.06 to 1.2 GHz (943/833), on scratch configurations that
-# scripts/scaled_power.py writes from the fast ones. A measurement for the run record, not sign-off.
+# Static drop of the slice with the SRAM power scaled from 1.06 to 1.2 GHz (943/833), on a scratch
+# configuration that scripts/scaled_power.py writes from the fast one. A measurement for the run
+# record, not sign-off. The top's drop is not measured so: a top run takes the slices' power only from
+# a whole slice run, and the scratch run is partial.
 SCALED_DIR := build/checks/sram_scaled
 SRAM_POWER_SCALE := 1.13205
 .PHONY: ir-scaled-fast
 ir-scaled-fast:
 	@python3 scripts/scaled_power.py signoff/pcu_slice_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR)
-	@python3 scripts/scaled_power.py signoff/katydid_pcu_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR) \
-	  --slice-report build/signoff/pcu_slice_fast_scaled/report.json
 	@taskset -c $(SIGNOFF_SLICE_CPUS) signoff run $(SCALED_DIR)/pcu_slice_fast.toml --only power,ir -j $(SIGNOFF_SLICE_JOBS) \
 	  --out build/signoff/pcu_slice_fast_scaled > $(SCALED_DIR)/slice.log 2>&1 || true
-	@taskset -c $(SIGNOFF_SLICE_CPUS) signoff run $(SCALED_DIR)/katydid_pcu_fast.toml --only power,ir -j $(SIGNOFF_SLICE_JOBS) \
-	  --out build/signoff/katydid_pcu_fast_scaled > $(SCALED_DIR)/top.log 2>&1 || true
-	@grep -h '^\(PASS\|FAIL\|ERROR\)\|^figures\|^SIGNOFF' $(SCALED_DIR)/slice.log $(SCALED_DIR)/top.log
-	@python3 -c 'import json, sys; \
-	  drops = [json.load(open(path))["figures"]["ir_drop_pct"] for path in sys.argv[1:]]; \
-	  print(f"ir-scaled-fast: slice {drops[0]:.2f}%, top {drops[1]:.2f}%, {sum(drops):.2f}% in all (shares 0.5%, 1.5%, 2%)")' \
-	  build/signoff/pcu_slice_fast_scaled/report.json build/signoff/katydid_pcu_fast_scaled/report.json
+	@grep -h '^\(PASS\|FAIL\|ERROR\)\|^figures\|^SIGNOFF' $(SCALED_DIR)/slice.log
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print("ir-scaled-fast: slice %.2f%% at %.1f mW (share 0.5%%)" % (figures["ir_drop_pct"], figures["power_mw"]))' \
+	  build/signoff/pcu_slice_fast_scaled/report.json
 
 # The fast revision's testbench at 833 ps, on its patched sources
 .PHONY: bench-fast bench-slice-fast bench-top-fast

@@ -260,6 +260,26 @@ Runs
      - 0
      - 1,059.4 (8.4%)
      - `Spare cells and the first metal fix <final_m1.rst>`_
+   * - fast-1
+     - ``pcu_slice``, fast at 833 ps
+     - GDS, sign-off
+     - +29.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,403.8 (60.2%)
+     - `Fast speed grade at 833 ps <fast.rst>`_
+   * - fast-2
+     - ``katydid_pcu``, fast at 833 ps
+     - GDS, sign-off
+     - +44.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,069.6 (9.0%)
+     - `Fast speed grade at 833 ps <fast.rst>`_
    * - release, base slice
      - ``pcu_slice``
      - GDS, release sign-off
@@ -305,7 +325,9 @@ Cell area counts standard cells and taps, and the percentage is the utilization 
 the macros. The slice die is 89.856 x 98.280 um in every run but slice-1 (90.720 x 98.280 um). The
 top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.736 x 105.576 um,
 52,771 um2 in all. The figures of final-3, final-4, m1-1 and m1-2 are sign-off's, and the
-release run of 1.1 repeated them from a clean checkout (`Release 1.1 <release_1_1.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
+release run of 1.1 repeated them from a clean checkout (`Release 1.1 <release_1_1.rst>`_). Fast-1 and
+fast-2 are timed at 833 ps, their sign-off figures, which the release run of 1.2 repeated
+(`Release 1.2 <release_1_2.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
 from a clean checkout of the release commit. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
 views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
 IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
