@@ -49,6 +49,7 @@ endef
 -include flow/final_m1.mk
 -include flow/fast.mk
 -include flow/handoff.mk
+-include scripts/hold_cells.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
