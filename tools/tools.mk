@@ -71,39 +71,69 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# $(call prove,TOP,WORK_DIR,NETLIST,RTL_FILES,CLOCKS,STAGES)
+# $(call equiv_run,TOP,WORK_DIR,NETLIST,RTL_FILES,CLOCKS,STAGE_DIRS,BLACK_BOXES)
 # The checker refuses inputs in its working folder and paths through a link, so the inputs are
 # copied one folder below the resolved working folder. Scan outputs are taken off both sides and
-# scan_en is held at 0, since the RTL ties scan_out until the chains are stitched.
-define prove
+# scan_en is held at 0, since the RTL ties scan_out until the chains are stitched. With more than one
+# clock the control rule is off, so glitches and clock crossings are not judged there. The checker's
+# exit status is left in WORK_DIR/exit_status for the caller to judge.
+define equiv_run
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(3) against the RTL of $(1)"
-	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
+	@$(PINNED) $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --blackbox ,$(7)) \
+	  --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
 	  || { tail -n 20 $(2)/ref.log; exit 1; }
 	@python3 tools/strip_ports.py scan_out < $(3) > $(2)/in/net.v
-	@cp -r $(6) $(2)/in/stages
+	@number=0; for stages in $(6); do number=$$((number + 1)); cp -r $$stages $(2)/in/stages_$$number; done
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
-	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))]"; \
-	   echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(foreach cell,$(EQUIV_IGNORED_CELLS),'$(cell)'))]"; \
+	   echo "liberty_files: [$(call yaml_list,$(EQUIV_LIBERTY))]"; \
+	   echo "ignored_cells: [$(call yaml_list,$(EQUIV_IGNORED_CELLS))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
-	   echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(5),'$(clock)'))]"; \
+	   echo "clock: [$(call yaml_list,$(5))]"; \
+	   $(if $(word 2,$(5)),echo "control_rule: off";) \
 	   echo "constants: {scan_en: 0}"; \
-	   echo "hints: ['in/stages']"; \
+	   echo "hints: [$(call yaml_list,$(addprefix in/stages_,$(call counting,$(6))))]"; \
 	   echo "threads: $(SYNTH_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'eq.log'"; } > $(2)/job.yaml
 	@cd $$(realpath $(2)); status=0; \
 	  $(PINNED) $(EQUIV) --config job.yaml > eq.out 2>&1 || status=$$?; \
-	  grep -h 'Verdict' eq.out || tail -n 5 eq.out; \
-	  test $$status -eq 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
+	  echo $$status > exit_status; \
+	  grep -h 'Verdict' eq.out || tail -n 5 eq.out
+endef
+
+# 'a', 'b' for a YAML list, and 1 2 .. N for N words
+yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+counting = $(if $(1),$(call counting,$(wordlist 2,$(words $(1)),$(1))) $(words $(1)))
+
+# $(call prove,TOP,WORK_DIR,NETLIST,RTL_FILES,CLOCKS,STAGE_DIRS[,BLACK_BOXES])
+define prove
+$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	@status=$$(cat $(2)/exit_status); \
+	  test "$$status" = 0 || { echo "equivalence: exit $$status, not proved"; exit 1; }
+endef
+
+# A routed proof passes only at exit 0 with every compare point compared and none left open.
+EQUIV_REPORT := python3 tools/equiv_report.py
+
+# $(call prove_routed,TOP,WORK_DIR,NETLIST,RTL_FILES,CLOCKS,STAGE_DIRS[,BLACK_BOXES])
+define prove_routed
+$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	@$(EQUIV_REPORT) $(2)
+endef
+
+# $(call prove_difference,TOP,WORK_DIR,NETLIST,RTL_FILES,CLOCKS,STAGE_DIRS[,BLACK_BOXES]) passes only
+# where the checker proves the two designs different (exit 1).
+define prove_difference
+$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	@$(EQUIV_REPORT) --expect-difference $(2)
 endef
 
 # The machine must carry every tool that the flow and sign-off run.
