@@ -50,6 +50,7 @@ endef
 -include flow/fast.mk
 -include flow/handoff.mk
 -include scripts/hold_cells.mk
+-include scripts/equiv.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
