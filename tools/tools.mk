@@ -149,6 +149,6 @@ check-tools:
 # checks off, since the netlists carry no delays.
 SIM_TIMEOUT ?= 600
 
-# $(call simulate,LOG,FILE_LIST,TOP,DEFINES,INCLUDE_DIR,GATE_LEVEL)
-simulate = timeout $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(3) --seed 1 $(addprefix +define+,$(4)) \
+# $(call simulate,LOG,FILE_LIST,TOP,DEFINES,INCLUDE_DIR,GATE_LEVEL,PLUSARGS)
+simulate = timeout $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(3) --seed 1 $(addprefix +define+,$(4)) $(7) \
   $(addprefix -I ,$(5)) $(if $(6),-nospecify) > $(1) 2>&1
