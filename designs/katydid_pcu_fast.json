@@ -72,6 +72,7 @@
       "+test=reset_core +period_ns=0.833",
       "+test=reset_tod +period_ns=0.833",
       "+test=reset_both +period_ns=0.833",
+      "+test=reset_phase +period_ns=0.833",
       "+test=beats +period_ns=0.833",
       "+test=random +seed=1 +period_ns=0.833",
       "+test=random +seed=2 +period_ns=0.833"

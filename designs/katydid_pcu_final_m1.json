@@ -72,6 +72,7 @@
       "+test=reset_core",
       "+test=reset_tod",
       "+test=reset_both",
+      "+test=reset_phase",
       "+test=beats",
       "+test=random +seed=1",
       "+test=random +seed=2"

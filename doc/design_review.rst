@@ -6,7 +6,8 @@ budgets. Rows R1 to R8 are the faults that review could show, and rows R9 to R13
 review. Rows R14 to R24 come from a review of the final revision's plan that read only the
 requirements and the specification. Rows R25 to R43 come from a review, on the same terms, of the
 plan for spare cells and the first metal fix. Rows R44 to R57 come from a review, on the same terms,
-of the plan for the fast speed grade. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+of the plan for the fast speed grade. Row R58 is a phase that every review missed, found when the
+locked testbench ran at 833 ps. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -356,3 +357,12 @@ top-level testbench unless stated otherwise.
      - low
      - The specification says that chip integration asked for the grade and keeps the requirements' 380 ps and 330 ps.
      - specification (Fast speed grade)
+   * - R58
+     - The core-reset rounds release ``rst_core_n`` at fixed fractions of a ``clk_core`` cycle and never
+       across a time-of-day transfer, so a release just after a ``clk_tod`` edge that flipped the toggle
+       is never tested. There the core loads a stamp sampled before the release.
+     - high
+     - ``final_m2`` (``eco/m2.patch``) holds the load for three cycles after a core reset. The base,
+       final and ``final_m1`` revisions keep the fault, with a reset sequence for their boards.
+     - reset_phase (fails on the base, final and ``final_m1`` RTL, ``make tod-reset-final-m1-fails``),
+       reset_both (the reset sequence)

@@ -754,3 +754,39 @@ the top it returns data 0, and bit 66 always carries its sticky error.
 
 A slice keeps at most one snapshot request open. The top holds the newest request of each slice and
 serves the slices round-robin in cycles in which no change uses the book.
+
+Errata
+------
+
+Time-of-day stamp after ``rst_core_n`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base, final and ``final_m1`` revisions can break the rule for ``rst_core_n`` alone in section Time
+of day. When ``rst_core_n`` is released while the time-of-day side runs, the first beats after the
+release can carry time valid 1 with a stamp that was sampled before the release, up to one ``clk_tod``
+period earlier, in place of time valid 0 and stamp 0. The next sample replaces it about one
+``clk_tod`` period later, and from then on stamps follow the rules.
+
+The fault needs two things at once. The last ``clk_tod`` edge before the release must be one of the
+alternate edges on which the crossing's sample toggle rises, and the first ``clk_core`` edge that
+samples ``rst_core_n`` high (``r1`` in section Resets) must come less than 6.206 ns less six
+``clk_core`` periods after that edge. That is a window of about 0.54 ns in every 12.4 ns at 943 ps,
+and 1.2 ns at 833 ps, so most core resets never show it. Both resets asserted together can show it
+too when ``rst_core_n`` is released less than three ``clk_tod`` periods after the assertion, because the
+time-of-day side goes on sampling for two ``clk_tod`` edges after ``rst_tod_n`` falls.
+
+Boards built on a revision with the fault avoid it with this reset sequence:
+
+1. Assert ``rst_tod_n`` together with ``rst_core_n``, whenever ``rst_core_n`` is asserted.
+2. Hold ``rst_core_n`` for at least three ``clk_tod`` periods (18.7 ns, which is 20 ``clk_core``
+   cycles at 943 ps).
+3. Release ``rst_tod_n`` no earlier than ``rst_core_n``.
+
+Holding both for four ``clk_tod`` periods and releasing them together also serves. Time valid then
+stays 0 until the first sample after both releases, as in
+the row for both resets. The testbench's ``reset_both`` run ends with both sequences swept over the
+release phases.
+
+The ``final_m2`` revision, the production part from release 1.3, and the ``fast`` revision mend the
+fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
+before, still within the 20 ns of the table.

@@ -90,6 +90,28 @@ module katydid_tb;
   real core_rise_time = FOREVER_NS;
   real core_released_at = FOREVER_NS;
 
+  // Planned core pin changes. The engine runs on the falling edge, so a change due before the next
+  // rising edge already counts for that edge.
+  real core_fall_due = FOREVER_NS;
+  real core_rise_due = FOREVER_NS;
+
+  // last clock edges, for aiming the reset pins
+  real core_edge_time = -1.0;
+  real core_edge_period = 0.0;
+  real tod_edge_time = -1.0;
+  longint tod_edge_count = 0;
+  longint tod_release_count = 0;
+
+  always @(posedge clk_core) begin
+    if (core_edge_time >= 0.0) core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge clk_tod) begin
+    tod_edge_time = $realtime;
+    tod_edge_count++;
+  end
+
   always @(negedge clk_tod) begin
     tod_count = tod_count + TOD_STEP;
     tod_times.push_back($realtime);
@@ -121,11 +143,12 @@ module katydid_tb;
   bit stamp_seen = 1'b0;
   logic [31:0] last_stamp = '0;
   bit finished = 1'b0;
+  string case_name = "start";
 
   function automatic void fail(string message);
     if (finished) return;
     finished = 1'b1;
-    $display("%0.3f ns, edge %0d: %s", $realtime, edge_index, message);
+    $display("%0.3f ns, edge %0d, case %s: %s", $realtime, edge_index, case_name, message);
     $display("BENCH FAIL %s", message);
     $error("katydid_tb: %s", message);
     $finish;
@@ -243,13 +266,17 @@ module katydid_tb;
     pcu_beat_expect beat;
     longint late[$];
     logic [127:0] junk;
+    bit core_low;
 
     late.delete();
     edge_index++;
     n = edge_index;
     sample_time = $realtime + core_period_ns / 2.0;
 
-    if (rst_core_n !== 1'b1) begin
+    core_low = rst_core_n !== 1'b1;
+    if ($realtime < core_fall_due && core_fall_due < sample_time) core_low = 1'b1;
+    if ($realtime < core_rise_due && core_rise_due < sample_time) core_low = 1'b0;
+    if (core_low) begin
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         reset_edge = n;
@@ -438,6 +465,7 @@ module katydid_tb;
   endtask
 
   task automatic case_begin(string name);
+    case_name = name;
     $display("CASE %s (%0.1f ns, edge %0d)", name, $realtime, edge_index + 1);
   endtask
 
@@ -495,6 +523,7 @@ module katydid_tb;
 
   task automatic release_tod();
     rst_tod_n = 1'b1;
+    tod_release_count = tod_edge_count;
     tod_rise[tod_rise.size() - 1] = $realtime;
   endtask
 
@@ -2255,6 +2284,212 @@ module katydid_tb;
     idle(12);
   endtask
 
+  // Reset phases. Every round moves a reset pin at a chosen offset from a clk_tod rising edge, and
+  // with a chosen gap to the next clk_core rising edge, while a change goes in every cycle. The pins
+  // are timed from the clocks' last edges, so a reset can be held for exactly its minimum length.
+  localparam int CORE_MINIMUM = 8;
+  localparam real TOD_MINIMUM_NS = 4.0 * TOD_PERIOD_NS;
+  localparam int PHASE_STEPS = 8;
+  localparam int AIM_EDGES = 24;
+  localparam real CORE_TAIL_NS = 30.0;
+  localparam real TOD_TAIL_NS = 50.0;
+
+  // time from a moment to the next clk_core rising edge
+  function automatic real core_gap_after(real moment);
+    return core_edge_time + $ceil((moment - core_edge_time) / core_edge_period) * core_edge_period - moment;
+  endfunction
+
+  // The moment offset ns after a clk_tod edge, at least lead ns ahead, whose gap to the next clk_core
+  // edge is nearest to gap. The edge is an even number of edges after the last time-of-day release, so
+  // offsets past one clk_tod period follow an odd one, and a sweep over two periods meets the crossing's
+  // toggle in both states. Moments within 10 ps of a clk_core edge of either sense are skipped, because
+  // the pin and the clock would then race.
+  function automatic real aim(real offset, real gap, real lead);
+    real best, best_error;
+    best = -1.0;
+    best_error = FOREVER_NS;
+    for (int k = 1; k <= AIM_EDGES; k++) begin
+      real moment, error, actual;
+      if ((tod_edge_count + longint'(k) - tod_release_count) % 2 != 0) continue;
+      moment = tod_edge_time + k * TOD_PERIOD_NS + offset;
+      if (moment - $realtime < lead) continue;
+      actual = core_gap_after(moment);
+      if (actual < 0.01 || actual > core_edge_period - 0.01 ||
+          (actual > core_edge_period / 2.0 - 0.01 && actual < core_edge_period / 2.0 + 0.01)) continue;
+      error = actual - gap;
+      if (error < 0.0) error = -error;
+      if (error < best_error) begin
+        best = moment;
+        best_error = error;
+      end
+      if (best_error <= core_edge_period / (4.0 * PHASE_STEPS)) break;
+    end
+    if (best < 0.0) fail("test setup: no clk_tod edge to aim a reset at");
+    return best;
+  endfunction
+
+  task automatic core_reset_between(real fall, real rise);
+    core_fall_due = fall;
+    core_rise_due = rise;
+    #(fall - $realtime);
+    assert_core();
+    #(rise - $realtime);
+    release_core();
+  endtask
+
+  task automatic tod_reset_between(real fall, real rise);
+    #(fall - $realtime);
+    assert_tod();
+    #(rise - $realtime);
+    release_tod();
+  endtask
+
+  // One round in traffic, kept up until the stamp must be valid again after the later release
+  task automatic reset_round(real core_fall, real core_rise, real tod_fall_at, real tod_rise_at);
+    real tail_end;
+    tail_end = core_rise + CORE_TAIL_NS;
+    fork
+      core_reset_between(core_fall, core_rise);
+    join_none
+    if (tod_fall_at >= 0.0) begin
+      fork
+        tod_reset_between(tod_fall_at, tod_rise_at);
+      join_none
+      if (tod_rise_at + TOD_TAIL_NS > tail_end) tail_end = tod_rise_at + TOD_TAIL_NS;
+    end
+    while (!core_in_reset) send(traffic_change());
+    do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+    while ($realtime < tail_end) send(traffic_change());
+  endtask
+
+  // Seeded configuration, a time-of-day reset of random length and random traffic, so that the sweep
+  // starts from a random toggle state and design state.
+  task automatic random_start();
+    start_up(1'b1);
+    set_up_instruments(random_range(1, 4), random_range(5, 15), chance(50));
+    random_phase();
+  endtask
+
+  task automatic random_phase();
+    fork
+      pulse_tod_reset(TOD_MINIMUM_NS + 0.1 * real'(random_range(0, 124)));
+    join_none
+    traffic(random_range(30, 60));
+    while ($realtime < tod_rise[tod_rise.size() - 1] + TOD_TAIL_NS) send(traffic_change());
+    traffic(random_range(0, 300));
+  endtask
+
+  // Offsets start 20 ps after the clk_tod edge, as a time-of-day pin moved on the edge itself would
+  // race it, and run to past two clk_tod periods.
+  function automatic real phase_step();
+    return core_edge_period / PHASE_STEPS;
+  endfunction
+
+  function automatic real sweep_offset(int step);
+    return 0.02 + step * phase_step();
+  endfunction
+
+  function automatic real sweep_gap(int step);
+    return (step + 0.5) * phase_step();
+  endfunction
+
+  function automatic int sweep_length();
+    return int'($ceil(2.0 * TOD_PERIOD_NS / phase_step())) + 1;
+  endfunction
+
+  // rst_core_n alone, released at every offset and gap
+  task automatic core_release_sweep();
+    for (int step = 0; step < sweep_length(); step++)
+      for (int gap_step = 0; gap_step < PHASE_STEPS; gap_step++) begin
+        real rise;
+        rise = aim(sweep_offset(step), sweep_gap(gap_step), CORE_MINIMUM * core_edge_period + 1.0);
+        case_begin($sformatf("core_release_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge", sweep_offset(step),
+                             core_gap_after(rise)));
+        reset_round(rise - CORE_MINIMUM * core_edge_period, rise, -1.0, -1.0);
+      end
+  endtask
+
+  // Both resets asserted together, each released at its minimum length.
+  task automatic both_assert_sweep();
+    for (int step = 0; step < sweep_length(); step++) begin
+      real fall;
+      fall = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), 1.0);
+      case_begin($sformatf("both_asserted_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge", sweep_offset(step),
+                           core_gap_after(fall)));
+      reset_round(fall, fall + CORE_MINIMUM * core_edge_period, fall, fall + TOD_MINIMUM_NS);
+    end
+  endtask
+
+  // Both resets released together, each asserted at its minimum length before.
+  task automatic both_release_sweep();
+    for (int step = 0; step < sweep_length(); step++) begin
+      real rise;
+      rise = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), TOD_MINIMUM_NS + 1.0);
+      case_begin($sformatf("both_released_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge", sweep_offset(step),
+                           core_gap_after(rise)));
+      reset_round(rise - CORE_MINIMUM * core_edge_period, rise, rise - TOD_MINIMUM_NS, rise);
+    end
+  endtask
+
+  task automatic test_reset_phase();
+    random_start();
+    core_release_sweep();
+    both_assert_sweep();
+    both_release_sweep();
+    idle(12);
+  endtask
+
+  // Errata sequence for revisions whose core side can load a sample taken before its reset ended.
+  // Both resets are asserted together, and rst_tod_n is released no earlier than rst_core_n. Holding
+  // rst_core_n for the time-of-day minimum alone is not enough: the clk_tod side goes on sampling for
+  // two edges after rst_tod_n falls and clears its toggle only at the third. So rst_core_n is held for
+  // at least three clk_tod periods, rounded up to whole core cycles.
+  function automatic int workaround_cycles();
+    return int'($ceil(3.0 * TOD_PERIOD_NS / core_edge_period));
+  endfunction
+
+  task automatic workaround_sweep();
+    real hold;
+    hold = workaround_cycles() * core_edge_period;
+    for (int step = 0; step < sweep_length(); step++)
+      for (int gap_step = 0; gap_step < PHASE_STEPS; gap_step++) begin
+        real rise;
+        rise = aim(sweep_offset(step), sweep_gap(gap_step), hold + 1.0);
+        case_begin($sformatf("workaround_core_release_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge",
+                             sweep_offset(step), core_gap_after(rise)));
+        reset_round(rise - hold, rise, rise - hold, rise - hold + TOD_MINIMUM_NS);
+      end
+  endtask
+
+  // Both held for the time-of-day minimum, in whole core cycles, and released together
+  task automatic workaround_together_sweep();
+    real hold;
+    hold = $ceil(TOD_MINIMUM_NS / core_edge_period) * core_edge_period;
+    for (int step = 0; step < sweep_length(); step++) begin
+      real rise;
+      rise = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), hold + 1.0);
+      case_begin($sformatf("workaround_together_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge",
+                           sweep_offset(step), core_gap_after(rise)));
+      reset_round(rise - hold, rise, rise - hold, rise);
+    end
+  endtask
+
+  task automatic test_reset_workaround();
+    random_start();
+    workaround_sweep();
+    workaround_together_sweep();
+    idle(12);
+  endtask
+
+  // The reset_both run ends with the errata sequence, so that every revision's bench shows it
+  task automatic test_reset_both_and_workaround();
+    test_reset_both();
+    random_phase();
+    workaround_sweep();
+    workaround_together_sweep();
+    idle(12);
+  endtask
+
   // run
   initial begin : stimulus
     void'($value$plusargs("test=%s", test_name));
@@ -2275,9 +2510,11 @@ module katydid_tb;
       "starve": test_starve();
       "reset_core": test_reset_core();
       "reset_tod": test_reset_tod();
-      "reset_both": test_reset_both();
+      "reset_both": test_reset_both_and_workaround();
       "beats": test_beats();
       "random": test_random();
+      "reset_phase": test_reset_phase();
+      "reset_workaround": test_reset_workaround();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
