@@ -47,6 +47,7 @@ endef
 -include eco/eco.mk
 -include flow/final.mk
 -include flow/final_m1.mk
+-include flow/final_m2.mk
 -include flow/fast.mk
 -include flow/handoff.mk
 -include scripts/hold_cells.mk
@@ -139,7 +140,7 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-top bench-slice-final bench-top-final bench-slice-final-m1 bench-top-final-m1 bench-top-fast \
+CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast tod-reset-final-m1-fails \
   synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
   check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed
 
@@ -157,10 +158,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level of the four revisions: the base slice to GDS and its
+# Full rebuild and sign-off of every level of the five revisions: the base slice to GDS and its
 # views, the base top on them, the final revision's slice in the base's floorplan with its spares and
-# the top's ECO, final_m1's metal fix on the final slice and its top, and the fast speed grade at both
-# levels. Then a whole sign-off run of each configuration, and the project's own checks on each
+# the top's ECO, final_m1's metal fix on the final slice and its top, final_m2's metal fix on that top,
+# and the fast speed grade at both levels. Then a whole sign-off run of each configuration, and the project's own checks on each
 # revision. Every run goes ahead, so that one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release applies the release bars to every configuration
@@ -192,6 +193,11 @@ revision_check_inputs = CHECK_DIR=build/checks/$(1) \
 
 FINAL_REVISION_CHECK_INPUTS := $(call revision_check_inputs,final,$(FINAL_SRC))
 FINAL_M1_CHECK_INPUTS := $(call revision_check_inputs,final_m1,$(FINAL_M1_SRC))
+# The final_m2 slices are final_m1's, and its top is routed and checked with the used spares allowed
+FINAL_M2_CHECK_INPUTS := $(call revision_check_inputs,final_m2,$(FINAL_M2_SRC)) \
+  CHECK_SLICE_NETLIST=build/final_m1/pcu_slice/6_final.v CHECK_SLICE_LEF=build/final_m1/pcu_slice/pcu_slice.lef \
+  CHECK_TOP_FLOORPLAN=check-floorplan-final-m2-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final_m2_top.log \
+  CHECK_TOP_DEF=build/final_m2/katydid_pcu/6_final.def
 # The fast revision has its own top, constraints and Vt plan
 FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FAST_SRC)) \
   CHECK_SLICE_FLOORPLAN=check-floorplan-fast-slice \
@@ -201,12 +207,15 @@ FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FAST_SRC)) \
   CHECK_TOP_FUNC_SDC=constraints/katydid_pcu.fast.func.sdc CHECK_TOP_SHIFT_SDC=constraints/katydid_pcu.fast.shift.sdc \
   CHECK_ALLOW_RVT='$(FAST_ALLOW_RVT)'
 
-.PHONY: own-checks-final own-checks-final-m1 own-checks-fast slvt-share-over
+.PHONY: own-checks-final own-checks-final-m1 own-checks-final-m2 own-checks-fast slvt-share-over
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS)
 
 own-checks-final-m1:
 	$(MAKE) --no-print-directory own-checks $(FINAL_M1_CHECK_INPUTS)
+
+own-checks-final-m2:
+	$(MAKE) --no-print-directory own-checks $(FINAL_M2_CHECK_INPUTS)
 
 own-checks-fast:
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_INPUTS)
@@ -233,7 +242,7 @@ slvt-share-over: build/fast/pcu_slice/6_final.v build/fast/katydid_pcu/6_final.v
 # $(call signoff_run,CONFIGURATION,CPUS,JOBS,LOG)
 signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_FLAGS) > $(4) 2>&1
 
-# Every layout of the four revisions, to GDS and views
+# Every layout of the five revisions, to GDS and views
 .PHONY: layouts
 layouts:
 	$(MAKE) --no-print-directory gds-slice slice-views
@@ -244,9 +253,20 @@ layouts:
 	$(MAKE) --no-print-directory final-m1-src
 	$(MAKE) --no-print-directory gds-slice-final-m1 slice-views-final-m1
 	$(MAKE) --no-print-directory gds-top-final-m1 top-views-final-m1
+	$(MAKE) --no-print-directory final-m2-src
+	$(MAKE) --no-print-directory synth-top-final-m2 gds-top-final-m2 top-views-final-m2
 	$(MAKE) --no-print-directory fast-src
 	$(MAKE) --no-print-directory gds-slice-fast slice-views-fast
 	$(MAKE) --no-print-directory gds-top-fast top-views-fast
+
+# The base, final and final_m1 tops carry the time-of-day fault, which signoff/pending lists, so they
+# run without the release bars (a release run allows no open item) and must end in SIGNOFF OPEN.
+SIGNOFF_OPEN_TOPS ?= katydid_pcu katydid_pcu_final katydid_pcu_final_m1
+
+# $(call top_run,CONFIGURATION): sign-off of one top on every core, with the release bars unless the
+# configuration is one of SIGNOFF_OPEN_TOPS
+top_run = taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+  $(if $(filter $(1),$(SIGNOFF_OPEN_TOPS)),,$(SIGNOFF_FLAGS)) > build/signoff_$(1).log 2>&1
 
 signoff:
 	$(MAKE) --no-print-directory layouts
@@ -263,28 +283,55 @@ signoff:
 	wait $$m1 || failed="$$failed pcu_slice_final_m1"; \
 	wait $$fast || failed="$$failed pcu_slice_fast"; \
 	cat build/signoff_pcu_slice_final_m1.log build/signoff_pcu_slice_fast.log; \
-	for level in katydid_pcu katydid_pcu_final katydid_pcu_final_m1 katydid_pcu_fast; do \
+	echo "=== signoff run signoff/pcu_slice_final_m2.toml beside signoff/katydid_pcu.toml"; \
+	$(call signoff_run,pcu_slice_final_m2,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_final_m2.log) & m2=$$!; \
+	taskset -c $(SIGNOFF_FINAL_SLICE_CPUS) signoff run signoff/katydid_pcu.toml -j $(SIGNOFF_SLICE_JOBS) \
+	  > build/signoff_katydid_pcu.log 2>&1 & top=$$!; \
+	wait $$m2 || failed="$$failed pcu_slice_final_m2"; \
+	wait $$top || failed="$$failed katydid_pcu"; \
+	cat build/signoff_pcu_slice_final_m2.log build/signoff_katydid_pcu.log; \
+	for level in katydid_pcu_final katydid_pcu_final_m1 katydid_pcu_final_m2 katydid_pcu_fast; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
-	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	  case $$level in \
+	    katydid_pcu_final) $(call top_run,katydid_pcu_final) || failed="$$failed $$level";; \
+	    katydid_pcu_final_m1) $(call top_run,katydid_pcu_final_m1) || failed="$$failed $$level";; \
+	    katydid_pcu_final_m2) $(call top_run,katydid_pcu_final_m2) || failed="$$failed $$level";; \
+	    katydid_pcu_fast) $(call top_run,katydid_pcu_fast) || failed="$$failed $$level";; \
+	  esac; \
+	  cat build/signoff_$$level.log; \
+	done; \
+	for level in $(SIGNOFF_OPEN_TOPS); do \
+	  if tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF OPEN'; then \
+	    echo "signoff: $$level is open on the listed time-of-day fault alone"; \
+	  else \
+	    echo "signoff: $$level did not end in SIGNOFF OPEN"; failed="$$failed $$level-open"; \
+	  fi; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan-final || failed="$$failed check-floorplan-final"; \
 	$(MAKE) --no-print-directory check-floorplan-final-top || failed="$$failed check-floorplan-final-top"; \
 	$(MAKE) --no-print-directory check-floorplan-final-missing-cluster || failed="$$failed check-floorplan-final-missing-cluster"; \
+	$(MAKE) --no-print-directory check-floorplan-final-m2-used || failed="$$failed check-floorplan-final-m2-used"; \
 	$(MAKE) --no-print-directory check-floorplan-fast || failed="$$failed check-floorplan-fast"; \
 	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-abstract || failed="$$failed check-final-m1-abstract"; \
+	$(MAKE) --no-print-directory check-final-m2-abstract || failed="$$failed check-final-m2-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-top check-final-m1-top-changed || failed="$$failed check-final-m1-top"; \
+	$(MAKE) --no-print-directory mask-diff-final-m2 mask-diff-final-m2-moved || failed="$$failed mask-diff-final-m2"; \
 	$(MAKE) --no-print-directory check-fast-abstract check-fast-abstract-changed || failed="$$failed check-fast-abstract"; \
 	$(MAKE) --no-print-directory slvt-share-over || failed="$$failed slvt-share-over"; \
 	$(MAKE) --no-print-directory check-final-digest final-digest-changed || failed="$$failed check-final-digest"; \
 	$(MAKE) --no-print-directory patch-break-slice-final-m1 || failed="$$failed patch-break-slice-final-m1"; \
+	$(MAKE) --no-print-directory eq-routed eq-routed-broken || failed="$$failed eq-routed"; \
+	$(MAKE) --no-print-directory tod-reset-final-m1-fails || failed="$$failed tod-reset-final-m1-fails"; \
 	echo "=== own checks, base revision"; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
 	echo "=== own checks, final revision"; \
 	$(MAKE) --no-print-directory own-checks-final || failed="$$failed own-checks-final"; \
 	echo "=== own checks, final_m1 revision"; \
 	$(MAKE) --no-print-directory own-checks-final-m1 || failed="$$failed own-checks-final-m1"; \
+	echo "=== own checks, final_m2 revision"; \
+	$(MAKE) --no-print-directory own-checks-final-m2 || failed="$$failed own-checks-final-m2"; \
 	echo "=== own checks, fast revision"; \
 	$(MAKE) --no-print-directory own-checks-fast || failed="$$failed own-checks-fast"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

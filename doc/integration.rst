@@ -3,26 +3,36 @@ Katydid-PCU integration
 
 Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It holds
 four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to ``u_slice3``)
-and 22 SRAM macros. There are four revisions in the same outline and pins. The base revision goes to
-the bring-up boards and the final revision to production at 1.06 GHz. ``final_m1`` is the final
-revision with its first change made in the metal layers alone, so a ``final_m1`` part uses the final
-revision's base-layer masks. ``fast`` is the ``final_m1`` function laid out again for 1.2 GHz, with
-its own masks.
+and 22 SRAM macros. There are five revisions in the same outline and pins. The base revision goes to
+the bring-up boards. ``final_m2`` goes to production at 1.06 GHz: it is the final revision with two
+changes made in the metal layers alone, so a ``final_m2`` part uses the final revision's base-layer
+masks. ``final_m1`` carries only the first of those changes and is superseded by ``final_m2``. The
+final revision and ``final_m1`` are kept signed off for reference. ``fast`` is the ``final_m2``
+function laid out again for 1.2 GHz, with its own masks.
 
 .. list-table:: Which revision to order
    :header-rows: 1
 
-   * - Chip's ``clk_core``
+   * - Board or chip
      - Revision
-   * - up to 1.06 GHz (943 ps), production
-     - ``final_m1``
-   * - above 1.06 GHz, up to 1.2 GHz (833 ps)
+   * - production, ``clk_core`` up to 1.06 GHz (943 ps)
+     - ``final_m2``
+   * - production, ``clk_core`` above 1.06 GHz, up to 1.2 GHz (833 ps)
      - ``fast``
    * - bring-up boards
-     - base
+     - base, with the reset sequence below
+   * - none
+     - final and ``final_m1`` (superseded)
+
+The base, final and ``final_m1`` revisions carry a fault of the time-of-day stamp after ``rst_core_n``
+alone ("Katydid-PCU interface", section Errata). A board built on one of them asserts ``rst_tod_n``
+with ``rst_core_n``, holds ``rst_core_n`` for at least three ``clk_tod`` periods (20 ``clk_core``
+cycles at 943 ps) and releases ``rst_tod_n`` no earlier. ``final_m2`` and ``fast`` need no such
+sequence.
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
-(``base``, ``final``, ``final_m1`` or ``fast``, ``pcu_slice`` or ``katydid_pcu``). Every folder holds the routed database,
+(``base``, ``final``, ``final_m1``, ``final_m2`` or ``fast``, ``pcu_slice`` or ``katydid_pcu``). The
+``final_m2`` slice folder holds ``final_m1``'s slice, which ``final_m2`` keeps. Every folder holds the routed database,
 GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
 the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
 a level are copies of one extraction, because the kit has a single RC rule set. The slice's views

@@ -921,7 +921,9 @@ Production revision and metal fixes
 
 The final revision goes to production, so it carries spare cells. A fault found once the base layers
 are made can then be mended in the metal masks alone. The first such fix is the revision
-``final_m1``, which changes the action rule for overlapping thresholds.
+``final_m1``, which changes the action rule for overlapping thresholds in the slices. The second is
+``final_m2``, which mends the time-of-day stamp after a core reset in the top (section Errata), and
+supersedes ``final_m1`` as the production part.
 
 Spare cells
 ~~~~~~~~~~~
@@ -990,14 +992,17 @@ The reach rule leaves them out, and the floorplan check reports how many of them
 decision registers along the notch are among them, so a fix there must route farther than 29 um or
 use cells.
 
-Spare flops stay out of the clock tree and the scan chains. Their clock, data, scan-enable and
-scan-in pins are all tied low, so they have no clock and the tree builder never sees them, and they
-are created after the chains are stitched, so no chain passes through them. An ECO that needs a flop
-connects its clock pin to a leaf net of the clock tree that feeds flops of the same clock and the same
-clock gate as the RTL register it implements, never a leaf that feeds port registers, and adds only a
-branch to that leaf. Its data pin takes the new logic, which must include the reset term that the RTL
-gives the register. ``SE`` stays tied low, so the new flop is not scanned, and the run record counts
-such unscanned flops. Hold and port-register skew are reported before and after at both corners.
+Spare flops stay out of the clock tree and the scan chains until a fix uses them. Their clock, data,
+scan-enable and scan-in pins are all tied low, so they have no clock and the tree builder never sees
+them, and they are created after the chains are stitched, so no chain passes through them. An ECO
+that needs a flop connects its clock pin to a leaf net of the clock tree that feeds flops of the same
+clock and the same clock gate as the RTL register it implements, never a leaf that feeds port
+registers. That leaf net is routed again with the fix's other nets. The data pin takes the new logic,
+which must include the reset term that the RTL gives the register. The new flop joins the scan chain
+of a neighbour: its ``SI`` takes the neighbour's output, its output takes over the neighbour's old
+scan load, and ``SE`` joins the scan-enable tree. The chain grows by one flop, and the scan shift check
+and sign-off's scan and structure checks judge it. Hold and port-register skew are reported before and
+after at both corners.
 
 The floorplan check of the final revision covers the spares: the planned number of clusters, each
 with exactly its kinds, every spare input (clock pins included) on its cluster's tie net, every
@@ -1073,7 +1078,9 @@ Slice utilization is sign-off's routed figure, the cells over the core less the 
      - base
      - final
      - final_m1
+     - final_m2
    * - setup and hold slack, every mode and corner
+     - at least 0
      - at least 0
      - at least 0
      - at least 0
@@ -1081,7 +1088,9 @@ Slice utilization is sign-off's routed figure, the cells over the core less the 
      - not a goal (55.3% at 1.0)
      - 53 to 62%, spares included
      - as final
+     - as final (the slices are ``final_m1``'s)
    * - static IR drop, slice and top, of 0.7 V
+     - 0.5% and 1.5%
      - 0.5% and 1.5%
      - 0.5% and 1.5%
      - 0.5% and 1.5%
@@ -1089,16 +1098,20 @@ Slice utilization is sign-off's routed figure, the cells over the core less the 
      - none
      - 15 and 29 clusters, all unused
      - as final, less those the fix uses
+     - as ``final_m1``, less those the top's fix uses
    * - ``[frozen]``, slice
      - none
      - against the base's routed slice: pins, pin order, outline
      - against the final's routed slice: base layers, pins, pin order, outline, ``M5`` to ``M9`` with their vias
+     - none; the slices are ``final_m1``'s
    * - ``[frozen]``, top
      - none
      - against the base's routed top: logic, placement, pins, pin order, outline, spares excepted
      - none; the DEF equals the final top's (``make check-final-m1-top``)
+     - against ``final_m1``'s routed top: base layers, pins, pin order, outline, ``M5`` to ``M9`` with their vias
    * - candidates per 1,000 cycles, lookup latency
      - at least 500, at most 11 (643 and 9 measured at 1.0)
+     - as base
      - as base
      - as base
 
@@ -1108,14 +1121,72 @@ the cell must be listed with a reason. The spares add only leakage and no switch
 of the final revision holds with them, and the metal fix adds one or two switching gates to a slice.
 The final slice's routed utilization band of 53 to 62% holds the spares' 0.8 points.
 
+Time-of-day fix (final_m2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``final_m2`` is ``final_m1`` with the time-of-day crossing mended (section Errata), made as a metal-only
+change of ``final_m1``'s routed top. The four slices are ``final_m1``'s, unchanged. Make applies a
+third patch, ``eco/m2.patch``, after ``eco/rtl.patch`` and ``eco/m1.patch``. It is the fix that the
+fast revision carried in release 1.2, so the production part and the speed grade run one RTL. The fast
+revision now builds from ``final_m2``'s patches, and its sources and layouts come out byte for byte
+as released.
+
+The patch adds a 2-bit counter, ``settle_count``, that the core reset clears and that counts up to 3
+and stays there. The load of a new sample (``capture``) waits until the counter reads 3, while the
+seen copy of the toggle keeps following the synchronizer. The first sample that the core loads after
+its reset was therefore sampled after the release. In the routed top the capture term is one ``XOR2``
+of the two synchronizer outputs, with two loads: the stamp's clock gate and the time-valid register.
+The fix maps onto spare kinds as follows. ``SDFHx1`` gives only the inverted output, so the counter's
+logic reads the inverted bits.
+
+.. list-table:: Patch gates
+   :header-rows: 1
+
+   * - Gate
+     - Spare kind
+     - Function
+   * - ``m2_settle_count0``, ``m2_settle_count1``
+     - ``SDFHx1``
+     - the counter's bits, on the clock leaf of ``toggle_seen``, in its scan chain
+   * - ``m2_settle_count0_true``
+     - ``INVx2``
+     - bit 0 from its inverted output
+   * - ``m2_settle_next0``, ``m2_settle_next1``
+     - ``AOI21x1``
+     - next state, with the core reset as the ``B`` input
+   * - ``m2_settled``
+     - ``NOR2x1``
+     - counter at 3
+   * - ``m2_capture_settled``
+     - ``AO22x1``
+     - capture and settled, with ``B1`` and ``B2`` left on the tie net
+
+The top's clusters hold one flop each, so the fix takes two clusters, the two nearest the crossing.
+``eco/m2_patch.py`` finds the capture gate, the core reset net, the clock leaf and the scan neighbour
+by structure in ``final_m1``'s routed netlist and stops if any of them has another form. The ECO then
+puts each gate on the nearest free spare of its kind to ``toggle_seen``. The two counter flops join
+the chain between ``toggle_seen`` and the toggle synchronizer's second stage, and their ``SE`` takes the
+nearest net of the ``scan_en`` tree whose wires stay on ``M4`` or below. The touched nets are the
+patch's own, the capture net, the scan neighbour's output, the clock leaf, that scan-enable net, the
+core reset net and the two tie nets. Each is routed again whole on ``M2`` to ``M4``, while every other
+wire is held, as in section Metal-only ECO. The patch script also stops if any existing net that the
+fix joins has a wire above ``M4``, since rerouting it would change that layer's mask.
+
+The ``[frozen]`` table of ``signoff/katydid_pcu_final_m2.toml`` starts from ``final_m1``'s routed top and
+keeps the base layers, pins, pin order, outline and ``M5`` to ``M9`` with their vias. ``make
+mask-diff-final-m2`` compares every GDS layer with ``final_m1``'s top and fails unless only metal and
+via layers changed, and fails on a copy with one cell moved by a site. Should no metal fix have fitted
+(too few spares of a kind, or none within reach of the crossing), the fallback was a change of the
+top's base layers alone, with the slices' masks kept.
+
 Fast speed grade
 ----------------
 
 The ``fast`` revision is the ``final_m1`` function closed at 1.2 GHz (``clk_core`` at 833 ps) in the
 base's outline, pins and pin order. It is a part of its own, with its own synthesis, placement, trees
 and routing, for a chip whose core clock runs above 1.06 GHz. A chip that runs at 1.06 GHz or below
-orders ``final_m1``. Make applies ``final_m1``'s two patches and one fix of the time-of-day crossing
-(``eco/fast.patch``, below) to a copy of the frozen RTL, and the testbench is the locked one. The
+orders ``final_m2``. Make applies ``final_m2``'s three patches, the last of which mends the time-of-day
+crossing (below), to a copy of the frozen RTL. The
 11-cycle lookup bound, the one-cycle grant and every port-visible cycle are ``final_m1``'s, except
 that the first valid stamp after a core reset may come one ``clk_tod`` period later.
 
@@ -1278,21 +1349,15 @@ Plan for each class
    another and all fail, so they cannot lend each other time, and the port registers must stay within
    sign-off's 30 ps of the mean arrival. The new trees are held to the same limits as the base's.
 6. RTL. No timing fix is planned in RTL. The testbench run at 833 ps found one fault of the
-   time-of-day crossing, which ``eco/fast.patch`` mends (below).
+   time-of-day crossing, which ``eco/m2.patch`` mends (below).
 
 Time-of-day stamp after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface gives time valid only to a sample taken after both resets have ended. At 833 ps the
 testbench's ``reset_core`` run caught a beat whose stamp was sampled 0.87 ns before ``rst_core_n``
-was released. The core side's toggle synchronizer is reset with the core, so when the ``clk_tod`` side
-had flipped the toggle just before the release, the first synchronized value after the release looked
-like a move, and the core loaded a word sampled before the release. At 943 ps the bench's clock phases
-never reach this case, but the released revisions have the same logic. ``eco/fast.patch`` lets the core
-side follow the toggle without loading for three cycles after its reset, until the synchronizer holds a
-value sampled after the release. The first valid stamp after a core reset can then come one
-``clk_tod`` period later, still within the interface's 20 ns. Nothing else of ``final_m1`` changes,
-and the locked testbench passes at 833 ps and at 943 ps.
+was released. The fault and its fix are described in section Errata. The fix, ``eco/m2.patch``, came
+first in this revision and is now the production part's too.
 
 The time-of-day synchronizers get 110 ps less to resolve at 833 ps. The kit's Liberty gives no
 resolution time constant for its flops, so their mean time between failures is not stated here. With
@@ -1342,6 +1407,55 @@ revision judges the channel cells like every other cell. The detour allowance st
 the cycle, so the reach stays 29 um. At 25 um (a tenth of 833 ps) the slice's port buffers along the
 pin edge, 8 um from any cluster's place, would lie up to 28.7 um away. The reach is still a rule for
 where spares stand, not a slack reserve.
+
+Errata
+------
+
+Time-of-day stamp after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base, final and ``final_m1`` revisions can mark a stamp sampled before the release of
+``rst_core_n`` as valid, which breaks the interface's rule for ``rst_core_n`` alone. "Katydid-PCU
+interface", section Errata, gives the fault as seen at the ports, the clocks it needs and the reset
+sequence that avoids it on boards built with those revisions. ``final_m2`` and ``fast`` mend it.
+
+The cause is in ``pcu_tod_cross``. The core reset clears the toggle synchronizer and the seen copy of
+the toggle, while the ``clk_tod`` side goes on flipping its toggle with every sample. When the toggle
+stands at 1 as the synchronizer restarts, the first synchronized value looks like a move, and the core
+loads the held word. That word was sampled at the last ``clk_tod`` edge, which can lie before the
+release. In the testbench the fault shows whenever ``r1`` comes less than 6.206 ns less six core
+periods after the last ``clk_tod`` edge before the release, and that edge left the toggle at 1. The
+window is about 0.54 ns at 943 ps and 1.2 ns at 833 ps, and only alternate ``clk_tod`` edges leave the
+toggle at 1.
+
+The testbench at 943 ps never reached the window. Its core-reset rounds released ``rst_core_n`` 0.1
+to 0.4 of a cycle after a ``clk_core`` edge, which puts ``r1`` at least 0.57 ns after the release,
+and nothing tied the release to ``clk_tod``. The requirements ask for each reset alone and together in
+each cycle of a transfer between clocks, and the design review missed that the rounds did not sweep
+the phase (row R58). The ``reset_phase`` run now releases ``rst_core_n`` alone, and both resets
+together, at every eighth of a core period across two ``clk_tod`` periods and eight gaps to the next
+``clk_core`` edge, from a seeded random start with a change in every cycle. It fails on the base,
+final and ``final_m1`` RTL at 943 ps and at 833 ps, and passes on ``final_m2``'s. The first failing line
+at 943 ps, the same for all three revisions, is::
+
+  38826.720 ns, edge 41130, case core_release_6.274_ns_after_tod_edge_0.013_ns_before_core_edge: stamp
+  a4a22428 is not a count sampled in the last 12 ns (it was sampled 10.464 ns before the beat, releases
+  at 38816.795 ns), in beat a4a224280000000000000000000012a6 of the change sampled at edge 41121
+
+The stamp there was sampled 0.068 ns before the release. The run stays in every revision's top-level
+testbench, and ``signoff/pending`` lists it as the open item of the base, final and ``final_m1`` tops.
+The slices' own configurations run the top-level testbench on the slice's RTL without it, since the
+fault lies in the top.
+
+The fix holds the load for three cycles after the core reset (section Time-of-day fix), until the
+synchronizer holds a value sampled after the release. The first valid stamp after a core reset can
+then come one ``clk_tod`` period later, still within the interface's 20 ns. A board on an affected
+revision asserts ``rst_tod_n`` with ``rst_core_n``, holds ``rst_core_n`` for at least three ``clk_tod``
+periods and releases ``rst_tod_n`` no earlier. Three periods are needed because the ``clk_tod`` side's
+reset synchronizer lets it sample on two more edges after ``rst_tod_n`` falls. With ``rst_core_n``
+held 11 to 13 cycles the fault still showed at 943 ps, and with 14 to 16 it did not. The ``reset_both``
+run ends with this sequence and with both resets held four ``clk_tod`` periods and released together,
+each swept over the same phases, and passes on every revision.
 
 Protocol models
 ---------------

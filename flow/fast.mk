@@ -262,21 +262,31 @@ check-fast-abstract-slice-only:
 # SLVT and RVT shares: the fast revision's plan allows RVT only for the hold delay cells
 FAST_ALLOW_RVT := HB[1-4]xp67_ASAP7_75t_R
 
-# Static drop of the slice with the SRAM power scaled from 1.06 to 1.2 GHz (943/833), on a scratch
-# configuration that scripts/scaled_power.py writes from the fast one. A measurement for the run
-# record, not sign-off. The top's drop is not measured so: a top run takes the slices' power only from
-# a whole slice run, and the scratch run is partial.
+# Static drop with the SRAM power scaled from 1.06 to 1.2 GHz (943/833), on scratch configurations
+# that scripts/scaled_power.py writes from the fast ones: a whole slice run, then a whole top run that
+# takes the slices' power from it. Measurements for the run record, not sign-off: the scratch limits
+# are not the locked ones, so the lock check fails in both runs by design.
 SCALED_DIR := build/checks/sram_scaled
 SRAM_POWER_SCALE := 1.13205
+SCALED_CPUS ?= $(SIGNOFF_CPUS)
+SCALED_JOBS ?= $(SIGNOFF_JOBS)
 .PHONY: ir-scaled-fast
 ir-scaled-fast:
 	@python3 scripts/scaled_power.py signoff/pcu_slice_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR)
-	@taskset -c $(SIGNOFF_SLICE_CPUS) signoff run $(SCALED_DIR)/pcu_slice_fast.toml --only power,ir -j $(SIGNOFF_SLICE_JOBS) \
+	@taskset -c $(SCALED_CPUS) signoff run $(SCALED_DIR)/pcu_slice_fast.toml -j $(SCALED_JOBS) \
 	  --out build/signoff/pcu_slice_fast_scaled > $(SCALED_DIR)/slice.log 2>&1 || true
-	@grep -h '^\(PASS\|FAIL\|ERROR\)\|^figures\|^SIGNOFF' $(SCALED_DIR)/slice.log
-	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  print("ir-scaled-fast: slice %.2f%% at %.1f mW (share 0.5%%)" % (figures["ir_drop_pct"], figures["power_mw"]))' \
-	  build/signoff/pcu_slice_fast_scaled/report.json
+	@grep -h '^\(PASS\|FAIL\|ERROR\)  \(power\|ir\|lock\)\|^SIGNOFF' $(SCALED_DIR)/slice.log
+	@python3 scripts/scaled_power.py signoff/katydid_pcu_fast.toml --scale $(SRAM_POWER_SCALE) --out $(SCALED_DIR) \
+	  --slice-report build/signoff/pcu_slice_fast_scaled/report.json
+	@taskset -c $(SCALED_CPUS) signoff run $(SCALED_DIR)/katydid_pcu_fast.toml -j $(SCALED_JOBS) \
+	  --out build/signoff/katydid_pcu_fast_scaled > $(SCALED_DIR)/top.log 2>&1 || true
+	@grep -h '^\(PASS\|FAIL\|ERROR\)  \(power\|ir\|lock\)\|^SIGNOFF' $(SCALED_DIR)/top.log
+	@python3 -c 'import json, sys; \
+	  slice, top = (json.load(open(path))["figures"] for path in sys.argv[1:3]); \
+	  print("ir-scaled-fast: slice %.2f%% at %.1f mW, top %.2f%% at %.1f mW, %.2f%% in all (shares 0.5%%, 1.5%%, 2%%)" \
+	    % (slice["ir_drop_pct"], slice["power_mw"], top["ir_drop_pct"], top["power_mw"], \
+	       slice["ir_drop_pct"] + top["ir_drop_pct"]))' \
+	  build/signoff/pcu_slice_fast_scaled/report.json build/signoff/katydid_pcu_fast_scaled/report.json
 
 # The fast revision's testbench at 833 ps, on its patched sources
 .PHONY: bench-fast bench-slice-fast bench-top-fast

@@ -1,14 +1,14 @@
-# Hand-off to chip integration of the four revisions at both levels. Included by the Makefile after
-# flow/final.mk, flow/final_m1.mk and flow/fast.mk, whose result folders it reads.
+# Hand-off to chip integration of the five revisions at both levels. Included by the Makefile after
+# flow/final.mk, flow/final_m1.mk, flow/final_m2.mk and flow/fast.mk, whose result folders it reads.
 
 $(if $(FAST_TOP_DIR),,$(error flow/handoff.mk must be included after flow/fast.mk))
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-fast handoff-pins pin-table-off-edge
+.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast handoff-pins pin-table-off-edge
 
-handoff: handoff-base handoff-final handoff-final-m1 handoff-fast
+handoff: handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast
 	@$(MAKE) --no-print-directory handoff-pins
 
 handoff-base: $(HANDOFF_DIR)/base/pcu_slice/README.rst $(HANDOFF_DIR)/base/katydid_pcu/README.rst
@@ -17,13 +17,15 @@ handoff-final: $(HANDOFF_DIR)/final/pcu_slice/README.rst $(HANDOFF_DIR)/final/ka
 
 handoff-final-m1: $(HANDOFF_DIR)/final_m1/pcu_slice/README.rst $(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst
 
+handoff-final-m2: $(HANDOFF_DIR)/final_m2/pcu_slice/README.rst $(HANDOFF_DIR)/final_m2/katydid_pcu/README.rst
+
 handoff-fast: $(HANDOFF_DIR)/fast/pcu_slice/README.rst $(HANDOFF_DIR)/fast/katydid_pcu/README.rst
 
 # Every revision keeps the base's pins, so each pin table must equal the base's
 handoff-pins:
 	@status=0; \
 	for level in pcu_slice katydid_pcu; do \
-	  for revision in final final_m1 fast; do \
+	  for revision in final final_m1 final_m2 fast; do \
 	    if cmp -s $(HANDOFF_DIR)/base/$$level/$$level.pins.csv $(HANDOFF_DIR)/$$revision/$$level/$$level.pins.csv; then \
 	      echo "handoff-pins: PASS, $$revision $$level has the base's pin table"; \
 	    else \
@@ -45,7 +47,8 @@ handoff_inputs = $(addprefix $(2)/,6_final.odb 6_final.def 6_final.gds 6_final.v
 HANDOFF_TITLE.base := base revision, 16 model terms
 HANDOFF_TITLE.final := final revision, 18 model terms, with spare cells
 HANDOFF_TITLE.final_m1 := final_m1 revision, the final with the overlap rule as a metal fix
-HANDOFF_TITLE.fast := fast revision, the final_m1 function as a speed grade at 833 ps
+HANDOFF_TITLE.final_m2 := final_m2 revision, final_m1 with the time-of-day fix as a metal fix of the top
+HANDOFF_TITLE.fast := fast revision, the final_m2 function as a speed grade at 833 ps
 
 # The folder is made afresh, and its README is written last, so that an interrupted copy is
 # redone. Each folder follows its inputs' content, so a hand-off after a sign-off run in the same
@@ -136,6 +139,15 @@ $(HANDOFF_DIR)/final_m1/pcu_slice/README.rst:
 $(eval $(call content_rule,$(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FINAL_M1_TOP_DIR),final_m1)))
 $(HANDOFF_DIR)/final_m1/katydid_pcu/README.rst:
 	$(call hand_off,final_m1,katydid_pcu,$(FINAL_M1_TOP_DIR))
+
+# The final_m2 slices are final_m1's
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_m2/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FINAL_M1_SLICE_DIR),final_m2)))
+$(HANDOFF_DIR)/final_m2/pcu_slice/README.rst:
+	$(call hand_off,final_m2,pcu_slice,$(FINAL_M1_SLICE_DIR))
+
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_m2/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FINAL_M2_TOP_DIR),final_m2)))
+$(HANDOFF_DIR)/final_m2/katydid_pcu/README.rst:
+	$(call hand_off,final_m2,katydid_pcu,$(FINAL_M2_TOP_DIR))
 
 $(eval $(call content_rule,$(HANDOFF_DIR)/fast/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FAST_SLICE_DIR),fast)))
 $(HANDOFF_DIR)/fast/pcu_slice/README.rst:

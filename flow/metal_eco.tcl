@@ -100,6 +100,10 @@ foreach gate $patch_gates {
       }
     }
   }
+  # A patch may name one cell that all its gates gather round
+  if {[info exists patch_anchor]} {
+    set points [list [inst_point [find_inst $patch_anchor]]]
+  }
   if {[llength $points] == 0} {
     error "metal_eco: gate $name joins nothing that is placed"
   }

@@ -20,7 +20,13 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set area [list -area $::env(PICTURE_AREA)]
 }
 
-save_image -width $::env(PICTURE_WIDTH) {*}$area \
+# Fill and decap hide the cells of a sparse level's close view
+set fill {}
+if {[info exists ::env(PICTURE_NO_FILL)] && $::env(PICTURE_NO_FILL)} {
+  set fill [list -display_option [list {Instances/Physical/Fill cell} false]]
+}
+
+save_image -width $::env(PICTURE_WIDTH) {*}$area {*}$fill \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -142,3 +142,21 @@ pcu_slice_final_m1,slice_utilization_pct,58.5015
 pcu_slice_final_m1,synth_cells,11212
 pcu_slice_final_m1,timed_endpoints,13224
 pcu_slice_final_m1,wire_length_um,112884
+pcu_slice_final_m2,bench_candidates_per_kcycle,643
+pcu_slice_final_m2,bench_fresh_hit_pct,13
+pcu_slice_final_m2,bench_lookup_latency_cycles,9
+pcu_slice_final_m2,bench_sustained_end_ns,3837
+pcu_slice_final_m2,bench_sustained_start_ns,1005
+pcu_slice_final_m2,cell_area_um2,2334.62
+pcu_slice_final_m2,core_area_um2,8429.34
+pcu_slice_final_m2,die_area_um2,8831.05
+pcu_slice_final_m2,excepted_endpoints,0
+pcu_slice_final_m2,exceptions,2
+pcu_slice_final_m2,hold_slack_ns,0.006349
+pcu_slice_final_m2,period_ns,0.943
+pcu_slice_final_m2,power_mw,41.1412
+pcu_slice_final_m2,setup_slack_ns,0.028125
+pcu_slice_final_m2,slice_utilization_pct,58.5015
+pcu_slice_final_m2,synth_cells,11212
+pcu_slice_final_m2,timed_endpoints,13224
+pcu_slice_final_m2,wire_length_um,112884

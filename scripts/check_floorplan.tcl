@@ -4,6 +4,17 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures 0
 
+# A spare that a metal fix took drives a net
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" \
+        && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc result {name ok detail} {
   global failures
   if {$ok} {
@@ -250,6 +261,9 @@ if {[catch {
     }
     if {[$master isBlock]} {
       set macros [expr {$macros + [master_area $master]}]
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      # Fill and decap of a finished layout take the free sites, which the band leaves free
+      continue
     } else {
       set cells [expr {$cells + [master_area $master]}]
     }
@@ -296,6 +310,8 @@ if {[catch {
     set spare_faults {}
     set centers {}
     set spare_count 0
+    set used_kinds [dict create]
+    set spares_used_allowed [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED)}]
     dict for {index insts} $clusters {
       set have [dict create]
       set tie_net NULL
@@ -326,6 +342,18 @@ if {[catch {
           continue
         }
         incr spare_count
+
+        # A metal fix's spares drive its nets and leave the rest of their inputs tied
+        set used 0
+        foreach iterm [$inst getITerms] {
+          if {[is_output $iterm] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {$used && $spares_used_allowed} {
+          dict incr used_kinds [[$inst getMaster] getName]
+          continue
+        }
         foreach iterm [$inst getITerms] {
           if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
             continue
@@ -401,9 +429,19 @@ if {[catch {
     if {$spare_reach_channels && $channel_far > 0} {
       lappend spare_faults "$channel_far channel cells beyond $spare_reach um"
     }
+    set used_count 0
+    set used_text ""
+    dict for {name count} $used_kinds {
+      incr used_count $count
+      append used_text " [regsub {_ASAP7_75t_.*} $name {}] $count"
+    }
+    if {$spares_used_allowed} {
+      set used_text [format ", %d used (%s), %d free" $used_count [string trim $used_text] \
+        [expr {$spare_count - $used_count}]]
+    }
     result spares [expr {[llength $spare_faults] == 0}] \
-      [format "%d clusters, %d spare cells, farthest logic cell %.1f um from a spare of its nearest cluster (reach %.0f um), %d of %d channel cells beyond reach (farthest %.1f um)%s" \
-        [dict size $clusters] $spare_count $farthest $spare_reach $channel_far $channel_cells $channel_farthest \
+      [format "%d clusters, %d spare cells%s, farthest logic cell %.1f um from a spare of its nearest cluster (reach %.0f um), %d of %d channel cells beyond reach (farthest %.1f um)%s" \
+        [dict size $clusters] $spare_count $used_text $farthest $spare_reach $channel_far $channel_cells $channel_farthest \
         [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 3] {; }]" : ""}]]
   }
 
@@ -562,7 +600,7 @@ if {[catch {
   set scan_en_loads 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[is_flop $master] && ![string match spare_* [$inst getName]]} {
+    if {[is_flop $master] && (![string match spare_* [$inst getName]] || [spare_used $inst])} {
       incr flops
       if {![string match SDFH* [$master getName]]} {
         lappend plain [$inst getName]

@@ -347,16 +347,18 @@ def main():
 
 
 def count_flops(modules, name):
-    """Flops that belong on a chain, and spare flops, which stay off every chain."""
+    """Flops that belong on a chain, and unused spare flops, which stay off every chain."""
     total = 0
     spares = 0
-    for master, instance, _ in modules[name].instances:
+    for master, instance, pins in modules[name].instances:
         if master in modules:
             inner, inner_spares = count_flops(modules, master)
             total += inner
             spares += inner_spares
         elif re.match(r"(DFF|SDF)", master):
-            if instance.lstrip("\\").startswith("spare_"):
+            # A spare that a metal fix took drives a net and belongs on a chain like any flop
+            used = any(pins.get(pin) for pin in ("Q", "QN"))
+            if instance.lstrip("\\").startswith("spare_") and not used:
                 spares += 1
             else:
                 total += 1
