@@ -71,6 +71,24 @@ katydid_pcu_final_m1,setup_slack_ns,0.100398
 katydid_pcu_final_m1,synth_cells,4243
 katydid_pcu_final_m1,timed_endpoints,8356
 katydid_pcu_final_m1,wire_length_um,143967
+katydid_pcu_final_m2,bench_candidates_per_kcycle,643
+katydid_pcu_final_m2,bench_fresh_hit_pct,13
+katydid_pcu_final_m2,bench_lookup_latency_cycles,9
+katydid_pcu_final_m2,bench_sustained_end_ns,3837
+katydid_pcu_final_m2,bench_sustained_start_ns,1005
+katydid_pcu_final_m2,cell_area_um2,1059.43
+katydid_pcu_final_m2,core_area_um2,60331.9
+katydid_pcu_final_m2,die_area_um2,62561.5
+katydid_pcu_final_m2,excepted_endpoints,152
+katydid_pcu_final_m2,exceptions,10
+katydid_pcu_final_m2,hold_slack_ns,0.006356
+katydid_pcu_final_m2,max_delays_ns,0.943
+katydid_pcu_final_m2,period_ns,0.943
+katydid_pcu_final_m2,power_mw,184.915
+katydid_pcu_final_m2,setup_slack_ns,0.099691
+katydid_pcu_final_m2,synth_cells,4297
+katydid_pcu_final_m2,timed_endpoints,8364
+katydid_pcu_final_m2,wire_length_um,144088
 pcu_slice,bench_candidates_per_kcycle,643
 pcu_slice,bench_fresh_hit_pct,13
 pcu_slice,bench_lookup_latency_cycles,9
