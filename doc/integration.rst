@@ -169,7 +169,7 @@ The top has 20 scan chains. None crosses a clock or a level, and every clock gat
      - Chains
      - Clock
      - Flops, base revision
-     - Flops, final, final_m1 and fast
+     - Flops, final, final_m1, final_m2 and fast
    * - ``4n`` to ``4n + 3``
      - chains 0 to 3 of slice ``n`` (``u_slice0`` to ``u_slice3``)
      - ``clk_core``
@@ -179,7 +179,7 @@ The top has 20 scan chains. None crosses a clock or a level, and every clock gat
      - top
      - ``clk_core``
      - 512, 512, 513
-     - 512, 512, 513
+     - 512, 512, 513 (``final_m2`` 512, 514, 513)
    * - 19
      - top
      - ``clk_tod``
@@ -190,7 +190,8 @@ The lengths are those printed by scan stitching in the placement logs
 (``build/pnr/logs/pcu_slice/place.log``, ``build/pnr/logs/final_pcu_slice/place.log`` and
 ``build/pnr/logs/katydid_pcu/place.log``). The final revision's top is the base's routed top, so its
 own chains are the base's. The spare flops of the final revision (30 in each slice and 29 in the top)
-are on no chain, and their clock, data and scan pins are tied low.
+are on no chain, and their clock, data and scan pins are tied low. ``final_m2`` uses two of the top's
+spare flops, which joined chain 17 between ``toggle_seen`` and the toggle synchronizer.
 
 There is no test-mode pin. The block shifts with ``scan_en`` at 1 and both clock pins at 100 MHz
 (10 ns), which is the shift mode of the constraints (``LEVEL.shift.sdc``). While ``scan_en`` is 1
@@ -353,10 +354,12 @@ Revisions
 
 The final revision adds two trade-flow terms to the model inside the slice and spare cells at both
 levels. ``final_m1`` changes the action rule for overlapping thresholds ("Katydid-PCU interface",
-section Decision computation). ``fast`` is ``final_m1``'s function for a ``clk_core`` of up to 1.2 GHz,
-with one fix: after a core reset the first valid time-of-day stamp is always a count sampled after
-the release, where the other revisions may give one sampled up to one ``clk_tod`` period before it. Everything the chip sees at the block's boundary stays the same, and
-``make handoff`` fails unless the pin tables of every revision equal the base's.
+section Decision computation). ``final_m2`` adds the fix of the time-of-day stamp: after a core reset
+the first valid stamp is always a count sampled after the release, where the earlier revisions may
+give one sampled up to one ``clk_tod`` period before it ("Katydid-PCU interface", section Errata).
+``fast`` is ``final_m2``'s function for a ``clk_core`` of up to 1.2 GHz. Everything the chip sees at the
+block's boundary stays the same, and ``make handoff`` fails unless the pin tables of every revision
+equal the base's.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +368,10 @@ the release, where the other revisions may give one sampled up to one ``clk_tod`
      - Base revision
      - Final revision
      - final_m1
+     - final_m2
      - fast
    * - ``clk_core``
+     - 943 ps
      - 943 ps
      - 943 ps
      - 943 ps
@@ -376,33 +381,46 @@ the release, where the other revisions may give one sampled up to one ``clk_tod`
      - 18
      - 18
      - 18
+     - 18
    * - action where both thresholds are met
      - buy
      - buy
      - none
      - none
+     - none
+   * - first valid stamp after a core reset
+     - may be sampled before the release
+     - may be sampled before the release
+     - may be sampled before the release
+     - sampled after the release
+     - sampled after the release
    * - slice netlist
      - 10,765 cells at synthesis
      - 11,237 cells at synthesis, with two more multiply lanes, and 15 spare clusters
      - the final's, with three spares connected (NAND2, INV, NOR2) and the old buy net's loads moved
+     - ``final_m1``'s
      - 11,479 cells at synthesis for 833 ps, 15 spare clusters, 66 cells in SLVT
    * - slice layout
      - base
      - placed and routed again in the base's floorplan
      - the final's cells and fill, with seven nets routed again
+     - ``final_m1``'s
      - placed and routed again in the base's floorplan
    * - top netlist and layout
      - base
      - the base's with 29 spare clusters in free sites
      - the final's
+     - ``final_m1``'s cells and fill, with seven spares connected (two flops) and 14 nets routed again
      - synthesized for 833 ps and laid out again with 48 spare clusters
    * - slice and top timing views
      - base
      - new, from the final slice
      - new, from the final_m1 slice
+     - ``final_m1``'s slice views, and new top views
      - new, at 833 ps
    * - outline, pins, pin order, SRAMs, power grid and bump map
      - base
+     - identical to the base
      - identical to the base
      - identical to the base
      - identical to the base
@@ -412,6 +430,11 @@ and ``M4`` masks alone (``make mask-diff-final-m1``, run record "Spare cells and
 fix"). Every layer below ``M1``, ``M1`` itself, ``V4`` to ``V9`` and ``M5`` to ``M9`` are the final's,
 and the top's masks are the final's. Nothing in the PCU tells the two apart, so software must not
 configure overlapping thresholds on a final part.
+
+A ``final_m2`` part differs from a ``final_m1`` part in the top's ``V1``, ``M2``, ``V2``, ``M3``,
+``V3`` and ``M4`` masks alone (``make mask-diff-final-m2``, run record "The time-of-day fix as a metal
+change"), and its slices are ``final_m1``'s. So it shares every base-layer mask with the final
+revision, and the top's ``M1`` and ``M5`` to ``M9`` with their vias with ``final_m1``.
 
 A ``fast`` part has masks of its own at every layer. Its pins, outline and SRAM places are the
 base's, so it drops into the same place in the chip, but its timing views, constraints and power are

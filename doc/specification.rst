@@ -805,8 +805,9 @@ synchronizer.
 Revisions
 ---------
 
-The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, goes
-to production. Both are delivered signed off in the same outline and pins.
+The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, is
+the production part, made from release 1.3 on as ``final_m2``, its second metal fix. Every revision is
+delivered signed off in the same outline and pins.
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -1182,13 +1183,13 @@ top's base layers alone, with the slices' masks kept.
 Fast speed grade
 ----------------
 
-The ``fast`` revision is the ``final_m1`` function closed at 1.2 GHz (``clk_core`` at 833 ps) in the
+The ``fast`` revision is the ``final_m2`` function closed at 1.2 GHz (``clk_core`` at 833 ps) in the
 base's outline, pins and pin order. It is a part of its own, with its own synthesis, placement, trees
 and routing, for a chip whose core clock runs above 1.06 GHz. A chip that runs at 1.06 GHz or below
 orders ``final_m2``. Make applies ``final_m2``'s three patches, the last of which mends the time-of-day
-crossing (below), to a copy of the frozen RTL. The
-11-cycle lookup bound, the one-cycle grant and every port-visible cycle are ``final_m1``'s, except
-that the first valid stamp after a core reset may come one ``clk_tod`` period later.
+crossing (below), to a copy of the frozen RTL. The 11-cycle lookup bound, the one-cycle grant and
+every port-visible cycle are ``final_m2``'s. The grade was planned on ``final_m1``, as the sections
+below record, and carried the time-of-day fix before ``final_m2`` took it.
 
 Targets
 ~~~~~~~

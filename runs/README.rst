@@ -280,6 +280,16 @@ Runs
      - 0
      - 1,069.6 (9.0%)
      - `Fast speed grade at 833 ps <fast.rst>`_
+   * - m2-1
+     - ``katydid_pcu``, final_m2
+     - metal ECO on the final_m1 top, sign-off
+     - +99.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,059.4 (8.4%)
+     - `The time-of-day fix as a metal change <final_m2.rst>`_
    * - release, base slice
      - ``pcu_slice``
      - GDS, release sign-off
@@ -327,7 +337,8 @@ top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.7
 52,771 um2 in all. The figures of final-3, final-4, m1-1 and m1-2 are sign-off's, and the
 release run of 1.1 repeated them from a clean checkout (`Release 1.1 <release_1_1.rst>`_). Fast-1 and
 fast-2 are timed at 833 ps, their sign-off figures, which the release run of 1.2 repeated
-(`Release 1.2 <release_1_2.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
+(`Release 1.2 <release_1_2.rst>`_). M2-1's figures are sign-off's, and the release run of 1.3 repeated
+them (`Release 1.3 <release_1_3.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
 from a clean checkout of the release commit. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
 views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
 IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
