@@ -242,7 +242,7 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
    * - Level
      - Limit
      - Base revision
-     - Final and final_m1
+     - Final, final_m1 and final_m2
      - fast
    * - slice
      - 0.5%
@@ -260,14 +260,14 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
      - 1.29%
      - 1.45%
 
-The figures come from the sign-off runs whose main figures ``runs/signoff.csv`` holds, each revision
-on its own sustained workload at its own clock. The base top draws 182.4 mW there, the final and
-final_m1 tops 184.9 mW and the fast top 194.1 mW, most of it in the four slices (40.5 mW each in the
-base, 41.1 mW in the final and final_m1, 43.1 mW in fast). The fast figures take the SRAM power as
-stated at 1.06 GHz. With it scaled to 1.2 GHz the fast slice drops 0.46% (measured) and the top about
-1.06% (estimated in proportion to its power), still within the split (run record "Fast speed grade
-at 833 ps"). The run record "Top static
-drop" explains the grid of the top and where its worst node lies.
+The figures come from the release 1.3 sign-off run, and ``runs/signoff.csv`` holds the same main
+figures, each revision on its own sustained workload at its own clock. The base top draws 182.4 mW
+there, the final, final_m1 and final_m2 tops 184.9 mW and the fast top 194.1 mW, most of it in the
+four slices (40.5 mW each in the base, 41.1 mW in the final, final_m1 and final_m2, 43.1 mW in fast).
+The fast figures take the SRAM power as stated at 1.06 GHz. With it scaled to 1.2 GHz, whole scratch
+runs of both levels measured 0.46% at the slice (46.0 mW) and 1.06% at the top (207.0 mW), 1.52% in
+all, within the split (run record "Release 1.3"). The run record "Top static drop" explains the grid
+of the top and where its worst node lies.
 
 SRAMs
 -----
@@ -323,7 +323,7 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The sign-off figures of the four revisions are below. The fast revision's views are written from
+The sign-off figures of the five revisions are below. The fast revision's views are written from
 its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), which
 hand-off copies with them. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
@@ -335,19 +335,22 @@ are estimates, as above.
      - Base revision
      - Final revision
      - final_m1
+     - final_m2
      - fast (833 ps)
    * - setup slack at SS, slice and top
      - +46.5 ps and +134.3 ps
      - +28.1 ps and +99.7 ps
      - +28.1 ps and +100.4 ps
+     - +28.1 ps and +99.7 ps
      - +29.2 ps and +44.5 ps
    * - hold slack at FF, slice and top
      - +6.5 ps and +6.5 ps
      - +6.4 ps and +6.5 ps
      - +6.3 ps and +6.5 ps
+     - +6.3 ps and +6.4 ps
      - +6.6 ps and +7.6 ps
 
-The flat timing of both levels together, from the release run, is in ``runs/release_1_2.rst``.
+The flat timing of both levels together, from the release run, is in ``runs/release_1_3.rst``.
 
 Revisions
 ---------
