@@ -31,6 +31,12 @@ its only open item, which ``make signoff`` requires of them.
    handoff-pins: PASS, final_m2 pcu_slice has the base's pin table
    handoff-pins: PASS, final_m2 katydid_pcu has the base's pin table
 
+.. image:: katydid_pcu_final_m2_routed.png
+   :width: 420
+
+The ``final_m2`` top as routed, with the four ``final_m1`` slices. The fix lies in the middle slot,
+below the notch's corner, and ``final_m2.rst`` shows it close up.
+
 Figures of the run
 ------------------
 
