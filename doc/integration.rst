@@ -290,10 +290,16 @@ The SRAM power is an assumption of the specification, not a measurement:
      - 1
      - 6
 
-That is 98 mW for all 22 macros. The macros have typical-only timing views, which serve at every
-corner with 10% derate instead of the 5% OCV of the cells. Every timing figure of a path through an
-SRAM and every power and IR figure is therefore an estimate. The GDS holds the macros as empty
-cells, because the kit has no drawn layout for them.
+That is 98 mW for all 22 macros. Sign-off counts more than this. For every SRAM instance it adds the
+figure above to the power that the macro's own view gives at the workload, about 3 mW a macro, so a
+slice's five SRAMs count 36.9 mW instead of 22 mW. The final_m2 chip draws 184.9 mW in the release
+1.3 sign-off run, and about 164 mW of it is SRAM power by that count, against the 98 mW above. The
+logic takes the rest, about 4.2 mW a slice and 4.30 mW at the top.
+
+The macros have typical-only timing views, which serve at every corner with 10% derate instead of
+the 5% OCV of the cells. Every timing figure of a path through an SRAM and every power and IR figure
+is therefore an estimate. The GDS holds the macros as empty cells, because the kit has no drawn
+layout for them.
 
 Timing views
 ------------

@@ -729,6 +729,38 @@ power sources.
      -
      - 98
 
+Sign-off counts more SRAM power than this table. For every SRAM instance it takes the power that the
+macro's own Liberty view gives at the workload, about 3 mW, and adds the table's figure for that
+macro, which the locked limits files pass to it as ``[power] macro_mw``. The SRAM power in sign-off's
+figures is therefore about two thirds above the table. A slice's five SRAMs count 36.9 mW, against
+22 mW in the table, and the logic (``power_mw`` less ``macro_power_mw``) adds about 4 mW. The split
+below comes from sign-off power runs of the base and final_m2 slices at the sustained workload.
+
+.. list-table:: Slice power at the sustained workload (mW)
+   :header-rows: 1
+
+   * - Part
+     - Base
+     - final_m2
+   * - SRAMs, own views
+     - 14.945
+     - 14.946
+   * - SRAMs, table figures
+     - 22.000
+     - 22.000
+   * - logic, clock
+     - 0.968
+     - 1.503
+   * - logic, sequential
+     - 1.701
+     - 1.785
+   * - logic, combinational
+     - 0.901
+     - 0.908
+   * - total
+     - 40.515
+     - 41.141
+
 The static drop limit of 2% per rail is shared between the levels, because a cell in a slice sees the
 top's drop to the slice pins plus the slice's drop to the cell. The slice gets 0.5% and the top 1.5%.
 The top's mesh carries the current of the whole chip over the longest distance, while a slice's grid is
@@ -768,8 +800,14 @@ both rails stay within the 2% that the levels share.
 VSS stays the higher rail because its rows fall at the middle and at the north edge of the south
 slices, while the VDD rows fall nearer their quarter points, and the south half also carries the
 top's own logic and both of its SRAMs. The M8 straps make up for part of this, because they lie
-0.068 um from the VSS pins of the south slices and 0.26 um from their VDD pins. The figures rest on
-the SRAM power in the table above, so they are estimates to that extent.
+0.068 um from the VSS pins of the south slices and 0.26 um from their VDD pins.
+
+The current behind these figures counts the SRAMs as sign-off does. The final_m2 chip draws 184.9 mW
+in the release 1.3 sign-off run, and about 164 mW of it is SRAM power by that count (four slices at
+about 36.9 mW each and the top's two SRAMs), against 98 mW in the table. The logic takes about
+4.2 mW a slice and 4.30 mW at the top. The drop figures are therefore conservative with respect to
+the specification's SRAM figures, and they are estimates to the extent that the SRAM views and
+figures are.
 
 Clocking and scan
 -----------------
