@@ -26,7 +26,14 @@ if {[info exists ::env(PICTURE_NO_FILL)] && $::env(PICTURE_NO_FILL)} {
   set fill [list -display_option [list {Instances/Physical/Fill cell} false]]
 }
 
-save_image -width $::env(PICTURE_WIDTH) {*}$area {*}$fill \
+# The clock tree alone: clock wires over the cells, other signal wires hidden
+set clock {}
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+  set clock [list -display_option {Nets/Signal false} -display_option {Nets/Clock true} \
+    -display_option [list {Instances/Physical/Fill cell} false]]
+}
+
+save_image -width $::env(PICTURE_WIDTH) {*}$area {*}$fill {*}$clock \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
