@@ -49,9 +49,11 @@ endef
 -include flow/final_m1.mk
 -include flow/final_m2.mk
 -include flow/fast.mk
+-include flow/final_lp.mk
 -include flow/handoff.mk
 -include scripts/hold_cells.mk
 -include scripts/equiv.mk
+-include scripts/clock_trees.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
@@ -140,8 +142,8 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast tod-reset-final-m1-fails \
-  synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
+CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast bench-top-final-lp \
+  tod-reset-final-m1-fails synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
   check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed
 
 ci:
@@ -158,10 +160,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full rebuild and sign-off of every level of the five revisions: the base slice to GDS and its
+# Full rebuild and sign-off of every level of the six revisions: the base slice to GDS and its
 # views, the base top on them, the final revision's slice in the base's floorplan with its spares and
 # the top's ECO, final_m1's metal fix on the final slice and its top, final_m2's metal fix on that top,
-# and the fast speed grade at both levels. Then a whole sign-off run of each configuration, and the project's own checks on each
+# the fast speed grade and the final_lp power respin at both levels. Then a whole sign-off run of each configuration, and the project's own checks on each
 # revision. Every run goes ahead, so that one failure does not hide the next.
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release applies the release bars to every configuration
@@ -207,7 +209,16 @@ FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FAST_SRC)) \
   CHECK_TOP_FUNC_SDC=constraints/katydid_pcu.fast.func.sdc CHECK_TOP_SHIFT_SDC=constraints/katydid_pcu.fast.shift.sdc \
   CHECK_ALLOW_RVT='$(FAST_ALLOW_RVT)'
 
-.PHONY: own-checks-final own-checks-final-m1 own-checks-final-m2 own-checks-fast slvt-share-over
+# final_lp has its own layout at both levels in the base's floorplan, at 943 ps, and the fast grade's
+# Vt plan (RVT for the hold delay cells alone)
+FINAL_LP_CHECK_INPUTS := $(call revision_check_inputs,final_lp,$(FINAL_LP_SRC)) \
+  CHECK_SLICE_FLOORPLAN=check-floorplan-final-lp-slice \
+  CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final_lp_slice.log \
+  CHECK_TOP_FLOORPLAN=check-floorplan-final-lp-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final_lp_top.log \
+  CHECK_TOP_DEF=build/final_lp/katydid_pcu/3_place.def \
+  CHECK_ALLOW_RVT='$(FAST_ALLOW_RVT)'
+
+.PHONY: own-checks-final own-checks-final-m1 own-checks-final-m2 own-checks-fast own-checks-final-lp slvt-share-over
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS)
 
@@ -219,6 +230,9 @@ own-checks-final-m2:
 
 own-checks-fast:
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_INPUTS)
+
+own-checks-final-lp:
+	$(MAKE) --no-print-directory own-checks $(FINAL_LP_CHECK_INPUTS)
 
 # The SLVT share check must fail on the fast slice with every LVT cell made SLVT, and the RVT check on
 # a stray RVT cell
@@ -239,10 +253,27 @@ slvt-share-over: build/fast/pcu_slice/6_final.v build/fast/katydid_pcu/6_final.v
 	  || { echo "slvt-share-over: the RVT check passed a stray RVT cell"; exit 1; }
 	@echo "slvt-share-over: both checks refused their bad netlists, as they should"
 
+# Logic power by its parts, from every configuration's sign-off report
+POWER_CONFIGURATIONS := $(foreach level,pcu_slice katydid_pcu,$(level) $(foreach revision,final final_m1 final_m2 fast final_lp,$(level)_$(revision)))
+.PHONY: power-parts power-parts-missing
+power-parts:
+	@python3 scripts/power_parts.py $(foreach name,$(POWER_CONFIGURATIONS),$(name)=build/signoff/$(name)/report.json)
+
+# The table must refuse a report without its clock figure
+power-parts-missing: build/signoff/pcu_slice_final_lp/report.json
+	@mkdir -p build/checks/negative
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["clock_power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $< build/checks/negative/power_report.json
+	@status=0; python3 scripts/power_parts.py final_lp=build/checks/negative/power_report.json \
+	  > build/checks/negative/power_parts.log 2>&1 || status=$$?; cat build/checks/negative/power_parts.log; \
+	test $$status -eq 1 && grep -q '^power_parts: FAIL final_lp: .*no clock_power_mw' build/checks/negative/power_parts.log \
+	  || { echo "power-parts-missing: the table did not refuse the report"; exit 1; }
+	@echo "power-parts-missing: the table refused a report without its clock figure, as it should"
+
 # $(call signoff_run,CONFIGURATION,CPUS,JOBS,LOG)
 signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_FLAGS) > $(4) 2>&1
 
-# Every layout of the five revisions, to GDS and views
+# Every layout of the six revisions, to GDS and views
 .PHONY: layouts
 layouts:
 	$(MAKE) --no-print-directory gds-slice slice-views
@@ -258,6 +289,9 @@ layouts:
 	$(MAKE) --no-print-directory fast-src
 	$(MAKE) --no-print-directory gds-slice-fast slice-views-fast
 	$(MAKE) --no-print-directory gds-top-fast top-views-fast
+	$(MAKE) --no-print-directory final-lp-src
+	$(MAKE) --no-print-directory gds-slice-final-lp slice-views-final-lp
+	$(MAKE) --no-print-directory gds-top-final-lp top-views-final-lp
 
 # The base, final and final_m1 tops carry the time-of-day fault, which signoff/pending lists, so they
 # run without the release bars (a release run allows no open item) and must end in SIGNOFF OPEN.
@@ -290,13 +324,20 @@ signoff:
 	wait $$m2 || failed="$$failed pcu_slice_final_m2"; \
 	wait $$top || failed="$$failed katydid_pcu"; \
 	cat build/signoff_pcu_slice_final_m2.log build/signoff_katydid_pcu.log; \
-	for level in katydid_pcu_final katydid_pcu_final_m1 katydid_pcu_final_m2 katydid_pcu_fast; do \
+	echo "=== signoff run signoff/pcu_slice_final_lp.toml beside signoff/katydid_pcu_final.toml"; \
+	$(call signoff_run,pcu_slice_final_lp,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_final_lp.log) & lp=$$!; \
+	taskset -c $(SIGNOFF_FINAL_SLICE_CPUS) signoff run signoff/katydid_pcu_final.toml -j $(SIGNOFF_SLICE_JOBS) \
+	  > build/signoff_katydid_pcu_final.log 2>&1 & top=$$!; \
+	wait $$lp || failed="$$failed pcu_slice_final_lp"; \
+	wait $$top || failed="$$failed katydid_pcu_final"; \
+	cat build/signoff_pcu_slice_final_lp.log build/signoff_katydid_pcu_final.log; \
+	for level in katydid_pcu_final_m1 katydid_pcu_final_m2 katydid_pcu_fast katydid_pcu_final_lp; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
 	  case $$level in \
-	    katydid_pcu_final) $(call top_run,katydid_pcu_final) || failed="$$failed $$level";; \
 	    katydid_pcu_final_m1) $(call top_run,katydid_pcu_final_m1) || failed="$$failed $$level";; \
 	    katydid_pcu_final_m2) $(call top_run,katydid_pcu_final_m2) || failed="$$failed $$level";; \
 	    katydid_pcu_fast) $(call top_run,katydid_pcu_fast) || failed="$$failed $$level";; \
+	    katydid_pcu_final_lp) $(call top_run,katydid_pcu_final_lp) || failed="$$failed $$level";; \
 	  esac; \
 	  cat build/signoff_$$level.log; \
 	done; \
@@ -313,12 +354,17 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan-final-missing-cluster || failed="$$failed check-floorplan-final-missing-cluster"; \
 	$(MAKE) --no-print-directory check-floorplan-final-m2-used || failed="$$failed check-floorplan-final-m2-used"; \
 	$(MAKE) --no-print-directory check-floorplan-fast || failed="$$failed check-floorplan-fast"; \
+	$(MAKE) --no-print-directory check-floorplan-final-lp || failed="$$failed check-floorplan-final-lp"; \
 	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-abstract || failed="$$failed check-final-m1-abstract"; \
 	$(MAKE) --no-print-directory check-final-m2-abstract || failed="$$failed check-final-m2-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-top check-final-m1-top-changed || failed="$$failed check-final-m1-top"; \
 	$(MAKE) --no-print-directory mask-diff-final-m2 mask-diff-final-m2-moved || failed="$$failed mask-diff-final-m2"; \
 	$(MAKE) --no-print-directory check-fast-abstract check-fast-abstract-changed || failed="$$failed check-fast-abstract"; \
+	$(MAKE) --no-print-directory check-final-lp-abstract check-final-lp-abstract-changed \
+	  || failed="$$failed check-final-lp-abstract"; \
+	$(MAKE) --no-print-directory hold-cells hold-cells-negative || failed="$$failed hold-cells"; \
+	$(MAKE) --no-print-directory power-parts power-parts-missing || failed="$$failed power-parts"; \
 	$(MAKE) --no-print-directory slvt-share-over || failed="$$failed slvt-share-over"; \
 	$(MAKE) --no-print-directory check-final-digest final-digest-changed || failed="$$failed check-final-digest"; \
 	$(MAKE) --no-print-directory patch-break-slice-final-m1 || failed="$$failed patch-break-slice-final-m1"; \
@@ -334,6 +380,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-final-m2 || failed="$$failed own-checks-final-m2"; \
 	echo "=== own checks, fast revision"; \
 	$(MAKE) --no-print-directory own-checks-fast || failed="$$failed own-checks-fast"; \
+	echo "=== own checks, final_lp revision"; \
+	$(MAKE) --no-print-directory own-checks-final-lp || failed="$$failed own-checks-final-lp"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every configuration and check passed"
 

@@ -16,6 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 hang_sram_clocks $detached
+revision_step cts_after_tree
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again.

@@ -178,6 +178,7 @@ proc revision_step {step} {
     place_before_setup_repair { swap_slvt place }
     cts_before_setup_repair { swap_slvt cts }
     groute_before_setup_repair { swap_slvt groute }
+    cts_after_tree {}
     eco_extracted {
       swap_slvt eco
       set bare [llength [bare_inputs]]

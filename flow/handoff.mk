@@ -1,14 +1,16 @@
-# Hand-off to chip integration of the five revisions at both levels. Included by the Makefile after
-# flow/final.mk, flow/final_m1.mk, flow/final_m2.mk and flow/fast.mk, whose result folders it reads.
+# Hand-off to chip integration of the six revisions at both levels. Included by the Makefile after
+# flow/final.mk, flow/final_m1.mk, flow/final_m2.mk, flow/fast.mk and flow/final_lp.mk, whose result
+# folders it reads.
 
-$(if $(FAST_TOP_DIR),,$(error flow/handoff.mk must be included after flow/fast.mk))
+$(if $(FINAL_LP_TOP_DIR),,$(error flow/handoff.mk must be included after flow/final_lp.mk))
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast handoff-pins pin-table-off-edge
+.PHONY: handoff handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast handoff-final-lp handoff-pins
+.PHONY: pin-table-off-edge
 
-handoff: handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast
+handoff: handoff-base handoff-final handoff-final-m1 handoff-final-m2 handoff-fast handoff-final-lp
 	@$(MAKE) --no-print-directory handoff-pins
 
 handoff-base: $(HANDOFF_DIR)/base/pcu_slice/README.rst $(HANDOFF_DIR)/base/katydid_pcu/README.rst
@@ -21,11 +23,13 @@ handoff-final-m2: $(HANDOFF_DIR)/final_m2/pcu_slice/README.rst $(HANDOFF_DIR)/fi
 
 handoff-fast: $(HANDOFF_DIR)/fast/pcu_slice/README.rst $(HANDOFF_DIR)/fast/katydid_pcu/README.rst
 
+handoff-final-lp: $(HANDOFF_DIR)/final_lp/pcu_slice/README.rst $(HANDOFF_DIR)/final_lp/katydid_pcu/README.rst
+
 # Every revision keeps the base's pins, so each pin table must equal the base's
 handoff-pins:
 	@status=0; \
 	for level in pcu_slice katydid_pcu; do \
-	  for revision in final final_m1 final_m2 fast; do \
+	  for revision in final final_m1 final_m2 fast final_lp; do \
 	    if cmp -s $(HANDOFF_DIR)/base/$$level/$$level.pins.csv $(HANDOFF_DIR)/$$revision/$$level/$$level.pins.csv; then \
 	      echo "handoff-pins: PASS, $$revision $$level has the base's pin table"; \
 	    else \
@@ -49,6 +53,7 @@ HANDOFF_TITLE.final := final revision, 18 model terms, with spare cells
 HANDOFF_TITLE.final_m1 := final_m1 revision, the final with the overlap rule as a metal fix
 HANDOFF_TITLE.final_m2 := final_m2 revision, final_m1 with the time-of-day fix as a metal fix of the top
 HANDOFF_TITLE.fast := fast revision, the final_m2 function as a speed grade at 833 ps
+HANDOFF_TITLE.final_lp := final_lp revision, the final_m2 function respun in new base layers for power
 
 # The folder is made afresh, and its README is written last, so that an interrupted copy is
 # redone. Each folder follows its inputs' content, so a hand-off after a sign-off run in the same
@@ -106,6 +111,9 @@ define hand_off
 	  '   * - ``README.rst``' \
 	  '     - this list' \
 	  '' \
+	  'The power and static drop figures of sign-off count every SRAM at the power of its own view' \
+	  'at the workload plus the SRAM figure of the specification for that macro (4 or 6 mW).' \
+	  '' \
 	  'The ASAP7 kit has a single RC rule set, so the flow writes one extraction (``6_final.spef``)' \
 	  'and sign-off extracts the same parasitics at every corner. That extraction is copied once' \
 	  'under each corner name, which makes the three SPEF files identical.' \
@@ -156,6 +164,14 @@ $(HANDOFF_DIR)/fast/pcu_slice/README.rst:
 $(eval $(call content_rule,$(HANDOFF_DIR)/fast/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FAST_TOP_DIR),fast)))
 $(HANDOFF_DIR)/fast/katydid_pcu/README.rst:
 	$(call hand_off,fast,katydid_pcu,$(FAST_TOP_DIR))
+
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_lp/pcu_slice/README.rst,$(call handoff_inputs,pcu_slice,$(FINAL_LP_SLICE_DIR),final_lp)))
+$(HANDOFF_DIR)/final_lp/pcu_slice/README.rst:
+	$(call hand_off,final_lp,pcu_slice,$(FINAL_LP_SLICE_DIR))
+
+$(eval $(call content_rule,$(HANDOFF_DIR)/final_lp/katydid_pcu/README.rst,$(call handoff_inputs,katydid_pcu,$(FINAL_LP_TOP_DIR),final_lp)))
+$(HANDOFF_DIR)/final_lp/katydid_pcu/README.rst:
+	$(call hand_off,final_lp,katydid_pcu,$(FINAL_LP_TOP_DIR))
 
 # The pin table must refuse a pin that is off every die edge, and name that pin alone.
 PIN_TABLE_CASE ?= tests/cases/pin_off_edge.def

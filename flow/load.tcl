@@ -167,11 +167,12 @@ if {$level eq "katydid_pcu"} {
 }
 
 # Steps that a revision adds to the shared stage scripts. The released
-# revisions add none; REVISION=fast loads the speed grade's threshold choice,
-# which redefines this procedure.
+# revisions add none; REVISION=fast loads the speed grade's threshold choice
+# and REVISION=final_lp the power respin's settings, each of which redefines
+# this procedure.
 proc revision_step {step} {}
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "fast"} {
-  source [file join $flow_dir fast.tcl]
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {fast final_lp}} {
+  source [file join $flow_dir $::env(REVISION).tcl]
 }
 
 # Digest of every supply wire and via, to show that a grid was kept

@@ -352,3 +352,191 @@ proc scan_stitch {chains} {
     }
   }
 }
+
+# Registers on a clock net and below it, in the order of a walk down the tree:
+# the registers that the net drives, by nearest neighbour from the point
+# reached so far, then each branch (through buffers, inverters and clock
+# gates), the nearest first. Returns {registers x y}.
+proc tree_walk {net x y} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[is_output $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|CKINV|INV|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+      foreach out [$inst getITerms] {
+        if {[is_output $out] && [$out getNet] ne "NULL"} {
+          lappend branches [list [$out getNet] {*}[inst_center $inst]]
+        }
+      }
+    } elseif {$pin eq "CLK" && [is_scan_flop $inst]} {
+      lappend flops $inst
+    }
+  }
+  set order {}
+  if {[llength $flops] > 0} {
+    set order [order_chain $flops [list $x $y]]
+    lassign [inst_center [lindex $order end]] x y
+  }
+  while {[llength $branches] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $branches {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set branch [lindex $branches $best]
+    set branches [lreplace $branches $best $best]
+    lassign [tree_walk [lindex $branch 0] $x $y] below x y
+    lappend order {*}$below
+  }
+  return [list $order $x $y]
+}
+
+# The net that feeds the first scan input of a chain, found from its scan_in
+# port through buffers
+proc chain_head_net {bit} {
+  set net [port_net "scan_in\[$bit\]"]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[is_output $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[leaf_output_iterm $inst] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  error "scan: no chain head behind scan_in\[$bit\]"
+}
+
+proc leaf_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[is_output $iterm]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Stitch the chains of every clock again once its tree stands, in the order
+# of a walk down the tree, so that each flop's scan input comes from a flop on
+# the same leaf or the nearest branch. Chains keep their lengths, their scan
+# ports and their output gates, which move beside their new last flop. Buffers
+# that fed only the old chain are removed.
+proc scan_restitch_by_tree {chains} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set by_domain [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      set root [clock_root [$inst findITerm CLK]]
+      if {$root ne ""} {
+        dict lappend by_domain $root $inst
+      }
+    }
+  }
+  dict for {domain bits} $chains {
+    lassign [tree_walk [port_net $domain] {*}[bterm_center $domain]] order
+    set expected [llength [dict get $by_domain $domain]]
+    if {[llength $order] != $expected} {
+      error "scan: the walk down $domain's tree found [llength $order] scan flops, not $expected"
+    }
+    set heads {}
+    foreach bit $bits {
+      lappend heads [chain_head_net $bit]
+    }
+
+    # Take every scan input of the domain off its old net
+    set old_nets {}
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+      }
+    }
+
+    set count [llength $order]
+    set chain_count [llength $bits]
+    set share [expr {2 * ($count / (2 * $chain_count))}]
+    set first 0
+    set crossings 0
+    foreach bit $bits head $heads {
+      set last_index [expr {$bit eq [lindex $bits end] ? $count - 1 : $first + $share - 1}]
+      set segment [lrange $order $first $last_index]
+      set first [expr {$last_index + 1}]
+      for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+        if {[can_end_chain [lindex $segment $index] $domain]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "scan: chain $bit has no flop that may end it"
+      }
+      set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+
+      set previous $head
+      set previous_clock ""
+      foreach inst $segment {
+        [$inst findITerm SI] connect $previous
+        set previous [iterm_net $inst QN]
+        set clock [[$inst findITerm CLK] getNet]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+          incr crossings
+        }
+        set previous_clock $clock
+      }
+
+      # The output gate takes the new last flop, and the output cell keeps
+      # the chain's ends in phase.
+      set suffix [string map {[ _ ] {}} "scan_out\[$bit\]"]
+      set hold [$block findInst "scan_out_hold_$suffix"]
+      set drive [$block findInst "scan_out_drive_$suffix"]
+      if {$hold eq "NULL" || $drive eq "NULL"} {
+        error "scan: no output gate for scan_out\[$bit\]"
+      }
+      set tail_input [$hold findITerm A]
+      set tail_old [$tail_input getNet]
+      $tail_input disconnect
+      $tail_input connect $previous
+      lappend old_nets [$tail_old getName]
+      set invert [expr {[llength $segment] % 2}]
+      set drive_master [expr {$invert ? "INVx2_ASAP7_75t_$::scan_gate_vt" : "BUFx2_ASAP7_75t_$::scan_gate_vt"}]
+      if {[[$drive getMaster] getName] ne $drive_master} {
+        $drive swapMaster [$db findMaster $drive_master]
+      }
+      lassign [inst_center [lindex $segment end]] x y
+      foreach cell [list $hold $drive] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      puts "scan: chain $bit on $domain stitched again down the tree, [llength $segment] flops, ends on [[lindex $segment end] getName]"
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dangling $net
+      }
+    }
+    puts "scan: $domain's chains cross from one clock net to another $crossings times"
+  }
+}

@@ -45,7 +45,7 @@ set spare_edge_clearance 2.0
 # reach rule of the final revision leaves out
 set spare_channel_width 10.0
 
-# The fast speed grade's spares reach the top's channel cells too
+# The spares of the fast speed grade and of final_lp reach the top's channel cells too
 # (specification, section "Fast speed grade"): its clusters may stand 1 um
 # from a slice, the macro halo, so that grid nodes next to a channel find
 # free rows inside it. Its top is placed afresh, so the clusters go in
@@ -59,7 +59,7 @@ foreach variable {REVISION CHECK_REVISION} {
   }
 }
 set spare_reach_channels 0
-if {$spare_revision eq "fast"} {
+if {$spare_revision in {fast final_lp}} {
   set spare_block_clearance 1.0
   set spare_reach_channels 1
   set spare_clusters(katydid_pcu) 48

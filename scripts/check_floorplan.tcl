@@ -276,8 +276,13 @@ if {[catch {
   }
   set ratio [expr {$cells / ($core_area - $macros)}]
   set band $cfg(utilization_band)
-  if {[info exists ::env(CHECK_REVISION)] && [info exists cfg(utilization_band_$::env(CHECK_REVISION))]} {
-    set band $cfg(utilization_band_$::env(CHECK_REVISION))
+  # final_lp places the final revision's netlist in the same outline, and takes its band
+  set band_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+  if {$band_revision eq "final_lp"} {
+    set band_revision final
+  }
+  if {[info exists cfg(utilization_band_$band_revision)]} {
+    set band $cfg(utilization_band_$band_revision)
   }
   lassign $band low high
   result utilization [expr {$ratio >= $low && $ratio <= $high && $unplaced == 0}] \
@@ -287,8 +292,8 @@ if {[catch {
   # Spares of the final revision: the planned clusters, each complete, every
   # input tied low and every output open, and every logic cell outside the
   # channels within reach of a cluster
-  # The fast speed grade's spares reach the channel cells too.
-  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {final fast}} {
+  # The spares of the fast speed grade and of final_lp reach the channel cells too.
+  if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {final fast final_lp}} {
     source [file join $root flow spares.tcl]
     if {[info exists ::env(CHECK_DROP_CLUSTER)]} {
       foreach inst [$block getInsts] {

@@ -2,7 +2,8 @@
 
 EQ_DIR := build/eq
 EQ_ROUTED_RUNS := base/pcu_slice base/katydid_pcu final/pcu_slice final/katydid_pcu final_m1/pcu_slice \
-  final_m1/katydid_pcu fast/pcu_slice fast/katydid_pcu final_m2/pcu_slice final_m2/katydid_pcu
+  final_m1/katydid_pcu fast/pcu_slice fast/katydid_pcu final_m2/pcu_slice final_m2/katydid_pcu final_lp/pcu_slice \
+  final_lp/katydid_pcu
 
 # RTL of a revision and level, from its design description
 eq_description = designs/$(2)$(if $(filter base,$(1)),,_$(1)).json

@@ -1,11 +1,16 @@
-# Hold repair cells of the routed final_m1 and fast levels, by the class of path they delay
+# Hold repair cells of the routed final_m1, fast and final_lp levels, by the class of path they delay.
+# final_lp's levels must hold at most half of final_m1's (the final_m2 slices and top that release 1.3
+# counted): 905 delay cells in a slice and 527 at the top.
 
 # No target depends on a layout, so that none is rebuilt here; a missing one fails the run.
 
 HOLD_DIR := build/checks/hold_cells
 HOLD_CPUS ?= 4-6
 HOLD_THREADS ?= 3
-HOLD_LEVELS ?= hold-cells-final-m1-slice hold-cells-final-m1-top hold-cells-fast-slice hold-cells-fast-top
+HOLD_LEVELS ?= hold-cells-final-m1-slice hold-cells-final-m1-top hold-cells-fast-slice hold-cells-fast-top \
+  hold-cells-final-lp-slice hold-cells-final-lp-top
+HOLD_MAX_final_lp_pcu_slice := 905
+HOLD_MAX_final_lp_katydid_pcu := 527
 
 .PHONY: hold-cells hold-cells-negative $(HOLD_LEVELS)
 hold-cells hold-cells-negative $(HOLD_LEVELS): PNR_THREADS = $(HOLD_THREADS)
@@ -34,7 +39,7 @@ define hold_level
 	@python3 scripts/hold_cells.py tally --name $(1)_$(2) --netlist build/$(1)/$(2)/6_final.v \
 	  --func $(HOLD_DIR)/$(1)_$(2).func.cells --shift $(HOLD_DIR)/$(1)_$(2).shift.cells \
 	  --func-sdc $(call hold_func_sdc,$(1),$(2)) --shift-sdc $(call hold_shift_sdc,$(1),$(2)) \
-	  --out $(HOLD_DIR)/$(1)_$(2).txt
+	  --out $(HOLD_DIR)/$(1)_$(2).txt $(if $(HOLD_MAX_$(1)_$(2)),--max $(HOLD_MAX_$(1)_$(2)))
 endef
 
 hold-cells-final-m1-slice:
@@ -49,9 +54,15 @@ hold-cells-fast-slice:
 hold-cells-fast-top:
 	$(call hold_level,fast,katydid_pcu)
 
+hold-cells-final-lp-slice:
+	$(call hold_level,final_lp,pcu_slice)
+
+hold-cells-final-lp-top:
+	$(call hold_level,final_lp,katydid_pcu)
+
 # Every level runs, so that one failure does not hide the next. The table reads only the reports
 # of this run, in the order of the levels.
-HOLD_REPORTS := $(foreach revision,final_m1 fast,$(foreach level,pcu_slice katydid_pcu,$(HOLD_DIR)/$(revision)_$(level).txt))
+HOLD_REPORTS := $(foreach revision,final_m1 fast final_lp,$(foreach level,pcu_slice katydid_pcu,$(HOLD_DIR)/$(revision)_$(level).txt))
 
 hold-cells:
 	@rm -f $(HOLD_REPORTS) $(HOLD_DIR)/table.txt
@@ -70,8 +81,8 @@ hold-cells:
 	if [ -n "$$failed" ]; then echo "hold-cells: failed:$$failed"; exit 1; fi
 
 # The count check must refuse a netlist with one more delay cell than the lists, a list with one
-# cell renamed, a list with a cut line, and a missing list. Its inputs are the final_m1 slice's
-# lists of hold-cells.
+# cell renamed, a list with a cut line, a missing list, and the final_m1 slice held to final_lp's
+# target. Its inputs are the final_m1 slice's lists of hold-cells.
 HOLD_NEGATIVE_DIR := $(HOLD_DIR)/negative
 HOLD_BASE := $(HOLD_DIR)/final_m1_pcu_slice
 
@@ -98,4 +109,11 @@ hold-cells-negative:
 	@awk '!done && !/^#/ { NF = NF - 1; done = 1 } { print }' $(HOLD_BASE).func.cells > $(HOLD_NEGATIVE_DIR)/cut_line.cells
 	$(call hold_refused,cut_line,build/final_m1/pcu_slice/6_final.v,$(HOLD_NEGATIVE_DIR)/cut_line.cells,cannot parse)
 	$(call hold_refused,missing_list,build/final_m1/pcu_slice/6_final.v,$(HOLD_NEGATIVE_DIR)/none.cells,No such file)
-	@echo "hold-cells-negative: the count check refused all four inputs, as it should"
+	@status=0; \
+	python3 scripts/hold_cells.py tally --name over_target --netlist build/final_m1/pcu_slice/6_final.v \
+	  --func $(HOLD_BASE).func.cells --shift $(HOLD_BASE).shift.cells --max $(HOLD_MAX_final_lp_pcu_slice) \
+	  --out $(HOLD_NEGATIVE_DIR)/over_target.txt > $(HOLD_NEGATIVE_DIR)/over_target.log 2>&1 || status=$$?; \
+	cat $(HOLD_NEGATIVE_DIR)/over_target.log; \
+	test $$status -eq 1 && grep -q '^hold_cells: FAIL over_target: .*over the target of $(HOLD_MAX_final_lp_pcu_slice)' \
+	  $(HOLD_NEGATIVE_DIR)/over_target.log || { echo "hold-cells-negative: over_target was not refused"; exit 1; }
+	@echo "hold-cells-negative: the count check refused all five inputs, as it should"

@@ -131,9 +131,14 @@ def tally(args):
     lines.append("delay cells by name: " + ", ".join(f"{name} {count}" for name, count in sorted(names.items())))
     lines.append("hold buffers by master: " + ", ".join(
         f"{master} {count}" for master, count in sorted(collections.Counter(netlist["buffer"].values()).items())))
+    if args.max is not None:
+        lines.append(f"target: at most {args.max} delay cells")
     with open(args.out, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print(f"hold_cells: PASS {args.name}, {len(netlist['delay'])} delay cells and {len(netlist['buffer'])} hold buffers, "
+    if args.max is not None and len(netlist["delay"]) > args.max:
+        raise CheckError(f"{len(netlist['delay'])} delay cells, over the target of {args.max}")
+    print(f"hold_cells: PASS {args.name}, {len(netlist['delay'])} delay cells and {len(netlist['buffer'])} hold buffers"
+          + (f" (target at most {args.max})" if args.max is not None else "") + ", "
           + ", ".join(f"{cell_class} {counts['delay'][cell_class]}" for cell_class in classes))
 
 
@@ -177,6 +182,7 @@ def main():
     level.add_argument("--func-sdc", default="functional SDC")
     level.add_argument("--shift-sdc", default="shift SDC")
     level.add_argument("--out", required=True)
+    level.add_argument("--max", type=int, help="fail above this many delay cells")
     combined = commands.add_parser("table", help="delay cells by class across levels")
     combined.add_argument("reports", nargs="+")
     args = parser.parse_args()
