@@ -240,18 +240,27 @@ bench-slice-final-lp: final-lp-src final-designs
 bench-top-final-lp: final-lp-src final-designs
 	signoff run signoff/katydid_pcu_final_lp.toml --only $(FINAL_BENCH_CHECKS)
 
-# Pictures of the final_lp revision's routed levels, cut to 16 colors like the others
+# Pictures of the final_lp revision's routed levels, and of the final_m2 and final_lp slices' clock
+# trees, cut to 16 colors like the others
 .PHONY: pictures-final-lp
-pictures-final-lp: runs/pcu_slice_final_lp_routed.png runs/katydid_pcu_final_lp_routed.png
+pictures-final-lp: runs/pcu_slice_final_lp_routed.png runs/katydid_pcu_final_lp_routed.png \
+  runs/pcu_slice_final_m2_clock.png runs/pcu_slice_final_lp_clock.png
 
-# $(call final_lp_picture,LEVEL,DEF,PICTURE)
+# $(call final_lp_picture,LEVEL,DEF,PICTURE[,ENVIRONMENT])
 define final_lp_picture
 	@mkdir -p $(PNR_DIR)/logs/final_lp_$(1)
 	LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_FILE=$(3) PICTURE_WIDTH=480 SLICE_LEF=$(FINAL_LP_SLICE_DIR)/pcu_slice.lef \
-	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_lp_$(1)/picture_routed.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(4) \
+	  $(OPEN_LAYOUT) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_lp_$(1)/picture_$(notdir $(3)).log 2>&1
 	$(IMAGE_CONVERT) $(3) -colors 16 $(3)
 endef
+
+# The final_m2 slices are final_m1's
+runs/pcu_slice_final_m2_clock.png: $(FINAL_M1_SLICE_DIR)/6_final.def flow/picture.tcl
+	$(call final_lp_picture,pcu_slice,$<,$@,PICTURE_CLOCK=1)
+
+runs/pcu_slice_final_lp_clock.png: $(FINAL_LP_SLICE_DIR)/6_final.def flow/picture.tcl
+	$(call final_lp_picture,pcu_slice,$<,$@,PICTURE_CLOCK=1)
 
 runs/pcu_slice_final_lp_routed.png: $(FINAL_LP_SLICE_DIR)/6_final.def flow/picture.tcl
 	$(call final_lp_picture,pcu_slice,$<,$@)

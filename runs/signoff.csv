@@ -53,6 +53,25 @@ katydid_pcu_final,setup_slack_ns,0.116049
 katydid_pcu_final,synth_cells,4243
 katydid_pcu_final,timed_endpoints,8356
 katydid_pcu_final,wire_length_um,143811
+katydid_pcu_final_lp,bench_candidates_per_kcycle,643
+katydid_pcu_final_lp,bench_fresh_hit_pct,13
+katydid_pcu_final_lp,bench_lookup_latency_cycles,9
+katydid_pcu_final_lp,bench_sustained_end_ns,3837
+katydid_pcu_final_lp,bench_sustained_start_ns,1005
+katydid_pcu_final_lp,cell_area_um2,992.038
+katydid_pcu_final_lp,core_area_um2,60331.9
+katydid_pcu_final_lp,die_area_um2,62561.5
+katydid_pcu_final_lp,excepted_endpoints,152
+katydid_pcu_final_lp,exceptions,10
+katydid_pcu_final_lp,hold_slack_ns,0.004378
+katydid_pcu_final_lp,logic_power_mw,4.01915
+katydid_pcu_final_lp,max_delays_ns,0.943
+katydid_pcu_final_lp,period_ns,0.943
+katydid_pcu_final_lp,power_mw,181.091
+katydid_pcu_final_lp,setup_slack_ns,0.127252
+katydid_pcu_final_lp,synth_cells,4297
+katydid_pcu_final_lp,timed_endpoints,8364
+katydid_pcu_final_lp,wire_length_um,144518
 katydid_pcu_final_m1,bench_candidates_per_kcycle,643
 katydid_pcu_final_m1,bench_fresh_hit_pct,13
 katydid_pcu_final_m1,bench_lookup_latency_cycles,9
@@ -142,6 +161,25 @@ pcu_slice_final,slice_utilization_pct,57.3675
 pcu_slice_final,synth_cells,11237
 pcu_slice_final,timed_endpoints,13224
 pcu_slice_final,wire_length_um,112847
+pcu_slice_final_lp,bench_candidates_per_kcycle,643
+pcu_slice_final_lp,bench_fresh_hit_pct,13
+pcu_slice_final_lp,bench_lookup_latency_cycles,9
+pcu_slice_final_lp,bench_sustained_end_ns,3837
+pcu_slice_final_lp,bench_sustained_start_ns,1005
+pcu_slice_final_lp,cell_area_um2,2264.22
+pcu_slice_final_lp,core_area_um2,8429.34
+pcu_slice_final_lp,die_area_um2,8831.05
+pcu_slice_final_lp,excepted_endpoints,0
+pcu_slice_final_lp,exceptions,2
+pcu_slice_final_lp,hold_slack_ns,0.005451
+pcu_slice_final_lp,logic_power_mw,3.31272
+pcu_slice_final_lp,period_ns,0.943
+pcu_slice_final_lp,power_mw,40.2582
+pcu_slice_final_lp,setup_slack_ns,0.0459
+pcu_slice_final_lp,slice_utilization_pct,56.7691
+pcu_slice_final_lp,synth_cells,11195
+pcu_slice_final_lp,timed_endpoints,13240
+pcu_slice_final_lp,wire_length_um,115909
 pcu_slice_final_m1,bench_candidates_per_kcycle,643
 pcu_slice_final_m1,bench_fresh_hit_pct,13
 pcu_slice_final_m1,bench_lookup_latency_cycles,9
