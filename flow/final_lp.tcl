@@ -106,10 +106,12 @@ proc lead_sram_clocks {} {
 # with no end failing. The SDC's 10 ps hold uncertainty is that allowance
 # here, so repair runs just under 0, which turns the padding off, and the
 # routed ECO gives each end still under 5 ps one delay cell where its setup
-# slack allows.
+# slack allows. At the top the floor is 10 ps, because flat timing measures
+# the input ports against a mean clock arrival that takes in the slices'
+# registers, and the change bus's port registers lost 6 ps of hold there.
 set cfg(hold_margin) -0.01
 set cfg(eco_hold_margin) -0.01
-set hold_floor 5.0
+set hold_floor [expr {$level eq "katydid_pcu" ? 10.0 : 5.0}]
 set hold_floor_setup 40.0
 set hold_floor_cell HB1xp67_ASAP7_75t_R
 

@@ -58,20 +58,20 @@ katydid_pcu_final_lp,bench_fresh_hit_pct,13
 katydid_pcu_final_lp,bench_lookup_latency_cycles,9
 katydid_pcu_final_lp,bench_sustained_end_ns,3837
 katydid_pcu_final_lp,bench_sustained_start_ns,1005
-katydid_pcu_final_lp,cell_area_um2,992.038
+katydid_pcu_final_lp,cell_area_um2,995.887
 katydid_pcu_final_lp,core_area_um2,60331.9
 katydid_pcu_final_lp,die_area_um2,62561.5
 katydid_pcu_final_lp,excepted_endpoints,152
 katydid_pcu_final_lp,exceptions,10
-katydid_pcu_final_lp,hold_slack_ns,0.004378
-katydid_pcu_final_lp,logic_power_mw,4.01915
+katydid_pcu_final_lp,hold_slack_ns,0.008874
+katydid_pcu_final_lp,logic_power_mw,4.02515
 katydid_pcu_final_lp,max_delays_ns,0.943
 katydid_pcu_final_lp,period_ns,0.943
-katydid_pcu_final_lp,power_mw,181.091
-katydid_pcu_final_lp,setup_slack_ns,0.127252
+katydid_pcu_final_lp,power_mw,181.097
+katydid_pcu_final_lp,setup_slack_ns,0.127248
 katydid_pcu_final_lp,synth_cells,4297
 katydid_pcu_final_lp,timed_endpoints,8364
-katydid_pcu_final_lp,wire_length_um,144518
+katydid_pcu_final_lp,wire_length_um,144555
 katydid_pcu_final_m1,bench_candidates_per_kcycle,643
 katydid_pcu_final_m1,bench_fresh_hit_pct,13
 katydid_pcu_final_m1,bench_lookup_latency_cycles,9
