@@ -7,7 +7,8 @@ review. Rows R14 to R24 come from a review of the final revision's plan that rea
 requirements and the specification. Rows R25 to R43 come from a review, on the same terms, of the
 plan for spare cells and the first metal fix. Rows R44 to R57 come from a review, on the same terms,
 of the plan for the fast speed grade. Row R58 is a phase that every review missed, found when the
-locked testbench ran at 833 ps. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+locked testbench ran at 833 ps. Rows R59 to R61 come from reading the power and hold figures of
+release 1.3. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -366,3 +367,26 @@ top-level testbench unless stated otherwise.
        final and ``final_m1`` revisions keep the fault, with a reset sequence for their boards.
      - reset_phase (fails on the base, final and ``final_m1`` RTL, ``make tod-reset-final-m1-fails``),
        reset_both (the reset sequence)
+   * - R59
+     - The tree step asks for 25 ps of skew, below the 40 ps that the builder keeps back, so the
+       builder spends buffers on skew at will. The final slice's tree came out with 276 buffers
+       against the base's 184 and drew 0.54 mW more.
+     - medium
+     - ``final_lp`` builds its trees with a 40 ps limit, and sign-off judges its slice's clock and
+       logic power as goals.
+     - goals of ``signoff/pcu_slice_final_lp.toml`` and ``signoff/katydid_pcu_final_lp.toml``, ``make
+       clock-trees``, run record "Power respin (final_lp)"
+   * - R60
+     - Scan chains stitched on the untimed placement, hold padding of ends that already meet hold, and
+       SRAM clocks at the registers' latency make 1,810 hold delay cells in a slice.
+     - low
+     - ``final_lp`` stitches its chains again down the tree, repairs hold just under 0 with a floor
+       at the routed ECO, and feeds each SRAM clock from higher up the tree.
+     - ``make hold-cells`` (fails above 905 and 527 delay cells for ``final_lp``)
+   * - R61
+     - The documents said that the static drop rested on the specification's 98 mW of SRAM power.
+       Sign-off adds that figure to each macro view's own power, about 164 mW in all.
+     - low
+     - The Power section and the integration notes say how sign-off counts SRAM power, and the run
+       records give logic power by its parts.
+     - ``make power-parts`` (refuses a report without its clock figure, ``make power-parts-missing``)

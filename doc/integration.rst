@@ -3,19 +3,23 @@ Katydid-PCU integration
 
 Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It holds
 four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to ``u_slice3``)
-and 22 SRAM macros. There are five revisions in the same outline and pins. The base revision goes to
-the bring-up boards. ``final_m2`` goes to production at 1.06 GHz: it is the final revision with two
-changes made in the metal layers alone, so a ``final_m2`` part uses the final revision's base-layer
-masks. ``final_m1`` carries only the first of those changes and is superseded by ``final_m2``. The
-final revision and ``final_m1`` are kept signed off for reference. ``fast`` is the ``final_m2``
-function laid out again for 1.2 GHz, with its own masks.
+and 22 SRAM macros. There are six revisions in the same outline and pins. The base revision goes to
+the bring-up boards. ``final_m2`` is the final revision with two changes made in the metal layers
+alone, so a ``final_m2`` part uses the final revision's base-layer masks. ``final_lp`` has the
+``final_m2`` function in a new set of base layers, laid out again for power at 1.06 GHz, and is the
+production part for the next mask set. ``final_m2`` stays the part for wafers already started on the
+final revision's base layers. ``final_m1`` carries only the first of the metal changes and is
+superseded. The final revision and ``final_m1`` are kept signed off for reference. ``fast`` is the
+``final_m2`` function laid out again for 1.2 GHz, with its own masks.
 
 .. list-table:: Which revision to order
    :header-rows: 1
 
    * - Board or chip
      - Revision
-   * - production, ``clk_core`` up to 1.06 GHz (943 ps)
+   * - production, new masks, ``clk_core`` up to 1.06 GHz (943 ps)
+     - ``final_lp``
+   * - production on the final revision's base-layer masks, up to 1.06 GHz
      - ``final_m2``
    * - production, ``clk_core`` above 1.06 GHz, up to 1.2 GHz (833 ps)
      - ``fast``
@@ -27,11 +31,11 @@ function laid out again for 1.2 GHz, with its own masks.
 The base, final and ``final_m1`` revisions carry a fault of the time-of-day stamp after ``rst_core_n``
 alone ("Katydid-PCU interface", section Errata). A board built on one of them asserts ``rst_tod_n``
 with ``rst_core_n``, holds ``rst_core_n`` for at least three ``clk_tod`` periods (20 ``clk_core``
-cycles at 943 ps) and releases ``rst_tod_n`` no earlier. ``final_m2`` and ``fast`` need no such
+cycles at 943 ps) and releases ``rst_tod_n`` no earlier. ``final_m2``, ``fast`` and ``final_lp`` need no such
 sequence.
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
-(``base``, ``final``, ``final_m1``, ``final_m2`` or ``fast``, ``pcu_slice`` or ``katydid_pcu``). The
+(``base``, ``final``, ``final_m1``, ``final_m2``, ``fast`` or ``final_lp``, ``pcu_slice`` or ``katydid_pcu``). The
 ``final_m2`` slice folder holds ``final_m1``'s slice, which ``final_m2`` keeps. Every folder holds the routed database,
 GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
 the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
@@ -366,7 +370,8 @@ levels. ``final_m1`` changes the action rule for overlapping thresholds ("Katydi
 section Decision computation). ``final_m2`` adds the fix of the time-of-day stamp: after a core reset
 the first valid stamp is always a count sampled after the release, where the earlier revisions may
 give one sampled up to one ``clk_tod`` period before it ("Katydid-PCU interface", section Errata).
-``fast`` is ``final_m2``'s function for a ``clk_core`` of up to 1.2 GHz. Everything the chip sees at the
+``fast`` is ``final_m2``'s function for a ``clk_core`` of up to 1.2 GHz, and ``final_lp`` the same function
+in new base layers at 1.06 GHz, laid out for power. Everything the chip sees at the
 block's boundary stays the same, and ``make handoff`` fails unless the pin tables of every revision
 equal the base's.
 
@@ -379,14 +384,17 @@ equal the base's.
      - final_m1
      - final_m2
      - fast
+     - final_lp
    * - ``clk_core``
      - 943 ps
      - 943 ps
      - 943 ps
      - 943 ps
      - 833 ps
+     - 943 ps
    * - RTL ``TERMS`` (and ``MAC_LANES``)
      - 16
+     - 18
      - 18
      - 18
      - 18
@@ -397,10 +405,12 @@ equal the base's.
      - none
      - none
      - none
+     - none
    * - first valid stamp after a core reset
      - may be sampled before the release
      - may be sampled before the release
      - may be sampled before the release
+     - sampled after the release
      - sampled after the release
      - sampled after the release
    * - slice netlist
@@ -409,26 +419,31 @@ equal the base's.
      - the final's, with three spares connected (NAND2, INV, NOR2) and the old buy net's loads moved
      - ``final_m1``'s
      - 11,479 cells at synthesis for 833 ps, 15 spare clusters, 66 cells in SLVT
+     - 11,195 cells at synthesis, the flags of eight rows behind one clock gate, 15 spare clusters
    * - slice layout
      - base
      - placed and routed again in the base's floorplan
      - the final's cells and fill, with seven nets routed again
      - ``final_m1``'s
      - placed and routed again in the base's floorplan
+     - placed and routed again in the base's floorplan, with the respin's tree, scan and hold settings
    * - top netlist and layout
      - base
      - the base's with 29 spare clusters in free sites
      - the final's
      - ``final_m1``'s cells and fill, with seven spares connected (two flops) and 14 nets routed again
      - synthesized for 833 ps and laid out again with 48 spare clusters
+     - synthesized at 943 ps and laid out again with 48 spare clusters
    * - slice and top timing views
      - base
      - new, from the final slice
      - new, from the final_m1 slice
      - ``final_m1``'s slice views, and new top views
      - new, at 833 ps
+     - new, at 943 ps
    * - outline, pins, pin order, SRAMs, power grid and bump map
      - base
+     - identical to the base
      - identical to the base
      - identical to the base
      - identical to the base
@@ -444,6 +459,10 @@ A ``final_m2`` part differs from a ``final_m1`` part in the top's ``V1``, ``M2``
 ``V3`` and ``M4`` masks alone (``make mask-diff-final-m2``, run record "The time-of-day fix as a metal
 change"), and its slices are ``final_m1``'s. So it shares every base-layer mask with the final
 revision, and the top's ``M1`` and ``M5`` to ``M9`` with their vias with ``final_m1``.
+
+A ``final_lp`` part has masks of its own at every layer too, in the base's pins, outline and SRAM
+places, with the ``final_m2`` function at 943 ps. It draws less logic power than ``final_m2`` (run record
+"Power respin (final_lp)"), and its timing views and constraints are its own.
 
 A ``fast`` part has masks of its own at every layer. Its pins, outline and SRAM places are the
 base's, so it drops into the same place in the chip, but its timing views, constraints and power are

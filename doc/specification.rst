@@ -1447,6 +1447,90 @@ the cycle, so the reach stays 29 um. At 25 um (a tenth of 833 ps) the slice's po
 pin edge, 8 um from any cluster's place, would lie up to 28.7 um away. The reach is still a rule for
 where spares stand, not a slack reserve.
 
+Power recovery (final_lp)
+-------------------------
+
+``final_lp`` is the production function of ``final_m2`` in a new set of base layers, laid out for
+power. Its RTL is ``final_m2``'s, the three released patches applied, so the time-of-day fix and the
+threshold rule are synthesized logic and use no spare. A fourth patch (``eco/lp.patch``) gates the
+clock of the slice state's per-row flags, and nothing changes at the ports. Both levels are
+synthesized on their own and laid out afresh at 943 ps in the base's outline, with the base's pins
+and pin order, as the fast grade was. ``final_m2`` stays the part for wafers already started.
+
+Why the final slice drew more
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We found three causes in the release 1.3 layouts (run record "Power respin (final_lp)"):
+
+- The tree step asked for 25 ps of skew, below the 40 ps that the tree builder keeps back for
+  legalizing and routing. Under a limit it cannot meet, the builder spends buffers as long as it
+  finds a way. On the base placement it stopped at 184 buffers and 21.7 ps, on the final placement it
+  went on to 276 buffers and 11.6 ps, one level deeper, for 0.54 mW more.
+- Scan chains were stitched on the first, untimed placement, so neighbours in a chain sit on far
+  branches of the tree. Shift hold needed 958 delay cells in a slice.
+- The repair pads ends that meet hold narrowly whenever its margin is 0, on top of the SDC's 10 ps
+  hold uncertainty, and repairs on placement estimates that global routing then moves. The SRAMs'
+  50 ps input hold was met by delay chains, because their clock pins take the registers' latency.
+
+Plan
+~~~~
+
+The settings live in ``flow/final_lp.tcl``:
+
+- The tree gets a skew limit of 40 ps, which the builder can meet.
+- Once the tree stands, each clock's chains are stitched again in the order of a walk down the tree,
+  with the same lengths, ports and output gates.
+- Each SRAM clock buffer is fed from higher up the tree, one level at a time, while the SRAM's inputs
+  keep 10 ps of setup slack, until their hold slack reaches 15 ps.
+- Hold repair runs with a margin just under 0, which turns the padding off. The routed ECO gives each
+  end still under 5 ps one delay cell where its setup allows. At the top the floor is 10 ps, because
+  flat timing measures its input ports against a mean clock arrival that takes in the slices'
+  registers, and the change bus's port registers lose about 6 ps of hold there.
+- Repair sizes among LVT cells. RVT is used for the hold delay cells alone, so that no RVT cell lands
+  on a critical path by accident, and no SLVT cell is used.
+- Spares follow the final revision at both levels, all unused, and the top's clusters reach its
+  channel cells, as the fast grade's do.
+
+The slice's cold, pending, book-valid and parameter-valid flags (four registers for each of 64
+rows) were clocked every cycle, 0.34 mW in the ``final_m2`` slice's power report. One clock gate for
+each group of eight rows now clocks them on reset and on a bump, pick or cold clear of a row in the
+group, the only edges on which one of them can change.
+
+Targets
+~~~~~~~
+
+Power is sign-off's figure at the sustained workload and 943 ps, and logic power is ``power_mw`` less
+``macro_power_mw``. Sign-off judges the power targets as goals of ``signoff/pcu_slice_final_lp.toml``
+and ``signoff/katydid_pcu_final_lp.toml``, and ``make hold-cells`` fails above its targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - final_lp
+     - final_m2 (release 1.3)
+   * - slice logic power
+     - at most 3.65 mW
+     - 4.20 mW
+   * - slice clock power
+     - at most 1.02 mW (the base's 0.97 mW for 2,847 flops, scaled to 2,995)
+     - 1.50 mW
+   * - top logic power
+     - at most 4.30 mW
+     - 4.30 mW
+   * - hold delay cells, slice and top
+     - at most 905 and 527
+     - 1,810 and 1,054
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - at least 0
+   * - ``[frozen]``, both levels
+     - against the base's routed level: pins, pin order, outline
+     - by level, see Targets by revision
+
+Every other target is ``final_m2``'s: the release bars at both levels, flat timing across them, the
+locked testbench with ``reset_phase``, equivalence of the routed netlists and every own check.
+
 Errata
 ------
 
