@@ -248,26 +248,32 @@ at an ideal supply, so the chip's bumps, package and supply network are not part
      - Base revision
      - Final, final_m1 and final_m2
      - fast
+     - final_lp
    * - slice
      - 0.5%
      - 0.36%
      - 0.35%
      - 0.46%
+     - 0.35%
    * - top
      - 1.5%
      - 0.93%
      - 0.95%
      - 0.99%
+     - 0.93%
    * - in all
      - 2%
      - 1.29%
      - 1.29%
      - 1.45%
+     - 1.27%
 
-The figures come from the release 1.3 sign-off run, and ``runs/signoff.csv`` holds the same main
+The figures come from the release 1.4 sign-off run, and ``runs/signoff.csv`` holds the same main
 figures, each revision on its own sustained workload at its own clock. The base top draws 182.4 mW
-there, the final, final_m1 and final_m2 tops 184.9 mW and the fast top 194.1 mW, most of it in the
-four slices (40.5 mW each in the base, 41.1 mW in the final, final_m1 and final_m2, 43.1 mW in fast).
+there, the final, final_m1 and final_m2 tops 184.9 mW, the fast top 194.1 mW and the ``final_lp`` top
+181.1 mW, most of it in the four slices (40.5 mW each in the base, 41.1 mW in the final, final_m1 and
+final_m2, 43.1 mW in fast, 40.3 mW in ``final_lp``). The ``final_lp`` slice's logic draws 3.31 mW against
+4.20 mW in ``final_m2``'s (run record "Power respin (final_lp)").
 The fast figures take the SRAM power as stated at 1.06 GHz. With it scaled to 1.2 GHz, whole scratch
 runs of both levels measured 0.46% at the slice (46.0 mW) and 1.06% at the top (207.0 mW), 1.52% in
 all, within the split (run record "Release 1.3"). The run record "Top static drop" explains the grid
@@ -333,7 +339,7 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The sign-off figures of the five revisions are below. The fast revision's views are written from
+The sign-off figures of the six revisions are below. The fast revision's views are written from
 its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), which
 hand-off copies with them. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
@@ -347,20 +353,23 @@ are estimates, as above.
      - final_m1
      - final_m2
      - fast (833 ps)
+     - final_lp
    * - setup slack at SS, slice and top
      - +46.5 ps and +134.3 ps
      - +28.1 ps and +99.7 ps
      - +28.1 ps and +100.4 ps
      - +28.1 ps and +99.7 ps
      - +29.2 ps and +44.5 ps
+     - +45.9 ps and +127.3 ps
    * - hold slack at FF, slice and top
      - +6.5 ps and +6.5 ps
      - +6.4 ps and +6.5 ps
      - +6.3 ps and +6.5 ps
      - +6.3 ps and +6.4 ps
      - +6.6 ps and +7.6 ps
+     - +5.5 ps and +8.9 ps
 
-The flat timing of both levels together, from the release run, is in ``runs/release_1_3.rst``.
+The flat timing of both levels together, from the release run, is in ``runs/release_1_4.rst``.
 
 Revisions
 ---------

@@ -290,6 +290,26 @@ Runs
      - 0
      - 1,059.4 (8.4%)
      - `The time-of-day fix as a metal change <final_m2.rst>`_
+   * - lp-1
+     - ``pcu_slice``, final_lp
+     - GDS, sign-off
+     - +45.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,264.2 (56.8%)
+     - `Power respin (final_lp) <final_lp.rst>`_
+   * - lp-2
+     - ``katydid_pcu``, final_lp
+     - GDS, sign-off
+     - +127.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 995.9 (8.4%)
+     - `Power respin (final_lp) <final_lp.rst>`_
    * - release, base slice
      - ``pcu_slice``
      - GDS, release sign-off
@@ -338,7 +358,8 @@ top die of top-3 and later is the L of 294.912 x 212.136 um less a notch of 92.7
 release run of 1.1 repeated them from a clean checkout (`Release 1.1 <release_1_1.rst>`_). Fast-1 and
 fast-2 are timed at 833 ps, their sign-off figures, which the release run of 1.2 repeated
 (`Release 1.2 <release_1_2.rst>`_). M2-1's figures are sign-off's, and the release run of 1.3 repeated
-them (`Release 1.3 <release_1_3.rst>`_). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
+them (`Release 1.3 <release_1_3.rst>`_). Lp-1 and lp-2 are sign-off's figures of the development
+build (`Release 1.4 <release_1_4.rst>`_ gives the release run's). The release rows are the layouts of slice-7, top-11, final-1 and final-2 rebuilt
 from a clean checkout of the release commit. Top-10 failed sign-off's shift-mode ``constrained`` check, which the slice
 views fixed (`Scan outputs held <scan_hold.rst>`_), and top-11 was judged only on the grid, routing,
 IR and DRC checks while the grid was changed. Figures of slice-7, top-10 and final-1 are sign-off's,
