@@ -54,6 +54,8 @@ endef
 -include scripts/hold_cells.mk
 -include scripts/equiv.mk
 -include scripts/clock_trees.mk
+-include scripts/first_pick.mk
+-include scripts/late_sync.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
