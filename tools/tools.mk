@@ -139,7 +139,7 @@ endef
 # The machine must carry every tool that the flow and sign-off run.
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad signoff verilator; do \
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad signoff verilator yosys sby; do \
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: $(SYNTH_VERSION); $(EQUIV_VERSION); $$($(PNR) -version 2>&1 | head -n 1); $$($(SIM) --version 2>&1 | head -n 1)"
