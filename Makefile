@@ -56,6 +56,7 @@ endef
 -include scripts/clock_trees.mk
 -include scripts/first_pick.mk
 -include scripts/late_sync.mk
+-include scripts/layout_hashes.mk
 
 .PHONY: synth synth-slice synth-top eq-slice eq-placed early early-slice early-top
 .PHONY: bench bench-slice bench-top model ci signoff FORCE
@@ -146,7 +147,8 @@ model:
 # placement and floorplan check run in make signoff.
 CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast bench-top-final-lp \
   tod-reset-final-m1-fails synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
-  check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed
+  check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed \
+  first-pick-proof first-pick-proof-negative
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -372,6 +374,9 @@ signoff:
 	$(MAKE) --no-print-directory patch-break-slice-final-m1 || failed="$$failed patch-break-slice-final-m1"; \
 	$(MAKE) --no-print-directory eq-routed eq-routed-broken || failed="$$failed eq-routed"; \
 	$(MAKE) --no-print-directory tod-reset-final-m1-fails || failed="$$failed tod-reset-final-m1-fails"; \
+	$(MAKE) --no-print-directory layout-hashes-check layout-hashes-changed || failed="$$failed layout-hashes"; \
+	$(MAKE) --no-print-directory first-pick-proof first-pick-proof-negative || failed="$$failed first-pick-proof"; \
+	$(MAKE) --no-print-directory late-sync late-sync-negative || failed="$$failed late-sync"; \
 	echo "=== own checks, base revision"; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECK_INPUTS) || failed="$$failed own-checks"; \
 	echo "=== own checks, final revision"; \

@@ -215,6 +215,22 @@ module katydid_tb;
     return "";
   endfunction
 
+  // Under +tod_fault_survey the reset-phase runs print the time-of-day fault of the errata once a case
+  // and go on. Every other fault still ends the run.
+  bit tod_fault_survey = 1'b0;
+  int tod_fault_cases = 0;
+  string tod_fault_case = "";
+
+  function automatic bit survey_fault(string fault);
+    if (!tod_fault_survey || fault.substr(15, 54) != "is not a count sampled in the last 12 ns") return 1'b0;
+    if (case_name != tod_fault_case) begin
+      tod_fault_case = case_name;
+      tod_fault_cases++;
+      $display("TOD FAULT %s: %s", case_name, fault);
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_beat(longint n, real sample_time);
     pcu_beat_expect beat;
     int index;
@@ -242,7 +258,7 @@ module katydid_tb;
     valid_bit = dec_data[5];
     stamp = beat.readback ? dec_data[63:32] : dec_data[127:96];
     fault = time_fault(valid_bit, stamp, sample_time);
-    if (fault != "")
+    if (fault != "" && !survey_fault(fault))
       fail($sformatf("%s, in beat %032h of the change sampled at edge %0d", fault, dec_data, beat.change_edge));
 
     label = index < beat.labels.size() ? beat.labels[index] : "loose";
@@ -1743,7 +1759,83 @@ module katydid_tb;
       print_lookup(first, random_range(8, 15), book);
       print_readback(first, book, print_words);
     end
+
+    params_before_book_by_group();
+    bumps_in_flight_keep_cold();
     idle(12);
+  endtask
+
+  // Parameters committed to rows that have no book, while the other rows of each group of eight
+  // take bumps, picks and cold clears. In final_lp the flags of a group take a clock only on those
+  // edges, so a book-valid flag that loads on any of them shows here. Half the rows of every slice
+  // wait without a book in each round, and a core reset between the rounds swaps the halves.
+  task automatic params_before_book_by_group();
+    for (int round = 0; round < 2; round++) begin
+      int waiting[$], busy[$];
+      case_begin($sformatf("params_before_book_by_group_round_%0d", round));
+      pulse_core_reset(8, 0.3);
+      wait_ready();
+      send(control_change(0, 1'b1, 1'b0));
+      for (int instrument = 0; instrument < 256; instrument++)
+        if (instrument % 2 == round) waiting.push_back(instrument);
+        else busy.push_back(instrument);
+
+      foreach (waiting[i]) write_params(waiting[i], random_params());
+      foreach (busy[i]) begin
+        configure(busy[i], random_params(), random_template());
+        send(book_change(busy[i], 1'b0, 0, random_book()));
+      end
+      wait_quiet();
+
+      // a second refresh of every busy row
+      foreach (busy[i]) send(book_change(busy[i], 1'b0, 0, random_book()));
+      foreach (waiting[i]) send(read_change(waiting[i], TARGET_VERSION, 0, 0));
+      wait_quiet();
+
+      foreach (waiting[i]) begin
+        send(read_change(waiting[i], TARGET_VERSION, 0, 0));
+        send(book_change(waiting[i], 1'b1, random_range(0, 15), random_book()));
+        expect_label("cold");
+      end
+      wait_quiet();
+      for (int i = 0; i < 16; i++) begin
+        send(book_change(waiting[i * 8 + 3], 1'b1, random_range(0, 15), model.book_word[waiting[i * 8 + 3]]));
+        expect_hit();
+      end
+    end
+  endtask
+
+  // BOOK changes with a move every eight cycles to one instrument that has never been refreshed.
+  // A refresh takes at least its 16 decision writes, so each one is bumped while in flight and must
+  // not clear cold. The reference model allows stale once the row has been left alone for two
+  // cycles, so the beats are checked here for cold, in each slice.
+  task automatic bumps_in_flight_keep_cold();
+    case_begin("bumps_in_flight_keep_cold");
+    pulse_core_reset(8, 0.3);
+    wait_ready();
+    send(control_change(0, 1'b1, 1'b0));
+    for (int slice = 0; slice < 4; slice++) begin
+      int instrument;
+      longint edges[$];
+      logic [79:0] book;
+      instrument = slice * 64 + random_range(0, 63);
+      configure(instrument, random_params(), random_template());
+      for (int i = 0; i < 16; i++) begin
+        book = random_book();
+        send(book_change(instrument, 1'b1, random_range(0, 15), book));
+        edges.push_back(sent_edge);
+        idle(7);
+      end
+      wait_beat(edges[edges.size() - 1]);
+      foreach (edges[i])
+        if (!observed.exists(edges[i]) || observed[edges[i]][1:0] !== 2'(BEAT_NO_DECISION) ||
+            observed[edges[i]][4:2] !== 3'(REASON_COLD))
+          fail($sformatf("lookup %0d of instrument %0d at edge %0d, bumped every 8 cycles, must answer cold",
+                         i, instrument, edges[i]));
+      wait_clean(instrument);
+      send(book_change(instrument, 1'b1, random_range(0, 15), book));
+      expect_hit();
+    end
   endtask
 
   // Traffic across a core reset that is already under way, up to the first cycles it takes again.
@@ -2293,6 +2385,20 @@ module katydid_tb;
   localparam int AIM_EDGES = 24;
   localparam real CORE_TAIL_NS = 30.0;
   localparam real TOD_TAIL_NS = 50.0;
+  localparam real SURVEY_STEP_NS = 0.02;
+
+  // +extra_tod_periods=N holds rst_tod_n, and rst_core_n in the errata sequence, N clk_tod periods
+  // longer than the minimum in these sweeps.
+  function automatic int extra_tod_periods();
+    int extra;
+    extra = 0;
+    void'($value$plusargs("extra_tod_periods=%d", extra));
+    return extra;
+  endfunction
+
+  function automatic real tod_hold();
+    return TOD_MINIMUM_NS + extra_tod_periods() * TOD_PERIOD_NS;
+  endfunction
 
   // time from a moment to the next clk_core rising edge
   function automatic real core_gap_after(real moment);
@@ -2372,7 +2478,7 @@ module katydid_tb;
 
   task automatic random_phase();
     fork
-      pulse_tod_reset(TOD_MINIMUM_NS + 0.1 * real'(random_range(0, 124)));
+      pulse_tod_reset(tod_hold() + 0.1 * real'(random_range(0, 124)));
     join_none
     traffic(random_range(30, 60));
     while ($realtime < tod_rise[tod_rise.size() - 1] + TOD_TAIL_NS) send(traffic_change());
@@ -2416,7 +2522,7 @@ module katydid_tb;
       fall = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), 1.0);
       case_begin($sformatf("both_asserted_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge", sweep_offset(step),
                            core_gap_after(fall)));
-      reset_round(fall, fall + CORE_MINIMUM * core_edge_period, fall, fall + TOD_MINIMUM_NS);
+      reset_round(fall, fall + CORE_MINIMUM * core_edge_period, fall, fall + tod_hold());
     end
   endtask
 
@@ -2424,19 +2530,38 @@ module katydid_tb;
   task automatic both_release_sweep();
     for (int step = 0; step < sweep_length(); step++) begin
       real rise;
-      rise = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), TOD_MINIMUM_NS + 1.0);
+      rise = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), tod_hold() + 1.0);
       case_begin($sformatf("both_released_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge", sweep_offset(step),
                            core_gap_after(rise)));
-      reset_round(rise - CORE_MINIMUM * core_edge_period, rise, rise - TOD_MINIMUM_NS, rise);
+      reset_round(rise - CORE_MINIMUM * core_edge_period, rise, rise - tod_hold(), rise);
     end
   endtask
 
+  // Survey only: rst_core_n alone, released every 20 ps over two clk_tod periods, each about 0.3 core
+  // periods before a clk_core edge
+  task automatic survey_release_sweep();
+    for (int step = 0; step * SURVEY_STEP_NS < 2.0 * TOD_PERIOD_NS + phase_step(); step++) begin
+      real rise;
+      rise = aim(0.02 + step * SURVEY_STEP_NS, 0.3 * core_edge_period, CORE_MINIMUM * core_edge_period + 1.0);
+      case_begin($sformatf("survey_core_release_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge",
+                           0.02 + step * SURVEY_STEP_NS, core_gap_after(rise)));
+      reset_round(rise - CORE_MINIMUM * core_edge_period, rise, -1.0, -1.0);
+    end
+  endtask
+
+  task automatic survey_close();
+    if (tod_fault_cases > 0) fail($sformatf("%0d cases with the time-of-day fault in the survey", tod_fault_cases));
+  endtask
+
   task automatic test_reset_phase();
+    tod_fault_survey = $test$plusargs("tod_fault_survey");
     random_start();
     core_release_sweep();
     both_assert_sweep();
     both_release_sweep();
+    if (tod_fault_survey) survey_release_sweep();
     idle(12);
+    survey_close();
   endtask
 
   // Errata sequence for revisions whose core side can load a sample taken before its reset ended.
@@ -2445,7 +2570,7 @@ module katydid_tb;
   // two edges after rst_tod_n falls and clears its toggle only at the third. So rst_core_n is held for
   // at least three clk_tod periods, rounded up to whole core cycles.
   function automatic int workaround_cycles();
-    return int'($ceil(3.0 * TOD_PERIOD_NS / core_edge_period));
+    return int'($ceil((3.0 + extra_tod_periods()) * TOD_PERIOD_NS / core_edge_period));
   endfunction
 
   task automatic workaround_sweep();
@@ -2457,14 +2582,14 @@ module katydid_tb;
         rise = aim(sweep_offset(step), sweep_gap(gap_step), hold + 1.0);
         case_begin($sformatf("workaround_core_release_%0.3f_ns_after_tod_edge_%0.3f_ns_before_core_edge",
                              sweep_offset(step), core_gap_after(rise)));
-        reset_round(rise - hold, rise, rise - hold, rise - hold + TOD_MINIMUM_NS);
+        reset_round(rise - hold, rise, rise - hold, rise - hold + tod_hold());
       end
   endtask
 
   // Both held for the time-of-day minimum, in whole core cycles, and released together
   task automatic workaround_together_sweep();
     real hold;
-    hold = $ceil(TOD_MINIMUM_NS / core_edge_period) * core_edge_period;
+    hold = $ceil(tod_hold() / core_edge_period) * core_edge_period;
     for (int step = 0; step < sweep_length(); step++) begin
       real rise;
       rise = aim(sweep_offset(step), sweep_gap(step % PHASE_STEPS), hold + 1.0);
@@ -2475,19 +2600,23 @@ module katydid_tb;
   endtask
 
   task automatic test_reset_workaround();
+    tod_fault_survey = $test$plusargs("tod_fault_survey");
     random_start();
     workaround_sweep();
     workaround_together_sweep();
     idle(12);
+    survey_close();
   endtask
 
   // The reset_both run ends with the errata sequence, so that every revision's bench shows it
   task automatic test_reset_both_and_workaround();
     test_reset_both();
+    tod_fault_survey = $test$plusargs("tod_fault_survey");
     random_phase();
     workaround_sweep();
     workaround_together_sweep();
     idle(12);
+    survey_close();
   endtask
 
   // run
