@@ -390,3 +390,53 @@ top-level testbench unless stated otherwise.
      - The Power section and the integration notes say how sign-off counts SRAM power, and the run
        records give logic power by its parts.
      - ``make power-parts`` (refuses a report without its clock figure, ``make power-parts-missing``)
+   * - R62
+     - No case commits parameters to a row that has no book while other rows of its group change, and
+       no case keeps a row bumped through its refresh, so a book-valid flag of ``final_lp`` that
+       loads on any clock of its group, and a refresh that never marks, both pass the testbench.
+     - medium
+     - The ``params`` run adds both cases, in all four slices: parameters before books in every row,
+       half the rows in each of two rounds, and lookups every eight cycles that must answer cold.
+     - params (``params_before_book_by_group_round_*``, ``bumps_in_flight_keep_cold``), sign-off mutants
+       of ``pcu_slice_final_lp`` and ``katydid_pcu_final_lp``
+   * - R63
+     - The top never forwards the stale bit of a slice's answer, so only the slice's own testbench
+       checks it. Sign-off counts that testbench as an extra bench, which does not count at a release,
+       and refuses a top-level bench that binds a checker into the slices.
+     - low
+     - The slice's own testbench keeps checking the answer port in every run outside a release and in
+       CI. The mutant on the lookup flag stays listed as a release survivor.
+     - pcu_slice_tb (extra bench of every slice configuration)
+   * - R64
+     - The round-robin pointer of the refresh sweep loses its reset without any run failing. After a
+       reset the first pick has a single eligible row, so no port can show the pointer's value, but
+       the testbench cannot check that premise from the ports.
+     - low
+     - A formal proof on the whole slice shows the premise at every first pick after a reset, for the
+       base and ``final_lp`` RTL.
+     - ``make first-pick-proof`` (``make first-pick-proof-negative`` finds the counterexamples)
+   * - R65
+     - The errata's window and reset sequence came from zero-delay simulation, where no synchronizer
+       ever resolves late. A late toggle synchronizer widens the window by one core period, and a late
+       time-of-day reset synchronizer lets the three-period sequence load a stale stamp on the base,
+       final and ``final_m1`` revisions.
+     - high
+     - A bench-side model makes each synchronizer's first stage late at random. The errata gives the
+       window with and without it and asks boards for four periods of ``rst_core_n`` and five of
+       ``rst_tod_n``.
+     - ``make late-sync`` (``reset_workaround`` with the longer holds passes, the three-period
+       sequence is a listed miss), ``make late-sync-negative``
+   * - R66
+     - The minimum ``rst_tod_n`` of four ``clk_tod`` periods counts the core's level synchronizer
+       inside the held-word period. With the first stage late, beats just after a release of four
+       periods carry a count sampled during the reset, on every revision.
+     - high
+     - The specification derives five periods, and the interface and integration notes give five.
+     - ``make late-sync`` (``reset_phase`` with ``+extra_tod_periods=1`` passes on ``final_m2``, ``fast``
+       and ``final_lp``, four periods are listed misses)
+   * - R67
+     - The testbench places ``e1`` and ``r1`` from the pin, so it cannot follow a core reset
+       synchronizer that resolves late, and its ``reset_core`` run then misses the change at ``r1 + 2``.
+     - low
+     - Listed as a limit of the testbench. The window was not surveyed with that synchronizer late.
+     - ``make late-sync`` (``reset_core`` with the core reset synchronizer late, listed miss)

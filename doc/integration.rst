@@ -30,9 +30,10 @@ superseded. The final revision and ``final_m1`` are kept signed off for referenc
 
 The base, final and ``final_m1`` revisions carry a fault of the time-of-day stamp after ``rst_core_n``
 alone ("Katydid-PCU interface", section Errata). A board built on one of them asserts ``rst_tod_n``
-with ``rst_core_n``, holds ``rst_core_n`` for at least three ``clk_tod`` periods (20 ``clk_core``
-cycles at 943 ps) and releases ``rst_tod_n`` no earlier. ``final_m2``, ``fast`` and ``final_lp`` need no such
-sequence.
+with ``rst_core_n``, holds ``rst_core_n`` for at least four ``clk_tod`` periods (27 ``clk_core``
+cycles at 943 ps) and ``rst_tod_n`` for at least five (31.0 ns), and releases ``rst_tod_n`` no earlier.
+The shorter hold of three periods fails when the time-of-day reset synchronizer resolves
+the assertion late. ``final_m2``, ``fast`` and ``final_lp`` need no such sequence.
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
 (``base``, ``final``, ``final_m1``, ``final_m2``, ``fast`` or ``final_lp``, ``pcu_slice`` or ``katydid_pcu``). The
@@ -153,8 +154,9 @@ Resets
 ``rst_core_n`` and ``rst_tod_n`` are asynchronous and active low. Each enters its own two-flop
 synchronizer, and every reset inside is synchronous. The clock of each reset must therefore run
 while the reset is asserted. The minimum assertion is 8 ``clk_core`` cycles (7.544 ns) for ``rst_core_n`` and
-4 ``clk_tod`` cycles (24.824 ns) for ``rst_tod_n``, as derived in "Katydid-PCU specification",
-section Resets. Either reset may be applied alone. A core reset stops changes and beats and clears
+5 ``clk_tod`` cycles (31.03 ns) for ``rst_tod_n``, as derived in "Katydid-PCU specification",
+section Resets. Releases before 1.5 gave 4 ``clk_tod`` cycles, which a synchronizer that takes the
+assertion one edge late makes too short on every revision ("Katydid-PCU interface", section Errata). Either reset may be applied alone. A core reset stops changes and beats and clears
 every valid bit, after which the instruments must be configured again. A time-of-day reset leaves the core
 running with time valid 0. The cycle timing of both at the pins is in "Katydid-PCU interface",
 section Resets. The path from each reset pin to its first synchronizer stage is bounded to one

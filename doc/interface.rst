@@ -670,7 +670,7 @@ change sampled within 8 cycles before ``e1`` may or may not reach the macro it w
 reads back only words written again after the reset. Let ``r1`` be the first edge that samples
 ``rst_core_n`` high again. Changes sampled at ``r1`` and ``r1 + 1`` are ignored, and the change sampled
 at ``r1 + 2`` is the first one taken. The minimum assertion is 8 ``clk_core`` cycles for ``rst_core_n``
-and 4 ``clk_tod`` cycles for ``rst_tod_n``. Macro contents survive a reset, but every valid bit that
+and 5 ``clk_tod`` cycles for ``rst_tod_n`` (4 before release 1.5, see section Errata). Macro contents survive a reset, but every valid bit that
 guards them is cleared, so the instruments must be configured again.
 
 Requests that meet
@@ -770,23 +770,111 @@ period earlier, in place of time valid 0 and stamp 0. The next sample replaces i
 The fault needs two things at once. The last ``clk_tod`` edge before the release must be one of the
 alternate edges on which the crossing's sample toggle rises, and the first ``clk_core`` edge that
 samples ``rst_core_n`` high (``r1`` in section Resets) must come less than 6.206 ns less six
-``clk_core`` periods after that edge. That is a window of about 0.54 ns in every 12.4 ns at 943 ps,
-and 1.2 ns at 833 ps, so most core resets never show it. Both resets asserted together can show it
-too when ``rst_core_n`` is released less than three ``clk_tod`` periods after the assertion, because the
-time-of-day side goes on sampling for two ``clk_tod`` edges after ``rst_tod_n`` falls.
+``clk_core`` periods after that edge. That is a window of 0.548 ns in every 12.4 ns at 943 ps, and
+1.208 ns at 833 ps, so most core resets never show it.
+
+The first stage of a synchronizer can resolve late, which costs one more cycle of its destination
+clock. When the toggle's next move after the release is taken late, the sample that replaces the
+stale one arrives one ``clk_core`` cycle later, and the window grows to 6.206 ns less five
+``clk_core`` periods (1.491 ns at 943 ps, 2.041 ns at 833 ps). A board cannot keep that move away
+from a ``clk_core`` edge, so the larger window is the one to plan with. The valid-level synchronizer
+and the time-of-day reset synchronizer leave the window as it is, because their inputs stand still
+across a core reset. A core reset synchronizer that resolves late makes ``r1`` itself one edge later,
+and the window holds against that edge.
+
+The window was measured on ``final_m1``'s RTL by the ``reset_phase`` run with ``+tod_fault_survey``,
+which releases ``rst_core_n`` alone every 20 ps across two ``clk_tod`` periods and goes on past each
+fault (``make late-sync``, survey table in ``build/checks/late_sync/summary.txt``). The table gives
+the time from the toggle's rising ``clk_tod`` edge to ``r1`` for the last release that showed the
+fault and for the next release that did not. With half of the toggle's moves late, some releases
+inside the window escape, so only the last fault is given.
+
+.. list-table:: Errata window on ``final_m1``'s RTL (``make late-sync``)
+   :header-rows: 1
+
+   * - Synchronizers resolving late
+     - ``clk_core``
+     - Last fault
+     - Next release clear
+     - Window by the rule
+   * - none
+     - 943 ps
+     - 0.537 ns
+     - 0.569 ns
+     - 0.548 ns
+   * - toggle, every move
+     - 943 ps
+     - 1.481 ns
+     - 1.509 ns
+     - 1.491 ns
+   * - toggle and valid level, half the moves (late seeds 1 to 4)
+     - 943 ps
+     - 1.445 to 1.481 ns
+     -
+     - 1.491 ns
+   * - none
+     - 833 ps
+     - 1.190 ns
+     - 1.234 ns
+     - 1.208 ns
+   * - toggle, every move
+     - 833 ps
+     - 2.030 ns
+     - 2.074 ns
+     - 2.041 ns
+   * - toggle and valid level, half the moves (late seeds 1 to 4)
+     - 833 ps
+     - 1.982 to 2.030 ns
+     -
+     - 2.041 ns
+
+Both resets asserted together can show the fault too when ``rst_core_n`` is released less than three
+``clk_tod`` periods after the assertion, because the time-of-day side goes on sampling for two
+``clk_tod`` edges after ``rst_tod_n`` falls. When the time-of-day reset synchronizer resolves the
+assertion late, it samples on three edges, and the limit becomes four periods.
 
 Boards built on a revision with the fault avoid it with this reset sequence:
 
 1. Assert ``rst_tod_n`` together with ``rst_core_n``, whenever ``rst_core_n`` is asserted.
-2. Hold ``rst_core_n`` for at least three ``clk_tod`` periods (18.7 ns, which is 20 ``clk_core``
+2. Hold ``rst_core_n`` for at least four ``clk_tod`` periods (24.8 ns, which is 27 ``clk_core``
    cycles at 943 ps).
-3. Release ``rst_tod_n`` no earlier than ``rst_core_n``.
+3. Hold ``rst_tod_n`` for at least five ``clk_tod`` periods (31.0 ns), and release it no earlier than
+   ``rst_core_n``.
 
-Holding both for four ``clk_tod`` periods and releasing them together also serves. Time valid then
-stays 0 until the first sample after both releases, as in
-the row for both resets. The testbench's ``reset_both`` run ends with both sequences swept over the
-release phases.
+Holding both for five ``clk_tod`` periods and releasing them together also serves. Time valid then
+stays 0 until the first sample after both releases, as in the row for both resets.
+
+A shorter sequence, with ``rst_core_n`` held for three ``clk_tod`` periods (20 ``clk_core`` cycles)
+and ``rst_tod_n`` for four, is enough only while the time-of-day reset synchronizer takes the
+assertion at the first ``clk_tod`` edge. When it resolves late, the time-of-day side clears its
+toggle one edge later, and a core released after three periods can still load a sample taken before
+its release. The testbench's ``reset_workaround`` run shows it on the base, final
+and ``final_m1`` RTL with that synchronizer late on every change, and passes there with the longer
+holds above (``+extra_tod_periods=1``, ``make late-sync``). The ``reset_both`` run ends with the
+shorter sequences swept over the release phases, and ``+extra_tod_periods=1`` lengthens them.
 
 The ``final_m2`` revision, the production part from release 1.3, and the ``fast`` revision mend the
 fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
-before, still within the 20 ns of the table.
+before, still within the 20 ns of the table. Every run of their testbench passes with the toggle and
+valid-level synchronizers late on half of their moves (late seeds 1 to 4, ``make late-sync``), and so
+does ``final_lp``.
+
+Time-of-day reset of four periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.5 section Resets gave four ``clk_tod`` periods as the minimum of ``rst_tod_n``. Every
+revision can break the rules of section Time of day after a reset of that length when its
+synchronizer resolves the assertion late. The time-of-day side then goes on sampling for three ``clk_tod`` edges after
+``rst_tod_n`` falls and clears its valid bit only at the fourth, which can be as late as the release.
+While the core runs, the first beats after the release can then carry time valid 1 with a count
+sampled during the reset, where section Time of day asks for time valid 0 until a sample taken after
+the release arrives.
+
+The minimum is now five ``clk_tod`` periods (31.0 ns), which covers the late edge. With the time-of-day reset
+synchronizer late on every change, the ``reset_tod``, ``reset_both`` and ``reset_phase`` runs fail this
+way on ``final_m2`` and ``final_lp``, ``reset_tod`` and ``reset_phase`` on ``fast`` (its ``reset_both``
+passes at 833 ps), and ``reset_both`` on the base, final and ``final_m1`` RTL. The ``reset_phase`` run
+of ``final_m2``, ``fast`` and ``final_lp`` passes with ``rst_tod_n`` held five periods
+(``+extra_tod_periods=1``). In the survey on ``final_m1``'s RTL at 943 ps, 65 of the 107 rounds with
+both resets asserted together show the fault with that synchronizer late, against 1 without (``make
+late-sync``).

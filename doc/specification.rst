@@ -162,11 +162,20 @@ with the next toggle after the release.
      - the two ``pcu_reset_sync`` stages on ``clk_tod``
    * - Held-word register
      - 1
-     - the valid bit of the held word must be low for a whole ``clk_tod`` period (6.206 ns), which
-       covers the core's level synchronizer and capture (3 x 943 ps = 2.83 ns)
+     - the valid bit of the held word clears one edge after the reset reaches it
+   * - Core level synchronizer
+     - 1
+     - the core clears time valid three ``clk_core`` cycles after the held valid bit (2.83 ns at 943 ps),
+       which must happen before the release, so that no beat after it carries a count sampled during
+       the reset
    * - Total
-     - 4
+     - 5
      -
+
+Releases before 1.5 gave four cycles here, with the held-word term meant to cover the core's
+level synchronizer too. That holds only while the pin is sampled at the first edge. When the first
+synchronizer stage resolves late, the held valid bit clears at the fourth edge, and the core clears
+time valid up to 2.83 ns after a release of four periods ("Katydid-PCU interface", section Errata).
 
 Memories
 --------
@@ -1548,8 +1557,9 @@ stands at 1 as the synchronizer restarts, the first synchronized value looks lik
 loads the held word. That word was sampled at the last ``clk_tod`` edge, which can lie before the
 release. In the testbench the fault shows whenever ``r1`` comes less than 6.206 ns less six core
 periods after the last ``clk_tod`` edge before the release, and that edge left the toggle at 1. The
-window is about 0.54 ns at 943 ps and 1.2 ns at 833 ps, and only alternate ``clk_tod`` edges leave the
-toggle at 1.
+window is 0.548 ns at 943 ps and 1.208 ns at 833 ps, and only alternate ``clk_tod`` edges leave the
+toggle at 1. A toggle synchronizer that resolves late widens it by one core period, to 1.491 ns and
+2.041 ns (run record "Late-resolving synchronizers in the top testbench").
 
 The testbench at 943 ps never reached the window. Its core-reset rounds released ``rst_core_n`` 0.1
 to 0.4 of a cycle after a ``clk_core`` edge, which puts ``r1`` at least 0.57 ns after the release,
@@ -1573,12 +1583,15 @@ fault lies in the top.
 The fix holds the load for three cycles after the core reset (section Time-of-day fix), until the
 synchronizer holds a value sampled after the release. The first valid stamp after a core reset can
 then come one ``clk_tod`` period later, still within the interface's 20 ns. A board on an affected
-revision asserts ``rst_tod_n`` with ``rst_core_n``, holds ``rst_core_n`` for at least three ``clk_tod``
-periods and releases ``rst_tod_n`` no earlier. Three periods are needed because the ``clk_tod`` side's
-reset synchronizer lets it sample on two more edges after ``rst_tod_n`` falls. With ``rst_core_n``
-held 11 to 13 cycles the fault still showed at 943 ps, and with 14 to 16 it did not. The ``reset_both``
-run ends with this sequence and with both resets held four ``clk_tod`` periods and released together,
-each swept over the same phases, and passes on every revision.
+revision asserts ``rst_tod_n`` with ``rst_core_n``, holds ``rst_core_n`` for at least four ``clk_tod``
+periods and ``rst_tod_n`` for at least five, and releases ``rst_tod_n`` no earlier. The ``clk_tod``
+side's reset synchronizer lets it sample on two more edges after ``rst_tod_n`` falls, or three when
+its first stage resolves late, so three periods of ``rst_core_n`` are enough only in zero-delay
+simulation. With ``rst_core_n`` held 11 to 13 cycles the fault still showed at 943 ps, and with 14 to
+16 it did not. The ``reset_both`` run ends with the three-period sequence and with both resets held
+four ``clk_tod`` periods and released together, each swept over the same phases, and passes on every
+revision. With the time-of-day reset synchronizer late on every change, ``make late-sync`` shows the
+three-period sequence failing and the longer holds passing.
 
 Protocol models
 ---------------
