@@ -495,8 +495,10 @@ those numbers are estimates.
 Releases
 --------
 
-Each tag holds its release's sources and flow. A checkout of ``v1.3`` passes sign-off's lock check
-against release 1.4's locked files. The older checkouts were not rebuilt in the release 1.4 session.
+Each tag holds its release's sources and flow. A fresh build of release 1.4's sources and flow
+(commit cb0b51c, ``v1.4`` with its record) wrote ``release_1_4_layouts.sha256``, and release 1.5's run
+matched it file for file. A checkout of ``v1.3`` passed sign-off's lock check against release 1.4's
+locked files. The older checkouts were not rebuilt in the release 1.4 and 1.5 sessions.
 
 .. list-table::
    :header-rows: 1
@@ -529,6 +531,14 @@ against release 1.4's locked files. The older checkouts were not rebuilt in the 
      - b9f7dea (``v1.4``)
      - `Release 1.4 <release_1_4.rst>`_
      - ``final_lp``, the power respin (`Power respin (final_lp) <final_lp.rst>`_)
+   * - 1.5
+     - 4b5e40b (``v1.5``)
+     - `Release 1.5 <release_1_5.rst>`_
+     - testbench cases that catch two mutant survivors, the first-pick proof
+       (`First pick of the refresh sweep after a reset <first_pick_proof.rst>`_), runs with
+       late-resolving synchronizers and the errata and ``rst_tod_n`` minimum they changed
+       (`Late-resolving synchronizers in the top testbench <late_sync.rst>`_), and a short README;
+       netlists and layouts as in 1.4
 
 ``final_lp`` is the production function of ``final_m2`` respun in new base layers for power: a clock
 tree built to a skew limit that the tree builder can meet, scan chains stitched again down the tree,
