@@ -128,7 +128,10 @@ So no bench that the release bars count can see the stale bit of a ``READ`` answ
 testbench (``pcu_slice_tb``, with the same checker) stays an extra bench of every slice
 configuration and catches it: ``signoff run signoff/pcu_slice_final_lp.toml --only
 design,bench,mutants`` with that bench counted leaves no survivor (``all: 96.7% by the design's own
-bench alone``). This is a limit of the tool's release rule, and the survivor stays listed.
+bench alone``). This is a limit of the tool's release rule, and the survivor stays listed, with a
+project row in ``signoff/pending`` whose reason starts with ``tool:``. That row was added after the
+release run and names no check, so no verdict depends on it. A release run of ``pcu_slice_final_lp``
+with the row in place ended in SIGNOFF PASS.
 
 Survivor 29 cannot show at a port. After a reset no row is eligible, a row becomes eligible only
 through a bump of the one changed row, and the idle sweep picks in the first cycle that any row is
