@@ -22,14 +22,17 @@ late-sync: final-src final-m1-src final-m2-src fast-src final-lp-src final-desig
 	  || { grep 'DIFFERS\|^late-sync' $(LATE_SYNC_DIR)/summary.txt; exit 1; }
 	@tail -n 1 $(LATE_SYNC_DIR)/summary.txt
 
-# With the model on and its chance at 0, no synchronizer resolves late, and the check must refuse the run.
+# Two runs that the check must refuse: with the model on and its chance at 0 no synchronizer resolves
+# late; with the core reset synchronizer late on every change and the pins taken as timed, the bench
+# must fail on the reset edge. The summary passes only when both came out so.
 late-sync-negative: final-m2-src final-designs
 	@rm -rf $(LATE_SYNC_NEGATIVE_DIR)
 	@python3 scripts/late_sync.py plan --negative $(LATE_SYNC_NEGATIVE_DIR)
 	$(call late_sync_runs,$(LATE_SYNC_NEGATIVE_DIR))
-	@status=0; python3 scripts/late_sync.py summary $(LATE_SYNC_NEGATIVE_DIR) > /dev/null || status=$$?; \
-	grep -h 'LATE SYNC FAIL\|late_sync: total' $(LATE_SYNC_NEGATIVE_DIR)/runs/*.log; \
-	grep 'no late event' $(LATE_SYNC_NEGATIVE_DIR)/summary.txt; \
-	test $$status -eq 1 && grep -q ' no late event ' $(LATE_SYNC_NEGATIVE_DIR)/summary.txt \
-	  || { echo "late-sync-negative: the check passed a run in which no synchronizer resolved late"; exit 1; }
-	@echo "late-sync-negative: the check refused a run without late events, as it must"
+	@grep -h 'LATE SYNC FAIL\|late_sync: total\|BENCH FAIL' $(LATE_SYNC_NEGATIVE_DIR)/runs/*.log | cut -c1-160
+	@python3 scripts/late_sync.py summary $(LATE_SYNC_NEGATIVE_DIR) > /dev/null \
+	  && grep -q ' no late event ' $(LATE_SYNC_NEGATIVE_DIR)/summary.txt \
+	  && grep -q ' reset edge ' $(LATE_SYNC_NEGATIVE_DIR)/summary.txt \
+	  || { cat $(LATE_SYNC_NEGATIVE_DIR)/summary.txt; \
+	       echo "late-sync-negative: the check passed a run that it must refuse"; exit 1; }
+	@echo "late-sync-negative: the check refused a run without late events and a late reset edge taken as exact, as it must"

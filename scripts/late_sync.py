@@ -21,10 +21,12 @@ REVISIONS = {
 MENDED = ("final_m2", "fast", "final_lp")
 FAULTY = ("base", "final", "final_m1")
 
-# which synchronizers resolve late (+late_sync_only)
+# which synchronizers resolve late (+late_sync_only); ALL names every one
+ALL = "all"
 TRANSFER = "u_toggle_sync,u_valid_sync"
 SELECTIONS = {
     "": "none",
+    ALL: "all four",
     TRANSFER: "toggle, valid",
     "u_toggle_sync": "toggle",
     "u_valid_sync": "valid",
@@ -63,50 +65,61 @@ def row(revision, run, seed, selection, percent, expected, extra=""):
             "expected": expected, "extra": extra}
 
 
+def all_runs(revision):
+    runs = design_runs(revision)
+    if not any(run.split()[0] == "+test=reset_workaround" for run in runs):
+        runs = runs + [" ".join(["+test=reset_workaround"] + period_args(revision))]
+    return runs
+
+
 def plan_rows():
     rows = []
 
-    # every run of the mended revisions, with the transfer's two synchronizers late
-    for revision in MENDED:
-        runs = design_runs(revision) + [" ".join(["+test=reset_workaround"] + period_args(revision))]
-        for run in runs:
-            rows.append(row(revision, run, "-", "", 0, "pass"))
-            for seed in SEEDS:
-                rows.append(row(revision, run, seed, TRANSFER, 50, "pass"))
-
-    # the faulty revisions: the errata sequence passes and the sweep meets the fault
-    for revision in FAULTY:
-        for test, expected in (("reset_both", "pass"), ("reset_phase", "tod fault")):
-            run = run_of(revision, test)
+    # Every run of every revision, with all four synchronizers late on half of their changes. The
+    # core reset pin is then taken one edge late at random, so the bench leaves the reset cycles
+    # open that section Resets of the interface leaves open (+reset_pins_async).
+    for revision in REVISIONS:
+        for run in all_runs(revision):
+            expected = "pass"
+            if revision in FAULTY and run.split()[0] == "+test=reset_phase":
+                expected = "tod fault"
             rows.append(row(revision, run, "-", "", 0, expected))
             for seed in SEEDS:
-                rows.append(row(revision, run, seed, TRANSFER, 50, expected))
+                late_expected = expected
+                # The faulty revisions' errata fault with rst_core_n alone: with the toggle late its
+                # window is 1.491 ns, and one release of this seed lands in it.
+                if revision in FAULTY and run.split()[0] == "+test=reset_core" and seed == 1:
+                    late_expected = "tod fault, the errata's fault with rst_core_n alone"
+                rows.append(row(revision, run, seed, ALL, 50, late_expected, "+reset_pins_async"))
 
-    # time-of-day reset synchronizer late on every change
+    # Time-of-day reset synchronizer late on every change: the specification's minimum of five
+    # clk_tod periods and the errata's sequence pass; one period shorter is a margin check that
+    # fails, listed
+    for revision in REVISIONS:
+        for test in ("reset_tod", "reset_both", "reset_phase", "reset_workaround"):
+            run = " ".join([f"+test={test}"] + period_args(revision))
+            if test != "reset_workaround":
+                run = run_of(revision, test)
+            expected = "tod fault" if (revision in FAULTY and test == "reset_phase") else "pass"
+            rows.append(row(revision, run, "-", "u_tod_reset_sync", 100, expected))
     for revision in MENDED:
-        period = period_args(revision)
         for test in ("reset_tod", "reset_both", "reset_phase"):
-            expected = "tod fault, listed miss"
+            expected = "tod fault, margin check one clk_tod period short"
             # At 833 ps the rounds of reset_both miss the fault.
             if (revision, test) == ("fast", "reset_both"):
                 expected = "pass"
-            rows.append(row(revision, run_of(revision, test), "-", "u_tod_reset_sync", 100, expected))
-        phase = " ".join(["+test=reset_phase"] + period)
-        workaround = " ".join(["+test=reset_workaround"] + period)
-        rows.append(row(revision, phase, "-", "u_tod_reset_sync", 100, "pass", "+extra_tod_periods=1"))
-        rows.append(row(revision, workaround, "-", "u_tod_reset_sync", 100, "pass"))
+            rows.append(row(revision, run_of(revision, test), "-", "u_tod_reset_sync", 100, expected,
+                            "+shorter_tod_periods=1"))
     for revision in FAULTY:
         rows.append(row(revision, run_of(revision, "reset_both"), "-", "u_tod_reset_sync", 100,
-                        "tod fault, listed miss"))
+                        "tod fault, margin check one clk_tod period short", "+shorter_tod_periods=1"))
         rows.append(row(revision, "+test=reset_workaround", "-", "u_tod_reset_sync", 100,
-                        "tod fault, listed miss"))
-        rows.append(row(revision, "+test=reset_workaround", "-", "u_tod_reset_sync", 100, "pass",
-                        "+extra_tod_periods=1"))
+                        "tod fault, margin check one clk_tod period short", "+shorter_tod_periods=1"))
 
-    # core reset always late: the testbench places e1 and r1 from the pin alone
+    # Core reset synchronizer late on every change: e1 and r1 are each taken one edge late
     for revision in REVISIONS:
-        rows.append(row(revision, run_of(revision, "reset_core"), "-", "u_core_reset_sync", 100,
-                        "reset edge, listed miss"))
+        rows.append(row(revision, run_of(revision, "reset_core"), "-", "u_core_reset_sync", 100, "pass",
+                        "+reset_pins_async"))
 
     # survey of the errata window on final_m1's RTL at both core periods
     for period in ("", "+period_ns=0.833"):
@@ -114,13 +127,23 @@ def plan_rows():
         rows.append(row("final_m1", survey, "-", "", 0, "tod fault"))
         for selection in ("u_toggle_sync", "u_valid_sync", "u_tod_reset_sync"):
             rows.append(row("final_m1", survey, "-", selection, 100, "tod fault"))
+        # A late core reset synchronizer takes r1 one edge after the pin, and the window holds against
+        # that edge: counted from the pin it is one core period shorter, empty at 943 ps.
+        rows.append(row("final_m1", survey, "-", "u_core_reset_sync", 100, "tod fault" if period else "pass",
+                        "+reset_pins_async"))
         for seed in SEEDS:
             rows.append(row("final_m1", survey, seed, TRANSFER, 50, "tod fault"))
+        for seed in SEEDS:
+            rows.append(row("final_m1", survey, seed, ALL, 50, "tod fault", "+reset_pins_async"))
     return rows
 
 
+# The checks of the check: with the model on and its chance at 0 no synchronizer resolves late, and
+# the run must be refused; with the core reset synchronizer late on every change and the bench told
+# that the pins are timed, the bench must fail on the reset edge.
 def negative_rows():
-    return [row("final_m2", run_of("final_m2", "reset_core"), "-", "", 0, "pass", "+late_sync=0")]
+    return [row("final_m2", run_of("final_m2", "reset_core"), "-", "", 0, "no late event", "+late_sync=0"),
+            row("final_m2", run_of("final_m2", "reset_core"), "-", "u_core_reset_sync", 100, "reset edge")]
 
 
 def plusargs(entry):
@@ -129,7 +152,7 @@ def plusargs(entry):
         words.append(f"+late_sync={entry['percent']}")
         if entry["seed"] != "-":
             words.append(f"+late_seed={entry['seed']}")
-        if entry["selection"]:
+        if entry["selection"] and entry["selection"] != ALL:
             words.append(f"+late_sync_only={entry['selection']}")
     return words + entry["extra"].split()
 
@@ -172,7 +195,7 @@ def selection_fault(entry, text):
     instances = INSTANCE.findall(text)
     if len(instances) != 4:
         return f"error: {len(instances)} synchronizers reported"
-    names = entry["selection"].split(",") if entry["selection"] else []
+    names = entry["selection"].split(",") if entry["selection"] not in ("", ALL) else []
     for path, late, changes in instances:
         late, changes = int(late), int(changes)
         chosen = not names or any(name in path for name in names)
@@ -278,7 +301,9 @@ def summary(out):
         same = result == expected
         differ += not same
         run = entry["run"].replace("+test=", "")
-        extra = " ".join(word for word in entry["extra"].split() if word != "+late_sync=0")
+        extra = " ".join(word for word in entry["extra"].split() if word not in ("+late_sync=0", "+reset_pins_async"))
+        if "+reset_pins_async" in entry["extra"].split():
+            extra = (extra + " async pins").strip()
         if extra:
             run += " " + extra
         if entry["extra"] == "+late_sync=0":
@@ -291,8 +316,10 @@ def summary(out):
         late_events = "-" if late is None else str(late)
         table.append((entry["revision"], run, str(entry["seed"]), late_on, late_events, result,
                       entry["expected"], "" if same else "DIFFERS"))
-        if "listed miss" in entry["expected"]:
-            misses.append(f"{entry['revision']} {run}, {late_on}: {result}")
+        if "," in entry["expected"]:
+            note = entry["expected"].split(",", 1)[1].strip()
+            seed = "" if entry["seed"] == "-" else f" seed {entry['seed']}"
+            misses.append(f"{entry['revision']} {run}{seed}, {late_on}: {result} ({note})")
 
     heads = ("revision", "run", "seed", "late", "late events", "outcome", "expected", "")
     widths = [max(len(str(line[i])) for line in table + [heads]) for i in range(len(heads))]
@@ -323,7 +350,7 @@ def summary(out):
                         f"{figures['holes']:<7}"
                         f"{figures['six']:.3f}   {figures['five']:.3f}   {by_sweep}")
 
-    text += ["", "Listed misses:"] + [f"  {miss}" for miss in misses] if misses else []
+    text += ["", "Expected failures, with their reason:"] + [f"  {miss}" for miss in misses] if misses else []
     text.append("")
     if differ:
         text.append(f"late-sync: FAIL, {differ} of {len(rows)} runs differ from their expectation")

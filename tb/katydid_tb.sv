@@ -6,6 +6,12 @@ module katydid_tb;
 
   localparam real TOD_PERIOD_NS = 6.206;
   localparam logic [63:0] TOD_STEP = 64'd6206;
+  // The specification's minimum assertion of rst_tod_n, five clk_tod periods ("Katydid-PCU
+  // specification", section Resets)
+  localparam real TOD_MINIMUM_NS = 5.0 * TOD_PERIOD_NS;
+  // The errata's sequence holds rst_core_n for four clk_tod periods ("Katydid-PCU interface", section
+  // Errata); rst_tod_n for the minimum above.
+  localparam real WORKAROUND_CORE_NS = 4.0 * TOD_PERIOD_NS;
   localparam real FOREVER_NS = 1.0e15;
   localparam real WATCHDOG_NS = 2.0e6;
 
@@ -135,6 +141,28 @@ module katydid_tb;
   bit sent_taken = 1'b0;
   event cycle_done;
   pcu_beat_expect expected[longint];
+
+  // Open reset edges ("Katydid-PCU interface", section Resets). A core reset pin that moves within the
+  // first synchronizer stage's aperture is taken at e1 or r1 as counted here, or one edge later. For
+  // such a reset the beat sampled at e1 + 3 may or may not come, and the change sampled at r1 + 2 may
+  // or may not be taken. The bench then runs two models side by side, one that took the change whole
+  // and one that never saw it, and keeps the one whose beats the design gives; a beat that neither
+  // allows fails. Under +reset_pins_async every core reset is open; otherwise a test opens one with
+  // open_next_core_reset.
+  bit reset_pins_async = 1'b0;
+  bit next_reset_open = 1'b0;
+  bit reset_open = 1'b0;
+  bit optional_beat[longint];
+  pcu_ref_model model_alt;
+  pcu_beat_expect expected_alt[longint];
+  bit optional_alt[longint];
+  bit alt_live = 1'b0;
+  longint open_change_edge = -1;
+  int open_taken = 0;
+  int open_ignored = 0;
+  int open_undecided = 0;
+  int open_beat_sent = 0;
+  int open_beat_not_sent = 0;
   logic [127:0] observed[longint];
   string observed_label[longint];
   int outcome_count[string];
@@ -231,6 +259,61 @@ module katydid_tb;
     return 1'b1;
   endfunction
 
+  // The verdict of one model's expectations on the beat sampled at edge n: "" when the port agrees
+  function automatic string beat_verdict(pcu_beat_expect beats[longint], bit optional[longint], longint n);
+    pcu_beat_expect beat;
+    if (!beats.exists(n)) begin
+      if (dec_valid !== 1'b0) return $sformatf("unexpected beat (dec_valid %b) %032h", dec_valid, dec_data);
+      return "";
+    end
+    beat = beats[n];
+    if (dec_valid !== 1'b1) begin
+      if (optional.exists(n) && dec_valid === 1'b0) return "";
+      return $sformatf("missing beat for the change %024h sampled at edge %0d\n%s", beat.change, beat.change_edge,
+                       beat.describe());
+    end
+    if (beat.match(dec_data) < 0)
+      return $sformatf("beat %032h does not match the change %024h sampled at edge %0d; allowed:\n%s",
+                       dec_data, beat.change, beat.change_edge, beat.describe());
+    return "";
+  endfunction
+
+  // The model whose beats the port shows is kept; when both agree, both go on.
+  function automatic void choose_model(longint n);
+    string verdict, verdict_alt;
+    verdict = beat_verdict(expected, optional_beat, n);
+    verdict_alt = beat_verdict(expected_alt, optional_alt, n);
+    if (verdict == "" && verdict_alt == "") return;
+    if (verdict != "" && verdict_alt != "") return;
+    if (verdict == "") begin
+      $display("OPEN change sampled at edge %0d: taken, shown at edge %0d", open_change_edge, n);
+      open_taken++;
+    end else begin
+      $display("OPEN change sampled at edge %0d: ignored, shown at edge %0d", open_change_edge, n);
+      open_ignored++;
+      model = model_alt;
+      expected = expected_alt;
+      optional_beat = optional_alt;
+    end
+    alt_live = 1'b0;
+    model_alt = null;
+    expected_alt.delete();
+    optional_alt.delete();
+  endfunction
+
+  // An open change that no beat has yet told apart when a new one comes: the model that took it
+  // stays, as the other cannot be told from the ports.
+  function automatic void drop_alternative();
+    if (!alt_live) return;
+    $display("OPEN change sampled at edge %0d: not told apart by any beat, the model that took it goes on",
+             open_change_edge);
+    open_undecided++;
+    alt_live = 1'b0;
+    model_alt = null;
+    expected_alt.delete();
+    optional_alt.delete();
+  endfunction
+
   function automatic void check_beat(longint n, real sample_time);
     pcu_beat_expect beat;
     int index;
@@ -239,21 +322,28 @@ module katydid_tb;
     logic [31:0] stamp;
 
     if (first_reset_edge < 0 || n < first_reset_edge + 3) return;
-    if (!expected.exists(n)) begin
-      if (dec_valid !== 1'b0)
-        fail($sformatf("unexpected beat (dec_valid %b) %032h", dec_valid, dec_data));
-      return;
+    if (alt_live) choose_model(n);
+    fault = beat_verdict(expected, optional_beat, n);
+    if (fault != "") fail(fault);
+    if (alt_live) begin
+      expected_alt.delete(n);
+      optional_alt.delete(n);
     end
+    if (!expected.exists(n)) return;
 
     beat = expected[n];
     expected.delete(n);
-    if (dec_valid !== 1'b1)
-      fail($sformatf("missing beat for the change %024h sampled at edge %0d\n%s",
-                     beat.change, beat.change_edge, beat.describe()));
+    if (optional_beat.exists(n)) begin
+      optional_beat.delete(n);
+      if (dec_valid === 1'b0) begin
+        $display("OPEN beat at edge %0d: not sent", n);
+        open_beat_not_sent++;
+        return;
+      end
+      $display("OPEN beat at edge %0d: sent", n);
+      open_beat_sent++;
+    end
     index = beat.match(dec_data);
-    if (index < 0)
-      fail($sformatf("beat %032h does not match the change %024h sampled at edge %0d; allowed:\n%s",
-                     dec_data, beat.change, beat.change_edge, beat.describe()));
 
     valid_bit = dec_data[5];
     stamp = beat.readback ? dec_data[63:32] : dec_data[127:96];
@@ -296,11 +386,22 @@ module katydid_tb;
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         reset_edge = n;
+        reset_open = reset_pins_async || next_reset_open;
+        next_reset_open = 1'b0;
         if (first_reset_edge < 0) first_reset_edge = n;
         model.reset_begin(n);
         foreach (expected[key])
-          if (key >= n + 3) late.push_back(key);
+          if (key >= n + 3 + int'(reset_open)) late.push_back(key);
         foreach (late[i]) expected.delete(late[i]);
+        if (reset_open && expected.exists(n + 3)) optional_beat[n + 3] = 1'b1;
+        if (alt_live) begin
+          model_alt.reset_begin(n);
+          late.delete();
+          foreach (expected_alt[key])
+            if (key >= n + 3 + int'(reset_open)) late.push_back(key);
+          foreach (late[i]) expected_alt.delete(late[i]);
+          if (reset_open && expected_alt.exists(n + 3)) optional_alt[n + 3] = 1'b1;
+        end
         stamp_seen = 1'b0;
       end
     end else if (core_in_reset) begin
@@ -321,10 +422,24 @@ module katydid_tb;
     busy = '0;
     book_used = 1'b0;
     if (change_valid) begin
-      if (core_in_reset && n < reset_edge + 2) begin
+      if (core_in_reset && n < reset_edge + 2 + int'(reset_open)) begin
         model.forget_writes(change);
+        if (alt_live) model_alt.forget_writes(change);
       end else if (!core_in_reset && !(reset_edge >= 0 && n < release_edge + 2)) begin
         int kind;
+        // The open change: the model that never saw it is copied before the change is taken.
+        if (reset_open && n == release_edge + 2) begin
+          drop_alternative();
+          model_alt = new model;
+          expected_alt = expected;
+          optional_alt = optional_beat;
+          alt_live = 1'b1;
+          open_change_edge = n;
+        end else if (alt_live) begin
+          pcu_beat_expect beat_alt;
+          beat_alt = model_alt.take(n, change);
+          if (beat_alt != null) expected_alt[n + 9] = beat_alt;
+        end
         taken = 1'b1;
         beat = model.take(n, change);
         if (beat != null) expected[n + 9] = beat;
@@ -333,10 +448,15 @@ module katydid_tb;
         if (kind == KIND_BOOK || (kind == KIND_READ && change[13:11] == 3'(TARGET_BOOK))) book_used = 1'b1;
       end
     end
-    last_taken = !core_in_reset && !(reset_edge >= 0 && n < release_edge + 2);
+    last_taken = !core_in_reset && !(reset_edge >= 0 && n < release_edge + 2 + int'(reset_open));
     sent_edge = n;
     sent_taken = taken;
     model.end_cycle(busy, book_used);
+    if (alt_live) begin
+      // The model that never saw the open change sees an idle cycle there.
+      if (n == open_change_edge) model_alt.end_cycle('0, 1'b0);
+      else model_alt.end_cycle(busy, book_used);
+    end
     -> cycle_done;
   end
 
@@ -516,6 +636,20 @@ module katydid_tb;
     send(template_change(instrument, template));
   endtask
 
+  // Margin check, never the run that shows the minimum: +shorter_tod_periods=N holds rst_tod_n N clk_tod
+  // periods shorter than the specification's minimum wherever a run holds it at the minimum, and
+  // rst_core_n N periods shorter in the errata's sequence. A negative N holds them longer.
+  function automatic int shorter_tod_periods();
+    int shorter;
+    shorter = 0;
+    void'($value$plusargs("shorter_tod_periods=%d", shorter));
+    return shorter;
+  endfunction
+
+  function automatic real tod_minimum();
+    return TOD_MINIMUM_NS - shorter_tod_periods() * TOD_PERIOD_NS;
+  endfunction
+
   // reset pins
   task automatic assert_core();
     if (rst_core_n === 1'b0) fail("test setup: core reset asserted twice");
@@ -554,13 +688,26 @@ module katydid_tb;
     release_core();
   endtask
 
+  // A core reset whose pins move 20 ps before a clk_core edge, inside the first synchronizer stage's
+  // aperture, so that the part may take each of them one edge later: the bench leaves the cycles of
+  // section Resets that depend on it open.
+  localparam real APERTURE_NS = 0.02;
+
+  task automatic pulse_core_reset_open(int cycles);
+    real fall;
+    @(posedge clk_core);
+    next_reset_open = 1'b1;
+    fall = $realtime + core_period_ns - APERTURE_NS;
+    core_reset_between(fall, fall + cycles * core_period_ns);
+  endtask
+
   task automatic pulse_tod_reset(real length_ns);
     assert_tod();
     #(length_ns);
     release_tod();
   endtask
 
-  // Both resets are held from time 0; minimum lengths are 8 core and 4 time-of-day cycles.
+  // Both resets are held from time 0; the minimum lengths are 8 core cycles and 5 time-of-day periods.
   task automatic start_up(bit minimum);
     tod_fall.push_back(0.0);
     tod_rise.push_back(FOREVER_NS);
@@ -571,7 +718,7 @@ module katydid_tb;
         release_core();
       end
       begin
-        #(minimum ? 4.0 * TOD_PERIOD_NS : 6.0 * TOD_PERIOD_NS);
+        #(minimum ? tod_minimum() : TOD_MINIMUM_NS + 1.0 * TOD_PERIOD_NS);
         release_tod();
       end
     join
@@ -2031,21 +2178,39 @@ module katydid_tb;
     serve_round(13, 48, '{3, 2, 1, 0}, '{2, 3, 0, 1});
   endtask
 
+  // Rounds 0 to 3 move the pin clear of the clk_core edges, so e1 and r1 are exact and every cycle of
+  // section Resets is checked as fixed. Rounds 4 and 5 move it inside the synchronizer's aperture
+  // (every round does under +reset_pins_async): the change at r1 + 2 is then a lookup of a configured
+  // instrument, and the read-backs of its version and book word that follow show whether it was taken
+  // whole or not at all.
   task automatic test_reset_core();
     start_up(1'b1);
     set_up_instruments(4, 13, 1'b1);
     lookup_all_configured();
     for (int round = 0; round < 6; round++) begin
       int length;
+      bit open;
       length = round < 2 ? 8 : random_range(8, 20);
-      case_begin($sformatf("core_reset_%0d_cycles_round_%0d", length, round));
+      open = round >= 4 || reset_pins_async;
+      case_begin($sformatf("core_reset_%0d_cycles_round_%0d%s", length, round, round >= 4 ? "_open_edges" : ""));
       idle(random_range(0, 7));
       fork
-        pulse_core_reset(length, 0.1 + 0.06 * round);
+        if (round >= 4) pulse_core_reset_open(length);
+        else pulse_core_reset(length, 0.1 + 0.06 * round);
       join_none
       while (!core_in_reset) send(traffic_change());
-      do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+      if (open) begin
+        do send(traffic_change()); while (!(sent_edge == release_edge + 1 && !core_in_reset));
+        send(book_change(configured[0], 1'b1, random_range(0, 15), random_book()));
+        if (sent_edge != release_edge + 2) fail("test setup: the open change missed edge r1 + 2");
+      end else begin
+        do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
+      end
       send(read_change(configured[0], TARGET_VERSION, 0, 0));
+      if (open) begin
+        send(read_change(configured[0], TARGET_BOOK, 0, 0));
+        send(read_change(configured[0], TARGET_BOOK, 1, 0));
+      end
       send(read_change(configured[1], TARGET_CONTROL, 0, 0));
       send(book_change(configured[2], 1'b1, 0, random_book()));
       expect_label("cold");
@@ -2106,7 +2271,7 @@ module katydid_tb;
           automatic int phase_step = step;
           @(posedge clk_tod);
           #(0.4 * phase_step);
-          pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+          pulse_tod_reset(tod_minimum());
         end
       join_none
       traffic(110);
@@ -2121,9 +2286,9 @@ module katydid_tb;
     case_begin("tod_reset_twice_in_quick_succession");
     fork
       begin
-        pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+        pulse_tod_reset(tod_minimum());
         #10.0;
-        pulse_tod_reset(4.0 * TOD_PERIOD_NS);
+        pulse_tod_reset(tod_minimum());
       end
     join_none
     traffic(150);
@@ -2139,14 +2304,14 @@ module katydid_tb;
         case (round)
           0: fork
                pulse_core_reset(8, 0.25);
-               begin @(posedge clk_core); #(core_period_ns * 0.25); pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+               begin @(posedge clk_core); #(core_period_ns * 0.25); pulse_tod_reset(tod_minimum()); end
              join
           1: fork
                pulse_core_reset(8, 0.3);
-               begin #5.0; pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+               begin #5.0; pulse_tod_reset(tod_minimum()); end
              join
           2: fork
-               pulse_tod_reset(4.0 * TOD_PERIOD_NS + 12.0);
+               pulse_tod_reset(tod_minimum() + 12.0);
                begin #10.0; pulse_core_reset(8, 0.15); end
              join
           3: fork
@@ -2155,7 +2320,7 @@ module katydid_tb;
              join
           default: fork
                pulse_core_reset(60, 0.2);
-               begin #20.0; pulse_tod_reset(4.0 * TOD_PERIOD_NS); end
+               begin #20.0; pulse_tod_reset(tod_minimum()); end
              join
         endcase
       join_none
@@ -2359,13 +2524,13 @@ module katydid_tb;
       end else if (pick < 998) begin
         case_begin("random_tod_reset");
         fork
-          pulse_tod_reset(4.0 * TOD_PERIOD_NS + real'(random_range(0, 200)));
+          pulse_tod_reset(tod_minimum() + real'(random_range(0, 200)));
         join_none
       end else begin
         case_begin("random_both_resets");
         fork
           pulse_core_reset(random_range(8, 30), 0.2);
-          pulse_tod_reset(4.0 * TOD_PERIOD_NS + real'(random_range(0, 60)));
+          pulse_tod_reset(tod_minimum() + real'(random_range(0, 60)));
         join_none
         while (!core_in_reset) send(traffic_change());
         do send(traffic_change()); while (!(sent_taken && sent_edge == release_edge + 2));
@@ -2380,24 +2545,14 @@ module katydid_tb;
   // with a chosen gap to the next clk_core rising edge, while a change goes in every cycle. The pins
   // are timed from the clocks' last edges, so a reset can be held for exactly its minimum length.
   localparam int CORE_MINIMUM = 8;
-  localparam real TOD_MINIMUM_NS = 4.0 * TOD_PERIOD_NS;
   localparam int PHASE_STEPS = 8;
   localparam int AIM_EDGES = 24;
   localparam real CORE_TAIL_NS = 30.0;
   localparam real TOD_TAIL_NS = 50.0;
   localparam real SURVEY_STEP_NS = 0.02;
 
-  // +extra_tod_periods=N holds rst_tod_n, and rst_core_n in the errata sequence, N clk_tod periods
-  // longer than the minimum in these sweeps.
-  function automatic int extra_tod_periods();
-    int extra;
-    extra = 0;
-    void'($value$plusargs("extra_tod_periods=%d", extra));
-    return extra;
-  endfunction
-
   function automatic real tod_hold();
-    return TOD_MINIMUM_NS + extra_tod_periods() * TOD_PERIOD_NS;
+    return tod_minimum();
   endfunction
 
   // time from a moment to the next clk_core rising edge
@@ -2564,13 +2719,14 @@ module katydid_tb;
     survey_close();
   endtask
 
-  // Errata sequence for revisions whose core side can load a sample taken before its reset ended.
-  // Both resets are asserted together, and rst_tod_n is released no earlier than rst_core_n. Holding
-  // rst_core_n for the time-of-day minimum alone is not enough: the clk_tod side goes on sampling for
-  // two edges after rst_tod_n falls and clears its toggle only at the third. So rst_core_n is held for
-  // at least three clk_tod periods, rounded up to whole core cycles.
+  // Errata sequence for revisions whose core side can load a sample taken before its reset ended, as
+  // "Katydid-PCU interface", section Errata, gives it. Both resets are asserted together, rst_core_n is
+  // held for four clk_tod periods, rounded up to whole core cycles, and rst_tod_n for the specification's
+  // minimum of five, so that it is released after rst_core_n. The clk_tod side goes on sampling for two
+  // edges after rst_tod_n falls, three when its reset synchronizer resolves late, and clears its toggle
+  // at the next.
   function automatic int workaround_cycles();
-    return int'($ceil((3.0 + extra_tod_periods()) * TOD_PERIOD_NS / core_edge_period));
+    return int'($ceil((WORKAROUND_CORE_NS - shorter_tod_periods() * TOD_PERIOD_NS) / core_edge_period));
   endfunction
 
   task automatic workaround_sweep();
@@ -2623,6 +2779,10 @@ module katydid_tb;
   initial begin : stimulus
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    reset_pins_async = $test$plusargs("reset_pins_async");
+    if (shorter_tod_periods() != 0)
+      $display("katydid_tb: margin check, rst_tod_n and the errata's rst_core_n held %0d clk_tod periods off the specification's figures",
+               -shorter_tod_periods());
     random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
     repeat (8) void'(random64());
     tod_count = random64();
@@ -2650,6 +2810,9 @@ module katydid_tb;
     idle(12);
     if (expected.num() != 0) fail($sformatf("%0d beats never arrived", expected.num()));
     foreach (outcome_count[label]) $display("outcome %-14s %0d", label, outcome_count[label]);
+    if (open_taken + open_ignored + open_undecided + open_beat_sent + open_beat_not_sent > 0)
+      $display("open reset cycles: %0d changes taken, %0d ignored, %0d not told apart; %0d beats sent, %0d not sent",
+               open_taken, open_ignored, open_undecided, open_beat_sent, open_beat_not_sent);
     $display("%0d beats checked in %0d cycles", beats_checked, edge_index);
     if (beats_checked == 0) fail("no beat was checked");
     $display("BENCH PASS");

@@ -8,9 +8,9 @@ module reset_x_tb;
   localparam realtime CORE_PERIOD = 0.943ns;
   localparam realtime TOD_PERIOD = 6.206ns;
 
-  // Minimum reset lengths, from the interface's reset rules
+  // The specification's minimum reset lengths ("Katydid-PCU specification", section Resets)
   localparam int CORE_RESET_CYCLES = 8;
-  localparam int TOD_RESET_CYCLES = 4;
+  localparam int TOD_RESET_CYCLES = 5;
 
   localparam int RUN_CYCLES = 600;
   localparam int CORE_ALONE_AT = 250;
@@ -168,14 +168,14 @@ module reset_x_tb;
     // Both resets at their minimum length from time 0
     fork
       begin
-        repeat (core_reset_cycles - 1) @(posedge clk_core);
+        // low at core_reset_cycles edges and for as many periods
+        repeat (core_reset_cycles) @(posedge clk_core);
         #(CORE_PERIOD / 4);
         rst_core_n = 1'b1;
         core_watching = 1'b1;
       end
       begin
-        repeat (TOD_RESET_CYCLES) @(posedge clk_tod);
-        #(TOD_PERIOD / 4);
+        #(TOD_RESET_CYCLES * TOD_PERIOD);
         rst_tod_n = 1'b1;
         tod_watching = 1'b1;
       end
