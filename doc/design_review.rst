@@ -8,7 +8,8 @@ requirements and the specification. Rows R25 to R43 come from a review, on the s
 plan for spare cells and the first metal fix. Rows R44 to R57 come from a review, on the same terms,
 of the plan for the fast speed grade. Row R58 is a phase that every review missed, found when the
 locked testbench ran at 833 ps. Rows R59 to R61 come from reading the power and hold figures of
-release 1.3. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
+release 1.3. Rows R62 to R67 come from reading release 1.4 as a verification team and an integrator
+would, and rows R68 to R70 from reading release 1.5 the same way. Each fix is part of "Katydid-PCU specification". Names in the last column are runs of the
 top-level testbench unless stated otherwise.
 
 .. list-table::
@@ -404,8 +405,12 @@ top-level testbench unless stated otherwise.
        checks it. Sign-off counts that testbench as an extra bench, which does not count at a release,
        and refuses a top-level bench that binds a checker into the slices.
      - low
-     - The slice's own testbench keeps checking the answer port in every run outside a release and in
-       CI. The mutant on the lookup flag stays listed as a release survivor.
+     - A project decision, not a limit of sign-off: the slices are tested where they stand by the
+       top's testbench, so that their power and mutants follow the top's workload, and the RTL, which
+       the four locked patches apply to, carries no assertions. The slice's own testbench keeps
+       checking the answer port in every run outside a release and in CI, the mutant on the lookup
+       flag stays listed as a release survivor, which the release bars allow, and the row
+       ``project:release-bench-inside`` in ``signoff/pending`` gives this reason.
      - pcu_slice_tb (extra bench of every slice configuration)
    * - R64
      - The round-robin pointer of the refresh sweep loses its reset without any run failing. After a
@@ -424,19 +429,51 @@ top-level testbench unless stated otherwise.
      - A bench-side model makes each synchronizer's first stage late at random. The errata gives the
        window with and without it and asks boards for four periods of ``rst_core_n`` and five of
        ``rst_tod_n``.
-     - ``make late-sync`` (``reset_workaround`` with the longer holds passes, the three-period
-       sequence is a listed miss), ``make late-sync-negative``
+     - ``make late-sync`` (``reset_workaround`` at the errata's sequence passes with every
+       synchronizer late; one period shorter, ``+shorter_tod_periods=1``, is a margin check that
+       fails), ``make late-sync-negative``
    * - R66
      - The minimum ``rst_tod_n`` of four ``clk_tod`` periods counts the core's level synchronizer
        inside the held-word period. With the first stage late, beats just after a release of four
        periods carry a count sampled during the reset, on every revision.
      - high
      - The specification derives five periods, and the interface and integration notes give five.
-     - ``make late-sync`` (``reset_phase`` with ``+extra_tod_periods=1`` passes on ``final_m2``, ``fast``
-       and ``final_lp``, four periods are listed misses)
+     - ``reset_tod``, ``reset_both``, ``reset_phase`` at five periods; ``make late-sync`` (they pass with
+       the time-of-day reset synchronizer late on every change; four periods, ``+shorter_tod_periods=1``,
+       fail as a margin check)
    * - R67
      - The testbench places ``e1`` and ``r1`` from the pin, so it cannot follow a core reset
        synchronizer that resolves late, and its ``reset_core`` run then misses the change at ``r1 + 2``.
      - low
-     - Listed as a limit of the testbench. The window was not surveyed with that synchronizer late.
-     - ``make late-sync`` (``reset_core`` with the core reset synchronizer late, listed miss)
+     - Superseded by R68: the testbench leaves the cycles open that the interface leaves open, and the
+       window is surveyed with that synchronizer late too.
+     - ``make late-sync`` (``reset_core`` with the core reset synchronizer late passes on all six)
+   * - R68
+     - The interface promised that the change at ``r1 + 2`` is always taken and that no beat comes at
+       ``e1 + 3``. A pin edge within the first synchronizer stage's window is taken one edge later at
+       random, so a feed decoder that sends its first change at ``r1 + 2`` loses it on some boards.
+     - high
+     - The interface states each edge of both reset pins as taken, ignored or either way, each whole,
+       and the integration notes say how a board times the pin to know the edge, or what its decoder
+       does when it cannot. The specification derives the one-edge term and checks the errata's
+       sequence and the ``rst_tod_n`` minimum against it. The testbench runs two reference models
+       across an open change and keeps the one whose beats the design gives.
+     - ``reset_core`` (rounds 4 and 5 move the pin inside the window), ``make late-sync`` (every
+       synchronizer late on every run of the six revisions, ``+reset_pins_async``),
+       ``make late-sync-negative`` (the late reset edge fails when the bench takes it as exact)
+   * - R69
+     - The counted testbench held ``rst_tod_n`` for four ``clk_tod`` periods and ran the three-period
+       errata sequence after the minimum became five periods and the sequence four, so sign-off never
+       ran the figures that boards are given.
+     - medium
+     - Every counted run that holds a reset at its minimum holds the specification's figure, and
+       ``reset_both`` and ``reset_workaround`` run the errata's sequence. The shorter holds remain as a
+       margin check under ``+shorter_tod_periods=1``, outside the counted runs.
+     - ``reset_tod``, ``reset_both``, ``reset_phase``, ``reset_workaround``, the ``start_up`` of every run
+   * - R70
+     - The pending row on the release bench started with ``tool:``, but sign-off offers a hardened
+       block's own bench as its counted bench and allows assertions in the RTL; testing the slices
+       where they stand is the project's choice.
+     - low
+     - The row, R63 and the README state it as a project decision with its reason.
+     - ``signoff/pending``

@@ -162,6 +162,27 @@ running with time valid 0. The cycle timing of both at the pins is in "Katydid-P
 section Resets. The path from each reset pin to its first synchronizer stage is bounded to one
 ``clk_core`` period inside the block.
 
+Each reset edge at a pin is taken at the first clock edge after it, or one edge later when the pin
+moves within the first synchronizer stage's setup and hold window. The interface, section Resets,
+lists for each edge of each pin which transfers are taken, which are ignored and which may go either
+way. Two ways to live with that:
+
+- A board that needs the exact edge releases ``rst_core_n`` from a register on ``clk_core`` and times
+  that path in the chip's own sign-off to the D pin of the first stage (the register
+  ``u_core_reset_sync.stage1$_DFF_P_`` in the top's netlist), with its setup and hold met at the edge
+  it means to be ``r1``. The block's constraints bound only the maximum delay to that stage and leave
+  hold out, so its timing view gives the reset pins a setup check against ``clk_core`` and no hold
+  check: the hold side needs flat timing on the block's netlist and parasitics. The change sampled at ``r1 + 2`` is then the first one taken. The same holds for
+  ``rst_tod_n``, ``clk_tod`` and ``u_tod_reset_sync.stage1$_DFF_P_``.
+- A feed decoder that cannot know the edge counts ``r1`` from the first ``clk_core`` edge after the
+  release and sends its first change that must be taken at ``r1 + 3`` or later. A ``BOOK`` or ``READ``
+  at ``r1 + 2`` is taken whole or not at all, and its beat at ``r1 + 11`` tells which; a configuration
+  write there must be sent again, or read back. Around the assertion it accepts a beat at ``e1 + 3`` or
+  none, and treats every change from ``e1 + 2`` on as lost.
+
+The errata's sequence and the minimum of ``rst_tod_n`` already allow for the later edge
+("Katydid-PCU specification", section Resets).
+
 Scan
 ----
 

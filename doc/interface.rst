@@ -662,16 +662,76 @@ Whenever time valid is 0 the stamp is 0.
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronized inside, so their effects start and end a few
-cycles after the pin changes. Let ``e1`` be the first rising edge of ``clk_core`` that samples
-``rst_core_n`` low. Beats that would be sampled at edge ``e1 + 3`` or later are not sent, and
-``dec_valid`` stays 0 from then until the reset ends. Changes sampled from ``e1 + 2`` on are ignored. A
-change sampled within 8 cycles before ``e1`` may or may not reach the macro it writes, so a checker
-reads back only words written again after the reset. Let ``r1`` be the first edge that samples
-``rst_core_n`` high again. Changes sampled at ``r1`` and ``r1 + 1`` are ignored, and the change sampled
-at ``r1 + 2`` is the first one taken. The minimum assertion is 8 ``clk_core`` cycles for ``rst_core_n``
-and 5 ``clk_tod`` cycles for ``rst_tod_n`` (4 before release 1.5, see section Errata). Macro contents survive a reset, but every valid bit that
-guards them is cleared, so the instruments must be configured again.
+Both resets are asynchronous at the pins. Each passes a two-flop synchronizer on its own clock,
+``rst_core_n`` on ``clk_core`` and ``rst_tod_n`` on ``clk_tod``, and every reset inside is synchronous.
+The minimum assertion is 8 ``clk_core`` cycles for ``rst_core_n`` and 5 ``clk_tod`` cycles for
+``rst_tod_n`` (4 before release 1.5, see section Errata). Macro contents survive a reset, but every
+valid bit that guards them is cleared, so the instruments must be configured again.
+
+Edges at the pins
+~~~~~~~~~~~~~~~~~
+
+Let ``e1`` be the first rising edge of ``clk_core`` after ``rst_core_n`` falls and ``r1`` the first after
+it rises, and ``t1`` and ``s1`` the same edges of ``clk_tod`` for ``rst_tod_n``. A pin that moves within
+the setup and hold window of the first synchronizer stage at an edge counts as moving before that
+edge. When the move meets the stage's setup and hold times at that edge, the synchronizer takes it
+there and every edge below is exact. A move inside the window can leave the first stage metastable.
+The stage resolves to one level or the other before the second stage samples it, so the synchronizer
+takes the move at that edge or at the next one. Every effect of the reset then moves by the same one
+edge, so each transfer in the column "either way" is taken whole, with all of its effects, or not at
+all.
+
+.. list-table:: ``rst_core_n``, in ``clk_core`` edges
+   :header-rows: 1
+
+   * - Pin edge
+     - Taken or sent
+     - Either way
+     - Ignored or not sent
+   * - fall, ``e1``
+     - changes sampled up to ``e1 + 1`` enter the pipeline; beats sampled up to ``e1 + 2``
+     - the change sampled at ``e1 + 2``; the beat sampled at ``e1 + 3``
+     - changes sampled from ``e1 + 3``; beats sampled from ``e1 + 4``, with ``dec_valid`` 0 until the
+       first beat after the release
+   * - rise, ``r1``
+     - changes sampled from ``r1 + 3``; a ``BOOK`` or ``READ`` gives its beat 9 edges after it
+     - the change sampled at ``r1 + 2``: its beat at ``r1 + 11``, its version bump and its writes, or
+       none of them
+     - changes sampled at ``r1`` and ``r1 + 1``
+
+A change that enters the pipeline before the reset takes effect gives no beat once the beats have
+stopped, and the valid bits that its writes would set are cleared. Its writes to the macros, and those
+of changes sampled within 8 cycles before ``e1``, may or may not land, so a checker reads back only
+words written again after the reset. Time valid is 0 and the stamp 0 in every beat after the release
+until the next time-of-day sample arrives, at most 20 ns after the pin rises (section Time of day).
+
+.. list-table:: ``rst_tod_n``, in ``clk_tod`` edges
+   :header-rows: 1
+
+   * - Pin edge
+     - Taken
+     - Either way
+     - Not taken
+   * - fall, ``t1``
+     - samples of ``tod_count`` at ``t1`` and ``t1 + 1``, which cross with time valid 1
+     - the sample at ``t1 + 2``: its word, its valid bit and its toggle, or none of them
+     - samples from ``t1 + 3``
+   * - rise, ``s1``
+     - samples from ``s1 + 3``
+     - the sample at ``s1 + 2``, whole or not at all
+     - samples at ``s1`` and ``s1 + 1``
+
+The time-of-day side clears its valid bit at the first of its edges without a sample (``t1 + 2`` or
+``t1 + 3``) and sets it again with the first sample after the release. The core takes either change
+at the third ``clk_core`` edge after that ``clk_tod`` edge, or the fourth when the core's synchronizer
+resolves late, and the beats sampled three ``clk_core`` edges later are the first to carry it: time
+valid falls in beats sampled from the sixth or seventh ``clk_core`` edge after ``t1 + 2`` or ``t1 + 3``,
+and rises in the same way after the first sample after both releases. That is at most 40 ns after the
+pin moves, as section Time of day gives. ``rst_tod_n`` stops no change and no beat.
+
+An integrator who needs the exact edge times the pin to ``clk_core`` (or ``clk_tod``) with the first
+stage's setup and hold met; one who cannot plans for the column "either way". The integration notes,
+section Resets, give both.
 
 Requests that meet
 ------------------
@@ -779,8 +839,9 @@ stale one arrives one ``clk_core`` cycle later, and the window grows to 6.206 ns
 ``clk_core`` periods (1.491 ns at 943 ps, 2.041 ns at 833 ps). A board cannot keep that move away
 from a ``clk_core`` edge, so the larger window is the one to plan with. The valid-level synchronizer
 and the time-of-day reset synchronizer leave the window as it is, because their inputs stand still
-across a core reset. A core reset synchronizer that resolves late makes ``r1`` itself one edge later,
-and the window holds against that edge.
+across a core reset. A core reset synchronizer that resolves late takes the release one edge after ``r1``
+(section Resets), and the window holds against that edge: counted from ``r1`` it is one core period
+shorter, empty at 943 ps and 0.375 ns at 833 ps.
 
 The window was measured on ``final_m1``'s RTL by the ``reset_phase`` run with ``+tod_fault_survey``,
 which releases ``rst_core_n`` alone every 20 ps across two ``clk_tod`` periods and goes on past each
@@ -789,7 +850,7 @@ the time from the toggle's rising ``clk_tod`` edge to ``r1`` for the last releas
 fault and for the next release that did not. With half of the toggle's moves late, some releases
 inside the window escape, so only the last fault is given.
 
-.. list-table:: Errata window on ``final_m1``'s RTL (``make late-sync``)
+.. list-table:: Errata window on ``final_m1``'s RTL (``make late-sync``, release 1.6)
    :header-rows: 1
 
    * - Synchronizers resolving late
@@ -799,32 +860,52 @@ inside the window escape, so only the last fault is given.
      - Window by the rule
    * - none
      - 943 ps
-     - 0.537 ns
-     - 0.569 ns
+     - 0.533 ns
+     - 0.565 ns
      - 0.548 ns
    * - toggle, every move
      - 943 ps
-     - 1.481 ns
-     - 1.509 ns
+     - 1.477 ns
+     - 1.505 ns
      - 1.491 ns
    * - toggle and valid level, half the moves (late seeds 1 to 4)
      - 943 ps
-     - 1.445 to 1.481 ns
+     - 1.409 to 1.477 ns
+     -
+     - 1.491 ns
+   * - core reset, every change
+     - 943 ps
+     - no fault
+     -
+     - none
+   * - all four, half the changes (late seeds 1 to 4)
+     - 943 ps
+     - 1.277 to 1.475 ns
      -
      - 1.491 ns
    * - none
      - 833 ps
-     - 1.190 ns
-     - 1.234 ns
+     - 1.176 ns
+     - 1.220 ns
      - 1.208 ns
    * - toggle, every move
      - 833 ps
-     - 2.030 ns
-     - 2.074 ns
+     - 2.016 ns
+     - 2.060 ns
      - 2.041 ns
    * - toggle and valid level, half the moves (late seeds 1 to 4)
      - 833 ps
-     - 1.982 to 2.030 ns
+     - 2.014 to 2.016 ns
+     -
+     - 2.041 ns
+   * - core reset, every change
+     - 833 ps
+     - 0.336 ns
+     - 0.380 ns
+     - 0.375 ns
+   * - all four, half the changes (late seeds 1 to 4)
+     - 833 ps
+     - 1.782 to 2.014 ns
      -
      - 2.041 ns
 
@@ -848,16 +929,18 @@ A shorter sequence, with ``rst_core_n`` held for three ``clk_tod`` periods (20 `
 and ``rst_tod_n`` for four, is enough only while the time-of-day reset synchronizer takes the
 assertion at the first ``clk_tod`` edge. When it resolves late, the time-of-day side clears its
 toggle one edge later, and a core released after three periods can still load a sample taken before
-its release. The testbench's ``reset_workaround`` run shows it on the base, final
-and ``final_m1`` RTL with that synchronizer late on every change, and passes there with the longer
-holds above (``+extra_tod_periods=1``, ``make late-sync``). The ``reset_both`` run ends with the
-shorter sequences swept over the release phases, and ``+extra_tod_periods=1`` lengthens them.
+its release. The testbench's ``reset_both`` and ``reset_workaround`` runs sweep the sequence above over
+the release phases and pass on the base, final and ``final_m1`` RTL with every synchronizer late at
+random and with the time-of-day reset synchronizer late on every change (``make late-sync``). Run one
+period shorter as a margin check (``+shorter_tod_periods=1``), they fail there with that
+synchronizer late on every change.
 
 The ``final_m2`` revision, the production part from release 1.3, and the ``fast`` revision mend the
 fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
-before, still within the 20 ns of the table. Every run of their testbench passes with the toggle and
-valid-level synchronizers late on half of their moves (late seeds 1 to 4, ``make late-sync``), and so
-does ``final_lp``.
+before, still within the 20 ns of the table. Every run of their testbench passes with all four synchronizers
+late on half of their changes (late seeds 1 to 4, ``make late-sync``), and so does ``final_lp``. On
+the base, final and ``final_m1`` revisions the same runs pass but for ``reset_phase``, and for
+``reset_core`` with late seed 1, in which one release of ``rst_core_n`` alone lands in the wider window.
 
 Time-of-day reset of four periods
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,11 +953,10 @@ While the core runs, the first beats after the release can then carry time valid
 sampled during the reset, where section Time of day asks for time valid 0 until a sample taken after
 the release arrives.
 
-The minimum is now five ``clk_tod`` periods (31.0 ns), which covers the late edge. With the time-of-day reset
-synchronizer late on every change, the ``reset_tod``, ``reset_both`` and ``reset_phase`` runs fail this
-way on ``final_m2`` and ``final_lp``, ``reset_tod`` and ``reset_phase`` on ``fast`` (its ``reset_both``
-passes at 833 ps), and ``reset_both`` on the base, final and ``final_m1`` RTL. The ``reset_phase`` run
-of ``final_m2``, ``fast`` and ``final_lp`` passes with ``rst_tod_n`` held five periods
-(``+extra_tod_periods=1``). In the survey on ``final_m1``'s RTL at 943 ps, 65 of the 107 rounds with
-both resets asserted together show the fault with that synchronizer late, against 1 without (``make
-late-sync``).
+The minimum is now five ``clk_tod`` periods (31.0 ns), which covers the late edge. With the
+time-of-day reset synchronizer late on every change, the ``reset_tod``, ``reset_both`` and
+``reset_phase`` runs pass at five periods on every revision, but for ``reset_phase`` on the base, final
+and ``final_m1`` revisions, which meets the fault above. Run one period shorter as a margin check
+(``+shorter_tod_periods=1``), ``reset_tod``, ``reset_both`` and ``reset_phase`` fail on ``final_m2`` and
+``final_lp``, ``reset_tod`` and ``reset_phase`` on ``fast`` (its ``reset_both`` passes at 833 ps), and
+``reset_both`` and ``reset_workaround`` on the base, final and ``final_m1`` RTL (``make late-sync``).

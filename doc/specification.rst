@@ -177,6 +177,41 @@ level synchronizer too. That holds only while the pin is sampled at the first ed
 synchronizer stage resolves late, the held valid bit clears at the fourth edge, and the core clears
 time valid up to 2.83 ns after a release of four periods ("Katydid-PCU interface", section Errata).
 
+One edge at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+The term "Pin sampling" in both tables is the one-edge uncertainty of an asynchronous pin. A pin that
+moves within the first stage's setup and hold window at an edge can leave that stage metastable; it
+resolves to the old or the new level before the second stage samples it, so the synchronizer takes
+the move at that edge or at the next. Every reset inside comes from the second stage, through fixed
+numbers of registers, so all effects of one pin edge move by the same edge. From this follow the rules
+at the pins in "Katydid-PCU interface", section Resets:
+
+- Assertion of ``rst_core_n``. The change input register ignores the bus from ``e1 + 2`` and the output
+  register sends no beat from ``e1 + 3`` when the pin is taken at ``e1``; taken at ``e1 + 1``, both
+  start one edge later. So the change at ``e1 + 2`` and the beat at ``e1 + 3`` go either way, each whole,
+  since one register takes or drops the change and one sends or holds the beat.
+- Release of ``rst_core_n``. The first change taken is at ``r1 + 2`` or ``r1 + 3``. A change at ``r1 + 2``
+  is taken by the input register or not at all, and every effect downstream of that register follows
+  it.
+- Length. A fall taken late and a rise taken on time leave the logic one cycle less in reset than the
+  pin. The minimum of 8 cycles leaves 7 inside, the sum of the other terms of the table; 5 ``clk_tod``
+  cycles of ``rst_tod_n`` leave 4, the sum of the other terms of its table.
+- ``rst_tod_n``. The time-of-day side takes samples at ``t1`` and ``t1 + 1``, at ``t1 + 2`` when the pin
+  is taken late, and none after; after the release the first sample is at ``s1 + 2`` or ``s1 + 3``. The
+  held word, its valid bit and the toggle load on the same edge, so a sample is taken whole.
+
+The errata's sequence ("Katydid-PCU interface", section Errata) is checked against the same term. With
+both pins asserted together, the time-of-day side's last sample is at ``t1 + 2`` at the latest and it
+clears its valid bit and toggle at ``t1 + 3``, no more than four ``clk_tod`` periods after the fall,
+since ``t1`` comes within one period of it. Holding ``rst_core_n`` for four periods keeps the core in
+reset until then; a core release taken one edge late only lengthens that. Holding ``rst_tod_n`` for
+five periods, no shorter than ``rst_core_n``, leaves the core one ``clk_tod`` period to clear time valid
+before the release, as the minimum's table counts. A three-period ``rst_core_n`` and a four-period
+``rst_tod_n`` hold only while the time-of-day pin is taken at ``t1``. The top testbench's late-resolving
+synchronizer runs show each of these rules (``make late-sync``; run record "Late-resolving
+synchronizers in the top testbench").
+
 Memories
 --------
 
@@ -1588,10 +1623,12 @@ periods and ``rst_tod_n`` for at least five, and releases ``rst_tod_n`` no earli
 side's reset synchronizer lets it sample on two more edges after ``rst_tod_n`` falls, or three when
 its first stage resolves late, so three periods of ``rst_core_n`` are enough only in zero-delay
 simulation. With ``rst_core_n`` held 11 to 13 cycles the fault still showed at 943 ps, and with 14 to
-16 it did not. The ``reset_both`` run ends with the three-period sequence and with both resets held
-four ``clk_tod`` periods and released together, each swept over the same phases, and passes on every
-revision. With the time-of-day reset synchronizer late on every change, ``make late-sync`` shows the
-three-period sequence failing and the longer holds passing.
+16 it did not. From release 1.6 the ``reset_both`` and ``reset_workaround`` runs end with the errata's
+sequence (``rst_core_n`` four ``clk_tod`` periods, 27 cycles at 943 ps, ``rst_tod_n`` five) and with both
+resets held five ``clk_tod`` periods and released together, each swept over the same phases, and pass
+on every revision. With the time-of-day reset synchronizer late on every change, ``make late-sync``
+shows them passing and the sequence one period shorter, run as a margin check
+(``+shorter_tod_periods=1``), failing.
 
 Protocol models
 ---------------
