@@ -148,7 +148,7 @@ model:
 CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast bench-top-final-lp \
   tod-reset-final-m1-fails synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
   check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed \
-  first-pick-proof first-pick-proof-negative
+  first-pick-proof first-pick-proof-negative late-sync-negative
 
 ci:
 	@passed=0; failed=0; failures=""; \
