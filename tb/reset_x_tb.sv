@@ -168,9 +168,8 @@ module reset_x_tb;
     // Both resets at their minimum length from time 0
     fork
       begin
-        // low at core_reset_cycles edges and for as many periods
-        repeat (core_reset_cycles) @(posedge clk_core);
-        #(CORE_PERIOD / 4);
+        // low for core_reset_cycles periods, which core_reset_cycles edges sample
+        #(core_reset_cycles * CORE_PERIOD);
         rst_core_n = 1'b1;
         core_watching = 1'b1;
       end
