@@ -497,8 +497,11 @@ Releases
 
 Each tag holds its release's sources and flow. A fresh build of release 1.4's sources and flow
 (commit cb0b51c, ``v1.4`` with its record) wrote ``release_1_4_layouts.sha256``, and release 1.5's run
-matched it file for file. A checkout of ``v1.3`` passed sign-off's lock check against release 1.4's
-locked files. The older checkouts were not rebuilt in the release 1.4 and 1.5 sessions.
+matched it file for file, as did release 1.6's. In the release 1.6 session a fresh checkout of
+``v1.5`` rebuilt every layout of the six revisions in 523 s, all 44 files equal to the list, and passed
+sign-off's lock check for the base slice and the ``final_lp`` top. A checkout of ``v1.3`` passed
+sign-off's lock check against release 1.4's locked files. The older checkouts were not rebuilt in the
+release 1.4 to 1.6 sessions.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +542,12 @@ locked files. The older checkouts were not rebuilt in the release 1.4 and 1.5 se
        late-resolving synchronizers and the errata and ``rst_tod_n`` minimum they changed
        (`Late-resolving synchronizers in the top testbench <late_sync.rst>`_), and a short README;
        netlists and layouts as in 1.4
+   * - 1.6
+     - 0300a33 (``v1.6``)
+     - `Release 1.6 <release_1_6.rst>`_
+     - reset edges at the pins stated with the synchronizers' one-edge uncertainty and followed by the
+       testbench, the counted resets held at the specification's minimums and the errata's sequence,
+       every synchronizer late in ``make late-sync``; netlists and layouts as in 1.4
 
 ``final_lp`` is the production function of ``final_m2`` respun in new base layers for power: a clock
 tree built to a skew limit that the tree builder can meet, scan chains stitched again down the tree,
