@@ -48,6 +48,7 @@ endef
 -include flow/final.mk
 -include flow/final_m1.mk
 -include flow/final_m2.mk
+-include flow/base_m1.mk
 -include flow/fast.mk
 -include flow/final_lp.mk
 -include flow/handoff.mk
@@ -145,7 +146,7 @@ model:
 # Every step runs, so that one failure does not hide the next.
 # CI places the slice, the main partition. The top is placed on the routed slice's views, so its
 # placement and floorplan check run in make signoff.
-CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-fast bench-top-final-lp \
+CI_STEPS ?= bench-slice bench-slice-final-m2 bench-top-final-m2 bench-top-base-m1 bench-top-fast bench-top-final-lp \
   tod-reset-final-m1-fails synth-slice place-slice eq-placed synth-top early-slice early-top check-floorplan-slice \
   check-floorplan-changed-outline pin-table-off-edge bump-sources-check bump-sources-changed \
   first-pick-proof first-pick-proof-negative late-sync-negative
@@ -204,6 +205,12 @@ FINAL_M2_CHECK_INPUTS := $(call revision_check_inputs,final_m2,$(FINAL_M2_SRC)) 
   CHECK_SLICE_NETLIST=build/final_m1/pcu_slice/6_final.v CHECK_SLICE_LEF=build/final_m1/pcu_slice/pcu_slice.lef \
   CHECK_TOP_FLOORPLAN=check-floorplan-final-m2-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_final_m2_top.log \
   CHECK_TOP_DEF=build/final_m2/katydid_pcu/6_final.def
+# The base_m1 slices are the base's, and its top has a placement of its own
+BASE_M1_CHECK_INPUTS := $(call revision_check_inputs,base_m1,$(BASE_M1_SRC)) \
+  CHECK_SLICE_NETLIST=$(SLICE_DIR)/6_final.v CHECK_SLICE_LEF=$(SLICE_DIR)/pcu_slice.lef \
+  CHECK_SLICE_FLOORPLAN=check-floorplan-slice CHECK_SLICE_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_pcu_slice.log \
+  CHECK_TOP_FLOORPLAN=check-floorplan-base-m1-top CHECK_TOP_FLOORPLAN_LOG=$(PNR_DIR)/logs/check_floorplan_base_m1_top.log \
+  CHECK_TOP_DEF=build/base_m1/katydid_pcu/3_place.def
 # The fast revision has its own top, constraints and Vt plan
 FAST_CHECK_INPUTS := $(call revision_check_inputs,fast,$(FAST_SRC)) \
   CHECK_SLICE_FLOORPLAN=check-floorplan-fast-slice \
@@ -222,7 +229,8 @@ FINAL_LP_CHECK_INPUTS := $(call revision_check_inputs,final_lp,$(FINAL_LP_SRC)) 
   CHECK_TOP_DEF=build/final_lp/katydid_pcu/3_place.def \
   CHECK_ALLOW_RVT='$(FAST_ALLOW_RVT)'
 
-.PHONY: own-checks-final own-checks-final-m1 own-checks-final-m2 own-checks-fast own-checks-final-lp slvt-share-over
+.PHONY: own-checks-final own-checks-final-m1 own-checks-final-m2 own-checks-base-m1 own-checks-fast own-checks-final-lp
+.PHONY: slvt-share-over
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks $(FINAL_REVISION_CHECK_INPUTS)
 
@@ -231,6 +239,9 @@ own-checks-final-m1:
 
 own-checks-final-m2:
 	$(MAKE) --no-print-directory own-checks $(FINAL_M2_CHECK_INPUTS)
+
+own-checks-base-m1:
+	$(MAKE) --no-print-directory own-checks $(BASE_M1_CHECK_INPUTS)
 
 own-checks-fast:
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_INPUTS)
@@ -258,7 +269,7 @@ slvt-share-over: build/fast/pcu_slice/6_final.v build/fast/katydid_pcu/6_final.v
 	@echo "slvt-share-over: both checks refused their bad netlists, as they should"
 
 # Logic power by its parts, from every configuration's sign-off report
-POWER_CONFIGURATIONS := $(foreach level,pcu_slice katydid_pcu,$(level) $(foreach revision,final final_m1 final_m2 fast final_lp,$(level)_$(revision)))
+POWER_CONFIGURATIONS := $(foreach level,pcu_slice katydid_pcu,$(level) $(foreach revision,final final_m1 final_m2 base_m1 fast final_lp,$(level)_$(revision)))
 .PHONY: power-parts power-parts-missing
 power-parts:
 	@python3 scripts/power_parts.py $(foreach name,$(POWER_CONFIGURATIONS),$(name)=build/signoff/$(name)/report.json)
@@ -296,6 +307,30 @@ layouts:
 	$(MAKE) --no-print-directory final-lp-src
 	$(MAKE) --no-print-directory gds-slice-final-lp slice-views-final-lp
 	$(MAKE) --no-print-directory gds-top-final-lp top-views-final-lp
+	$(MAKE) --no-print-directory base-m1-src
+	$(MAKE) --no-print-directory synth-top-base-m1 gds-top-base-m1 top-views-base-m1
+
+# The base_m1 revision alone: every layout, then sign-off of its two configurations with the
+# release bars and its own checks, for a release whose other levels did not change
+.PHONY: signoff-base-m1
+signoff-base-m1:
+	$(MAKE) --no-print-directory layouts
+	@failed=""; \
+	echo "=== signoff run signoff/pcu_slice_base_m1.toml"; \
+	$(call signoff_run,pcu_slice_base_m1,$(SIGNOFF_CPUS),$(SIGNOFF_JOBS),build/signoff_pcu_slice_base_m1.log) \
+	  || failed="$$failed pcu_slice_base_m1"; \
+	cat build/signoff_pcu_slice_base_m1.log; \
+	echo "=== signoff run signoff/katydid_pcu_base_m1.toml"; \
+	$(call top_run,katydid_pcu_base_m1) || failed="$$failed katydid_pcu_base_m1"; \
+	cat build/signoff_katydid_pcu_base_m1.log; \
+	$(MAKE) --no-print-directory check-floorplan-slice || failed="$$failed check-floorplan-slice"; \
+	$(MAKE) --no-print-directory check-base-m1-abstract || failed="$$failed check-base-m1-abstract"; \
+	$(MAKE) --no-print-directory layout-hashes-check || failed="$$failed layout-hashes"; \
+	$(MAKE) --no-print-directory late-sync || failed="$$failed late-sync"; \
+	echo "=== own checks, base_m1 revision"; \
+	$(MAKE) --no-print-directory own-checks-base-m1 || failed="$$failed own-checks-base-m1"; \
+	if [ -n "$$failed" ]; then echo "signoff-base-m1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-base-m1: every configuration and check passed"
 
 # The base, final and final_m1 tops carry the time-of-day fault, which signoff/pending lists, so they
 # run without the release bars (a release run allows no open item) and must end in SIGNOFF OPEN.
@@ -335,10 +370,17 @@ signoff:
 	wait $$lp || failed="$$failed pcu_slice_final_lp"; \
 	wait $$top || failed="$$failed katydid_pcu_final"; \
 	cat build/signoff_pcu_slice_final_lp.log build/signoff_katydid_pcu_final.log; \
-	for level in katydid_pcu_final_m1 katydid_pcu_final_m2 katydid_pcu_fast katydid_pcu_final_lp; do \
+	echo "=== signoff run signoff/pcu_slice_base_m1.toml beside signoff/katydid_pcu_final_m1.toml"; \
+	$(call signoff_run,pcu_slice_base_m1,$(SIGNOFF_SLICE_CPUS),$(SIGNOFF_SLICE_JOBS),build/signoff_pcu_slice_base_m1.log) & bm1=$$!; \
+	taskset -c $(SIGNOFF_FINAL_SLICE_CPUS) signoff run signoff/katydid_pcu_final_m1.toml -j $(SIGNOFF_SLICE_JOBS) \
+	  > build/signoff_katydid_pcu_final_m1.log 2>&1 & top=$$!; \
+	wait $$bm1 || failed="$$failed pcu_slice_base_m1"; \
+	wait $$top || failed="$$failed katydid_pcu_final_m1"; \
+	cat build/signoff_pcu_slice_base_m1.log build/signoff_katydid_pcu_final_m1.log; \
+	for level in katydid_pcu_base_m1 katydid_pcu_final_m2 katydid_pcu_fast katydid_pcu_final_lp; do \
 	  echo "=== signoff run signoff/$$level.toml"; \
 	  case $$level in \
-	    katydid_pcu_final_m1) $(call top_run,katydid_pcu_final_m1) || failed="$$failed $$level";; \
+	    katydid_pcu_base_m1) $(call top_run,katydid_pcu_base_m1) || failed="$$failed $$level";; \
 	    katydid_pcu_final_m2) $(call top_run,katydid_pcu_final_m2) || failed="$$failed $$level";; \
 	    katydid_pcu_fast) $(call top_run,katydid_pcu_fast) || failed="$$failed $$level";; \
 	    katydid_pcu_final_lp) $(call top_run,katydid_pcu_final_lp) || failed="$$failed $$level";; \
@@ -362,6 +404,7 @@ signoff:
 	$(MAKE) --no-print-directory check-final-abstract || failed="$$failed check-final-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-abstract || failed="$$failed check-final-m1-abstract"; \
 	$(MAKE) --no-print-directory check-final-m2-abstract || failed="$$failed check-final-m2-abstract"; \
+	$(MAKE) --no-print-directory check-base-m1-abstract || failed="$$failed check-base-m1-abstract"; \
 	$(MAKE) --no-print-directory check-final-m1-top check-final-m1-top-changed || failed="$$failed check-final-m1-top"; \
 	$(MAKE) --no-print-directory mask-diff-final-m2 mask-diff-final-m2-moved || failed="$$failed mask-diff-final-m2"; \
 	$(MAKE) --no-print-directory check-fast-abstract check-fast-abstract-changed || failed="$$failed check-fast-abstract"; \
@@ -385,6 +428,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-final-m1 || failed="$$failed own-checks-final-m1"; \
 	echo "=== own checks, final_m2 revision"; \
 	$(MAKE) --no-print-directory own-checks-final-m2 || failed="$$failed own-checks-final-m2"; \
+	echo "=== own checks, base_m1 revision"; \
+	$(MAKE) --no-print-directory own-checks-base-m1 || failed="$$failed own-checks-base-m1"; \
 	echo "=== own checks, fast revision"; \
 	$(MAKE) --no-print-directory own-checks-fast || failed="$$failed own-checks-fast"; \
 	echo "=== own checks, final_lp revision"; \

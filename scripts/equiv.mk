@@ -3,7 +3,7 @@
 EQ_DIR := build/eq
 EQ_ROUTED_RUNS := base/pcu_slice base/katydid_pcu final/pcu_slice final/katydid_pcu final_m1/pcu_slice \
   final_m1/katydid_pcu fast/pcu_slice fast/katydid_pcu final_m2/pcu_slice final_m2/katydid_pcu final_lp/pcu_slice \
-  final_lp/katydid_pcu
+  final_lp/katydid_pcu base_m1/pcu_slice base_m1/katydid_pcu
 
 # RTL of a revision and level, from its design description
 eq_description = designs/$(2)$(if $(filter base,$(1)),,_$(1)).json
@@ -11,9 +11,10 @@ eq_rtl = $(filter rtl/% build/%,$(shell python3 -c 'import json, sys; print(*jso
   $(call eq_description,$(1),$(2)) 2>/dev/null))
 
 # Routed netlists. final_m2 keeps final_m1's slices, so its slice proof takes final_m1's netlist
-# against the final_m2 RTL.
+# against the final_m2 RTL, and base_m1 keeps the base's.
 eq_netlist = build/$(if $(filter base,$(1)),,$(1)/)$(2)/6_final.v
 EQ_NETLIST_final_m2_pcu_slice := build/final_m1/pcu_slice/6_final.v
+EQ_NETLIST_base_m1_pcu_slice := build/pcu_slice/6_final.v
 
 # Synthesis stages as hints. The final, final_m1 and final_m2 tops all descend from the base top's
 # netlist, and the checker follows one ladder of stages only.
@@ -22,6 +23,7 @@ EQ_STAGES_final_katydid_pcu := $(call eq_stages,base,katydid_pcu)
 EQ_STAGES_final_m1_katydid_pcu := $(call eq_stages,base,katydid_pcu)
 EQ_STAGES_final_m2_katydid_pcu := $(call eq_stages,base,katydid_pcu)
 EQ_STAGES_final_m2_pcu_slice := $(call eq_stages,final_m1,pcu_slice)
+EQ_STAGES_base_m1_pcu_slice := $(call eq_stages,base,pcu_slice)
 
 # The top sees the slice as a black box at its pins, and the SRAMs as macros from their Liberty.
 EQ_CLOCKS_pcu_slice := clk_core

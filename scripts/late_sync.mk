@@ -14,7 +14,7 @@ endef
 
 .PHONY: late-sync late-sync-negative
 
-late-sync: final-src final-m1-src final-m2-src fast-src final-lp-src final-designs
+late-sync: final-src final-m1-src final-m2-src base-m1-src fast-src final-lp-src final-designs
 	@rm -rf $(LATE_SYNC_DIR)
 	@python3 scripts/late_sync.py plan $(LATE_SYNC_DIR)
 	$(call late_sync_runs,$(LATE_SYNC_DIR))

@@ -15,10 +15,11 @@ REVISIONS = {
     "final": ("designs/katydid_pcu_final.json", "build/final/src"),
     "final_m1": ("designs/katydid_pcu_final_m1.json", "build/final_m1/src"),
     "final_m2": ("designs/katydid_pcu_final_m2.json", "build/final_m2/src"),
+    "base_m1": ("designs/katydid_pcu_base_m1.json", "build/base_m1/src"),
     "fast": ("designs/katydid_pcu_fast.json", "build/fast/src"),
     "final_lp": ("designs/katydid_pcu_final_lp.json", "build/final_lp/src"),
 }
-MENDED = ("final_m2", "fast", "final_lp")
+MENDED = ("base_m1", "final_m2", "fast", "final_lp")
 FAULTY = ("base", "final", "final_m1")
 
 # which synchronizers resolve late (+late_sync_only); ALL names every one

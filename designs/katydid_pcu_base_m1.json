@@ -1,0 +1,115 @@
+{
+  "top": "katydid_pcu",
+  "files": [
+    "build/base_m1/src/rtl/pcu_pkg.sv",
+    "build/base_m1/src/rtl/pcu_clock_gate.sv",
+    "build/base_m1/src/rtl/pcu_sram_256x64.sv",
+    "build/base_m1/src/rtl/pcu_sram_64x256.sv",
+    "build/base_m1/src/rtl/pcu_features.sv",
+    "build/base_m1/src/rtl/pcu_squash.sv",
+    "build/base_m1/src/rtl/pcu_enumerator.sv",
+    "build/base_m1/src/rtl/pcu_slice_state.sv",
+    "build/base_m1/src/rtl/pcu_param_staging.sv",
+    "build/base_m1/src/rtl/pcu_forward_buffer.sv",
+    "build/base_m1/src/rtl/pcu_refresh_sweep.sv",
+    "build/base_m1/src/rtl/pcu_write_queue.sv",
+    "build/base_m1/src/rtl/pcu_decision_port.sv",
+    "build/base_m1/src/rtl/pcu_slice.sv",
+    "build/base_m1/src/rtl/pcu_reset_sync.sv",
+    "build/base_m1/src/rtl/pcu_sync.sv",
+    "build/base_m1/src/rtl/pcu_sram_256x128.sv",
+    "build/base_m1/src/rtl/pcu_tod_cross.sv",
+    "build/base_m1/src/rtl/pcu_ingress.sv",
+    "build/base_m1/src/rtl/pcu_dispatch.sv",
+    "build/base_m1/src/rtl/pcu_book_store.sv",
+    "build/base_m1/src/rtl/pcu_template_store.sv",
+    "build/base_m1/src/rtl/pcu_merge.sv",
+    "build/base_m1/src/rtl/pcu_formatter.sv",
+    "build/base_m1/src/rtl/pcu_beat_pipe.sv",
+    "build/base_m1/src/rtl/katydid_pcu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_tod",
+      "period_ns": 6.206,
+      "target_ns": 6.206
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_tod_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "katydid_tb",
+    "files": [
+      "build/base_m1/src/tb/pcu_ref_model.sv",
+      "build/base_m1/src/tb/katydid_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=refresh",
+      "+test=params",
+      "+test=starve",
+      "+test=reset_core",
+      "+test=reset_tod",
+      "+test=reset_both",
+      "+test=reset_phase",
+      "+test=beats",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/base_m1/src/tb/pcu_ref_model.sv",
+  "macros": [
+    {
+      "name": "pcu_slice"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "build/base_m1/src/tb/macros/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "build/base_m1/src/tb/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "build/base_m1/src/tb/macros/fakeram7_64x256.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/katydid_pcu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_candidates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
