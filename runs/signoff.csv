@@ -17,6 +17,24 @@ katydid_pcu,setup_slack_ns,0.134253
 katydid_pcu,synth_cells,4243
 katydid_pcu,timed_endpoints,8284
 katydid_pcu,wire_length_um,143811
+katydid_pcu_base_m1,bench_candidates_per_kcycle,643
+katydid_pcu_base_m1,bench_fresh_hit_pct,13
+katydid_pcu_base_m1,bench_lookup_latency_cycles,9
+katydid_pcu_base_m1,bench_sustained_end_ns,3837
+katydid_pcu_base_m1,bench_sustained_start_ns,1005
+katydid_pcu_base_m1,cell_area_um2,1004.63
+katydid_pcu_base_m1,core_area_um2,60331.9
+katydid_pcu_base_m1,die_area_um2,62561.5
+katydid_pcu_base_m1,excepted_endpoints,152
+katydid_pcu_base_m1,exceptions,10
+katydid_pcu_base_m1,hold_slack_ns,0.00648
+katydid_pcu_base_m1,max_delays_ns,0.943
+katydid_pcu_base_m1,period_ns,0.943
+katydid_pcu_base_m1,power_mw,182.379
+katydid_pcu_base_m1,setup_slack_ns,0.139792
+katydid_pcu_base_m1,synth_cells,4297
+katydid_pcu_base_m1,timed_endpoints,8292
+katydid_pcu_base_m1,wire_length_um,143730
 katydid_pcu_fast,bench_candidates_per_kcycle,643
 katydid_pcu_fast,bench_fresh_hit_pct,13
 katydid_pcu_fast,bench_lookup_latency_cycles,9
@@ -125,6 +143,23 @@ pcu_slice,setup_slack_ns,0.046504
 pcu_slice,synth_cells,10760
 pcu_slice,timed_endpoints,12764
 pcu_slice,wire_length_um,112401
+pcu_slice_base_m1,bench_candidates_per_kcycle,643
+pcu_slice_base_m1,bench_fresh_hit_pct,13
+pcu_slice_base_m1,bench_lookup_latency_cycles,9
+pcu_slice_base_m1,bench_sustained_end_ns,3837
+pcu_slice_base_m1,bench_sustained_start_ns,1005
+pcu_slice_base_m1,cell_area_um2,2195.37
+pcu_slice_base_m1,core_area_um2,8429.34
+pcu_slice_base_m1,die_area_um2,8831.05
+pcu_slice_base_m1,excepted_endpoints,0
+pcu_slice_base_m1,exceptions,2
+pcu_slice_base_m1,hold_slack_ns,0.006501
+pcu_slice_base_m1,period_ns,0.943
+pcu_slice_base_m1,power_mw,40.5149
+pcu_slice_base_m1,setup_slack_ns,0.046504
+pcu_slice_base_m1,synth_cells,10760
+pcu_slice_base_m1,timed_endpoints,12764
+pcu_slice_base_m1,wire_length_um,112401
 pcu_slice_fast,bench_candidates_per_kcycle,643
 pcu_slice_fast,bench_fresh_hit_pct,13
 pcu_slice_fast,bench_lookup_latency_cycles,9
@@ -153,14 +188,14 @@ pcu_slice_final,core_area_um2,8429.34
 pcu_slice_final,die_area_um2,8831.05
 pcu_slice_final,excepted_endpoints,0
 pcu_slice_final,exceptions,2
-pcu_slice_final,hold_slack_ns,0.005053
+pcu_slice_final,hold_slack_ns,0.006351
 pcu_slice_final,period_ns,0.943
-pcu_slice_final,power_mw,40.8597
-pcu_slice_final,setup_slack_ns,0.038115
-pcu_slice_final,slice_utilization_pct,57.3675
+pcu_slice_final,power_mw,41.1411
+pcu_slice_final,setup_slack_ns,0.028125
+pcu_slice_final,slice_utilization_pct,58.5015
 pcu_slice_final,synth_cells,11237
 pcu_slice_final,timed_endpoints,13224
-pcu_slice_final,wire_length_um,112847
+pcu_slice_final,wire_length_um,112863
 pcu_slice_final_lp,bench_candidates_per_kcycle,643
 pcu_slice_final_lp,bench_fresh_hit_pct,13
 pcu_slice_final_lp,bench_lookup_latency_cycles,9
