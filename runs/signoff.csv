@@ -66,11 +66,11 @@ katydid_pcu_final,exceptions,10
 katydid_pcu_final,hold_slack_ns,0.006504
 katydid_pcu_final,max_delays_ns,0.943
 katydid_pcu_final,period_ns,0.943
-katydid_pcu_final,power_mw,184.909
-katydid_pcu_final,setup_slack_ns,0.116049
+katydid_pcu_final,power_mw,184.908
+katydid_pcu_final,setup_slack_ns,0.099725
 katydid_pcu_final,synth_cells,4243
 katydid_pcu_final,timed_endpoints,8356
-katydid_pcu_final,wire_length_um,143811
+katydid_pcu_final,wire_length_um,143967
 katydid_pcu_final_lp,bench_candidates_per_kcycle,643
 katydid_pcu_final_lp,bench_fresh_hit_pct,13
 katydid_pcu_final_lp,bench_lookup_latency_cycles,9
