@@ -3,13 +3,14 @@ Katydid-PCU integration
 
 Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It holds
 four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to ``u_slice3``)
-and 22 SRAM macros. There are six revisions in the same outline and pins. The base revision goes to
-the bring-up boards. ``final_m2`` is the final revision with two changes made in the metal layers
+and 22 SRAM macros. There are seven revisions in the same outline and pins. ``base_m1``, the base
+revision with the time-of-day fix in its top, goes to the bring-up boards. ``final_m2`` is the final revision with two changes made in the metal layers
 alone, so a ``final_m2`` part uses the final revision's base-layer masks. ``final_lp`` has the
 ``final_m2`` function in a new set of base layers, laid out again for power at 1.06 GHz, and is the
 production part for the next mask set. ``final_m2`` stays the part for wafers already started on the
 final revision's base layers. ``final_m1`` carries only the first of the metal changes and is
-superseded. The final revision and ``final_m1`` are kept signed off for reference. ``fast`` is the
+superseded, like the base, which ``base_m1`` replaces. The base, the final revision and ``final_m1``
+are kept signed off for reference. ``fast`` is the
 ``final_m2`` function laid out again for 1.2 GHz, with its own masks.
 
 .. list-table:: Which revision to order
@@ -17,27 +18,25 @@ superseded. The final revision and ``final_m1`` are kept signed off for referenc
 
    * - Board or chip
      - Revision
-   * - production, new masks, ``clk_core`` up to 1.06 GHz (943 ps)
+   * - production, new masks, ``clk_core`` from 1.036 to 1.06 GHz (965 to 943 ps)
      - ``final_lp``
-   * - production on the final revision's base-layer masks, up to 1.06 GHz
+   * - production on the final revision's base-layer masks, 1.036 to 1.06 GHz
      - ``final_m2``
    * - production, ``clk_core`` above 1.06 GHz, up to 1.2 GHz (833 ps)
      - ``fast``
    * - bring-up boards
-     - base, with the reset sequence below
+     - ``base_m1``
    * - none
-     - final and ``final_m1`` (superseded)
+     - base, final and ``final_m1`` (superseded)
 
-The base, final and ``final_m1`` revisions carry a fault of the time-of-day stamp after ``rst_core_n``
-alone ("Katydid-PCU interface", section Errata). A board built on one of them asserts ``rst_tod_n``
-with ``rst_core_n``, holds ``rst_core_n`` for at least four ``clk_tod`` periods (27 ``clk_core``
-cycles at 943 ps) and ``rst_tod_n`` for at least five (31.0 ns), and releases ``rst_tod_n`` no earlier.
-The shorter hold of three periods fails when the time-of-day reset synchronizer resolves
-the assertion late. ``final_m2``, ``fast`` and ``final_lp`` need no such sequence.
+Every revision that is ordered takes either reset alone, with the minimums of section Resets. The
+superseded base, final and ``final_m1`` revisions carry a fault of the time-of-day stamp after
+``rst_core_n`` alone, and need the reset sequence of "Katydid-PCU interface", section Errata.
 
 ``make handoff`` writes the views of each revision and level to ``build/handoff/REVISION/LEVEL/``
-(``base``, ``final``, ``final_m1``, ``final_m2``, ``fast`` or ``final_lp``, ``pcu_slice`` or ``katydid_pcu``). The
-``final_m2`` slice folder holds ``final_m1``'s slice, which ``final_m2`` keeps. Every folder holds the routed database,
+(``base``, ``base_m1``, ``final``, ``final_m1``, ``final_m2``, ``fast`` or ``final_lp``, ``pcu_slice`` or
+``katydid_pcu``). The ``base_m1`` slice folder holds the base slice, and the ``final_m2`` slice folder
+``final_m1``'s slice, which those revisions keep. Every folder holds the routed database,
 GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
 the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
 a level are copies of one extraction, because the kit has a single RC rule set. The slice's views
@@ -117,6 +116,11 @@ against the slices' insertion delay, and each slice builds its own tree from its
 latency was 387 ps at TT with 13.8 ps of skew (run record "Top sign-off"). Sign-off's clocks check
 judges the latency and skew of both revisions again, and the final top reuses the base's tree.
 
+The crossing supports a ``clk_core`` period of at most 965 ps (1.036 GHz), the longest at which the
+stamp stays within 12 ns ("Katydid-PCU interface", section Time of day). Every revision therefore runs
+between 1.036 GHz and its own clock. ``clk_tod`` must run without a break while ``rst_tod_n`` is high,
+because a stopped ``clk_tod`` leaves the last sample marked valid for as long as it stands.
+
 Port budgets count from the mean clock arrival at the block's port registers, with minimum delays of
 zero. The chip must keep its side within them:
 
@@ -180,8 +184,8 @@ way. Two ways to live with that:
   write there must be sent again, or read back. Around the assertion it accepts a beat at ``e1 + 3`` or
   none, and treats every change from ``e1 + 2`` on as lost.
 
-The errata's sequence and the minimum of ``rst_tod_n`` already allow for the later edge
-("Katydid-PCU specification", section Resets).
+The minimum of ``rst_tod_n``, and the errata's sequence for the superseded revisions, already allow
+for the later edge ("Katydid-PCU specification", section Resets).
 
 Scan
 ----
@@ -362,7 +366,7 @@ loaded every model took the slow clock-to-output. No driving cell is set while t
 since a driver on ``clk_core`` would be counted into every arc. The chip times its own drivers into
 the ports. The top's models contain the slices of the same revision.
 
-The sign-off figures of the six revisions are below. The fast revision's views are written from
+The sign-off figures of the seven revisions are below. The fast revision's views are written from
 its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), which
 hand-off copies with them. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
@@ -372,6 +376,7 @@ are estimates, as above.
 
    * - Figure
      - Base revision
+     - base_m1
      - Final revision
      - final_m1
      - final_m2
@@ -379,12 +384,14 @@ are estimates, as above.
      - final_lp
    * - setup slack at SS, slice and top
      - +46.5 ps and +134.3 ps
+     - +46.5 ps and +139.8 ps
      - +28.1 ps and +99.7 ps
      - +28.1 ps and +100.4 ps
      - +28.1 ps and +99.7 ps
      - +29.2 ps and +44.5 ps
      - +45.9 ps and +127.3 ps
    * - hold slack at FF, slice and top
+     - +6.5 ps and +6.5 ps
      - +6.5 ps and +6.5 ps
      - +6.4 ps and +6.5 ps
      - +6.3 ps and +6.5 ps
@@ -400,8 +407,10 @@ Revisions
 The final revision adds two trade-flow terms to the model inside the slice and spare cells at both
 levels. ``final_m1`` changes the action rule for overlapping thresholds ("Katydid-PCU interface",
 section Decision computation). ``final_m2`` adds the fix of the time-of-day stamp: after a core reset
-the first valid stamp is always a count sampled after the release, where the earlier revisions may
-give one sampled up to one ``clk_tod`` period before it ("Katydid-PCU interface", section Errata).
+the first valid stamp is always a count sampled after the ``rst_core_n`` pin rises, where the base,
+final and ``final_m1`` revisions may give one sampled up to one ``clk_tod`` period before the rise
+("Katydid-PCU interface", section Errata). ``base_m1`` is the base with the same fix, its top
+synthesized and laid out again in the base's floorplan on the base slices.
 ``fast`` is ``final_m2``'s function for a ``clk_core`` of up to 1.2 GHz, and ``final_lp`` the same function
 in new base layers at 1.06 GHz, laid out for power. Everything the chip sees at the
 block's boundary stays the same, and ``make handoff`` fails unless the pin tables of every revision
@@ -412,6 +421,7 @@ equal the base's.
 
    * - Item
      - Base revision
+     - base_m1
      - Final revision
      - final_m1
      - final_m2
@@ -422,9 +432,11 @@ equal the base's.
      - 943 ps
      - 943 ps
      - 943 ps
+     - 943 ps
      - 833 ps
      - 943 ps
    * - RTL ``TERMS`` (and ``MAC_LANES``)
+     - 16
      - 16
      - 18
      - 18
@@ -434,19 +446,22 @@ equal the base's.
    * - action where both thresholds are met
      - buy
      - buy
+     - buy
      - none
      - none
      - none
      - none
    * - first valid stamp after a core reset
-     - may be sampled before the release
-     - may be sampled before the release
-     - may be sampled before the release
-     - sampled after the release
-     - sampled after the release
-     - sampled after the release
+     - may be sampled before ``rst_core_n`` rises
+     - sampled after ``rst_core_n`` rises
+     - may be sampled before ``rst_core_n`` rises
+     - may be sampled before ``rst_core_n`` rises
+     - sampled after ``rst_core_n`` rises
+     - sampled after ``rst_core_n`` rises
+     - sampled after ``rst_core_n`` rises
    * - slice netlist
      - 10,765 cells at synthesis
+     - the base's
      - 11,237 cells at synthesis, with two more multiply lanes, and 15 spare clusters
      - the final's, with three spares connected (NAND2, INV, NOR2) and the old buy net's loads moved
      - ``final_m1``'s
@@ -454,6 +469,7 @@ equal the base's.
      - 11,195 cells at synthesis, the flags of eight rows behind one clock gate, 15 spare clusters
    * - slice layout
      - base
+     - the base's
      - placed and routed again in the base's floorplan
      - the final's cells and fill, with seven nets routed again
      - ``final_m1``'s
@@ -461,6 +477,7 @@ equal the base's.
      - placed and routed again in the base's floorplan, with the respin's tree, scan and hold settings
    * - top netlist and layout
      - base
+     - 4,303 cells at synthesis, laid out again in the base's floorplan without spares
      - the base's with 29 spare clusters in free sites
      - the final's
      - ``final_m1``'s cells and fill, with seven spares connected (two flops) and 14 nets routed again
@@ -468,6 +485,7 @@ equal the base's.
      - synthesized at 943 ps and laid out again with 48 spare clusters
    * - slice and top timing views
      - base
+     - the base slice's views, and new top views
      - new, from the final slice
      - new, from the final_m1 slice
      - ``final_m1``'s slice views, and new top views
@@ -475,6 +493,7 @@ equal the base's.
      - new, at 943 ps
    * - outline, pins, pin order, SRAMs, power grid and bump map
      - base
+     - identical to the base
      - identical to the base
      - identical to the base
      - identical to the base

@@ -236,6 +236,9 @@ carry the current enable in bit 16.
      - (none)
      - bad-target flag set, data 0
 
+A target that ignores the quarter or the candidate takes any value there and echoes it in the
+``READBACK``.
+
 Memory words
 ------------
 
@@ -411,9 +414,11 @@ every kind and every load. Beats leave in the order of their changes, and change
 gap. Every ``BOOK`` gives exactly one beat, and every ``READ`` gives exactly one beat.
 
 Every change sees the effect of every earlier change, and of no later one, on the book, template and
-parameter words, the versions, the template-valid and parameter-valid bits, the trading enable and the
-sticky error. So read-back after a write returns the written value from the very next cycle on. The only
-state that depends on timing is the background refresh, described next.
+parameter words, the versions, the book-valid, template-valid and parameter-valid bits, the trading
+enable and the sticky error, and on cold and pending where a change sets them (pending by a ``BOOK`` or
+a parameter commit, cold by a bump that wraps the version). So read-back after a write returns the
+written value from the very next cycle on. The only state that depends on timing is that of the
+background refresh, described next, which includes its clearing of pending and cold.
 
 Lookup
 ------
@@ -462,17 +467,21 @@ and writes them tagged with the captured version. A bump of the instrument while
 marks the refresh, and a marked refresh never clears cold. Where a refresh's start and a bump meet on the
 same edge, pending stays 1.
 
-When the slice's decision port is otherwise free and no other refresh of the slice is pending or in
-flight, a refresh completes within 40 cycles of the sampling edge of the change that made it pending.
-Refreshes of one slice run one at a time, so each further outstanding refresh adds up to 40 cycles. A lookup of an instrument with no bump since its last refresh
-completed is a hit (rule 4 onward). A checker can therefore expect a hit when the previous bump of the
-instrument lies more than 40 cycles back and the slice carried no other traffic since, and must accept
-either stale or a hit formed as above in any other case. A hit always carries the decision computed
-from the book and parameter words current at the move.
+A refresh completes within 40 cycles of the sampling edge of the change that made it pending when no
+other change is dispatched to the slice in that time, no change uses the book (a ``BOOK``, or a ``READ``
+of the book, in any slice) if the refresh needs a book read, and no other refresh of the slice is pending
+or in flight. An instrument without book valid or parameters valid cannot start a refresh and does
+not count as pending here. Refreshes of one slice run one at a time, so each further refresh pending
+or in flight adds up to 40 cycles. A lookup of an instrument with no bump since its last refresh
+completed is a hit (rule 4 onward). A checker can therefore expect a hit when no change was dispatched
+to the slice since the previous bump of the instrument, none used the book if its refresh needs a book
+read, and that bump lies more than 40 cycles back for each refresh of the slice then pending or in
+flight, its own included. It must accept either stale or a hit formed as above in any other case. A hit
+always carries the decision computed from the book and parameter words current at the move.
 
 Under sustained change traffic a slice's refreshes wait for free port cycles, and lookups in the meantime
 return stale. Each slice keeps up to four book words, one per instrument, from forwarded ``BOOK`` words
-and book reads. A word for an instrument already held updates its entry in place. A new instrument's word takes a free entry, or else replaces the entry that was filled longest ago. A refresh
+and book reads. A word for an instrument already held updates its entry in place, which is not a fill. A new instrument's word takes a free entry, or else replaces the entry that was filled longest ago. A refresh
 needs a book read when its instrument's word is not among them, for example after a parameter commit
 on an instrument whose last ``BOOK`` was four or more instruments ago. A refresh that
 needs a book read waits for a cycle in which no change uses the book, so a
@@ -553,7 +562,7 @@ piecewise-linear sigmoid of Table 1 in "Modelo de red neuronal digital para pred
    * - negative
      - ``~squash(~x)``, bitwise complement of 8 and 16 bits
 
-The action rule depends on the revision. In the base and final revisions (the 1.0 rule) the action is
+The action rule depends on the revision. In the base, ``base_m1`` and final revisions (the 1.0 rule) the action is
 buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else none, so a score
 that meets both rules gives buy. In ``final_m1`` a score that meets both rules gives none, and a score
 that meets one rule alone gives that rule's action. The two rules differ only where the buy threshold is
@@ -569,8 +578,8 @@ thresholds on a final part.
      - Sell threshold
      - Score
      - Rules met
-     - Base and final
-     - ``final_m1``
+     - Base, ``base_m1`` and final
+     - ``final_m1`` and later
    * - 10
      - -10
      - 10
@@ -641,8 +650,10 @@ Time of day
 The time-of-day stage samples ``tod_count`` on every ``clk_tod`` edge and sends the sample to the core,
 where it is the stamp of every beat formatted after it arrives. The stamp is at most 12 ns behind
 ``tod_count``, measured from the ``clk_tod`` edge that samples a count to the ``clk_core`` edge that
-samples the beat carrying it. Time valid is 1 once a sample taken after both resets ended has arrived.
-Whenever time valid is 0 the stamp is 0.
+samples the beat carrying it. That age is at most one ``clk_tod`` period plus six ``clk_core`` periods
+(11.86 ns at 943 ps, 11.20 ns at 833 ps), which stays within 12 ns for a ``clk_core`` period of up to
+965 ps. Time valid is 1 once a sample taken after both resets ended has arrived. Whenever time valid is
+0 the stamp is 0.
 
 .. list-table::
    :header-rows: 1
@@ -651,13 +662,17 @@ Whenever time valid is 0 the stamp is 0.
      - Stamp and time valid
    * - both resets asserted, then released
      - time valid 0 and stamp 0 until the first sample after both releases arrives, at most 40 ns after the
-       later release. When ``rst_core_n`` is released well before ``rst_tod_n``, samples taken up to
-       20 ns after the ``rst_tod_n`` assertion can still arrive marked valid, as for ``rst_tod_n`` alone
+       later release (five ``clk_tod`` periods plus seven ``clk_core`` periods, 37.6 ns at 943 ps and
+       36.9 ns at 833 ps). When ``rst_core_n`` is released well before ``rst_tod_n``, samples taken up to
+       20 ns (three ``clk_tod`` periods, 18.6 ns) after the ``rst_tod_n`` assertion can still arrive
+       marked valid, as for ``rst_tod_n`` alone
    * - ``rst_tod_n`` alone
-     - time valid falls within 40 ns of the assertion; after release, as above
+     - time valid falls within 40 ns of the assertion (four ``clk_tod`` periods plus seven ``clk_core``
+       periods, 31.4 ns at 943 ps and 30.7 ns at 833 ps); after release, as above
    * - ``rst_core_n`` alone
-     - no beats during the reset; after release time valid 0 and stamp 0 until the next sample arrives,
-       at most 20 ns later
+     - no beats during the reset; after release time valid 0 and stamp 0 until a sample taken after the
+       ``rst_core_n`` pin rises arrives, at most 20 ns after the rise (one ``clk_tod`` period plus 11
+       ``clk_core`` periods, 16.6 ns at 943 ps and 15.4 ns at 833 ps)
 
 Resets
 ------
@@ -702,8 +717,9 @@ all.
 A change that enters the pipeline before the reset takes effect gives no beat once the beats have
 stopped, and the valid bits that its writes would set are cleared. Its writes to the macros, and those
 of changes sampled within 8 cycles before ``e1``, may or may not land, so a checker reads back only
-words written again after the reset. Time valid is 0 and the stamp 0 in every beat after the release
-until the next time-of-day sample arrives, at most 20 ns after the pin rises (section Time of day).
+words written by changes sampled more than 8 cycles before ``e1``, or written again after the reset.
+Time valid is 0 and the stamp 0 in every beat after the release until a sample taken after the pin
+rises arrives, at most 20 ns after the rise (section Time of day).
 
 .. list-table:: ``rst_tod_n``, in ``clk_tod`` edges
    :header-rows: 1
@@ -726,8 +742,10 @@ The time-of-day side clears its valid bit at the first of its edges without a sa
 at the third ``clk_core`` edge after that ``clk_tod`` edge, or the fourth when the core's synchronizer
 resolves late, and the beats sampled three ``clk_core`` edges later are the first to carry it: time
 valid falls in beats sampled from the sixth or seventh ``clk_core`` edge after ``t1 + 2`` or ``t1 + 3``,
-and rises in the same way after the first sample after both releases. That is at most 40 ns after the
-pin moves, as section Time of day gives. ``rst_tod_n`` stops no change and no beat.
+and rises in the same way after the first sample after both releases. When the valid level's
+synchronizer resolves late and the toggle's does not, the core lets that first sample pass, and time
+valid rises with the next one, one ``clk_tod`` period later. That is at most 40 ns after the pin
+moves, as section Time of day gives. ``rst_tod_n`` stops no change and no beat.
 
 An integrator who needs the exact edge times the pin to ``clk_core`` (or ``clk_tod``) with the first
 stage's setup and hold met; one who cannot plans for the column "either way". The integration notes,
@@ -935,10 +953,10 @@ random and with the time-of-day reset synchronizer late on every change (``make 
 period shorter as a margin check (``+shorter_tod_periods=1``), they fail there with that
 synchronizer late on every change.
 
-The ``final_m2`` revision, the production part from release 1.3, and the ``fast`` revision mend the
-fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
+The ``final_m2`` revision, the production part from release 1.3, the ``fast`` and ``final_lp``
+revisions and ``base_m1``, the bring-up part that replaces the base, mend the fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
 before, still within the 20 ns of the table. Every run of their testbench passes with all four synchronizers
-late on half of their changes (late seeds 1 to 4, ``make late-sync``), and so does ``final_lp``. On
+late on half of their changes (late seeds 1 to 4, ``make late-sync``). On
 the base, final and ``final_m1`` revisions the same runs pass but for ``reset_phase``, and for
 ``reset_core`` with late seed 1, in which one release of ``rst_core_n`` alone lands in the wider window.
 

@@ -887,9 +887,23 @@ synchronizer.
 Revisions
 ---------
 
-The base revision, with 16 terms, goes to the bring-up boards. The final revision, with 18 terms, is
-the production part, made from release 1.3 on as ``final_m2``, its second metal fix. Every revision is
-delivered signed off in the same outline and pins.
+The base revision, with 16 terms, goes to the bring-up boards as ``base_m1``, which carries the
+time-of-day fix of section Errata. The final revision, with 18
+terms, is the production part, made from release 1.3 on as ``final_m2``, its second metal fix. Every
+revision is delivered signed off in the same outline and pins.
+
+Bring-up revision (base_m1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``base_m1`` is the base with the time-of-day crossing mended. Make applies ``eco/m2.patch``, the patch
+that turns ``final_m1`` into ``final_m2``, to a copy of the frozen base RTL, since the crossing is the
+same in both. The slices are the base's, RTL and layout. The top has no spares, so the fix cannot be
+made in metal alone. The patched top is synthesized with the base's script and laid out again with
+the base's settings, on the base top's floorplan, outline, pins and pin order and on the base slices'
+views (``flow/base_m1.mk``). Its own sign-off configurations (``katydid_pcu_base_m1``,
+``pcu_slice_base_m1``) hold the base's limits and a ``[frozen]`` table with the base top's outline,
+pins and pin order. The testbench is the base's with ``reset_phase``, and the base's coverage and
+mutants are judged on the patched RTL.
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -981,7 +995,8 @@ skew at both levels.
      - Value
    * - slice utilization in the base's outline
      - 50 to 57% placed (floorplan check), 53 to 62% routed (sign-off's goal)
-   * - candidates per 1,000 cycles of the chip, sustained workload
+   * - candidates per 1,000 cycles of one slice sweeping 16 owed refreshes with the chip otherwise
+       idle, from the first ``BOOK`` to the last read-back
      - at least 500 (the base gives 643)
    * - lookup latency
      - at most 11 cycles (the base gives 9)
@@ -1584,7 +1599,8 @@ Time-of-day stamp after a core reset
 The base, final and ``final_m1`` revisions can mark a stamp sampled before the release of
 ``rst_core_n`` as valid, which breaks the interface's rule for ``rst_core_n`` alone. "Katydid-PCU
 interface", section Errata, gives the fault as seen at the ports, the clocks it needs and the reset
-sequence that avoids it on boards built with those revisions. ``final_m2`` and ``fast`` mend it.
+sequence that avoids it on boards built with those revisions. ``base_m1``, ``final_m2``, ``fast`` and
+``final_lp`` mend it.
 
 The cause is in ``pcu_tod_cross``. The core reset clears the toggle synchronizer and the seen copy of
 the toggle, while the ``clk_tod`` side goes on flipping its toggle with every sample. When the toggle
@@ -1611,7 +1627,8 @@ at 943 ps, the same for all three revisions, is::
   at 38816.795 ns), in beat a4a224280000000000000000000012a6 of the change sampled at edge 41121
 
 The stamp there was sampled 0.068 ns before the release. The run stays in every revision's top-level
-testbench, and ``signoff/pending`` lists it as the open item of the base, final and ``final_m1`` tops.
+testbench, and ``signoff/pending`` lists it as the open item of the superseded base, final and
+``final_m1`` tops. It passes on ``base_m1``'s RTL and netlists.
 The slices' own configurations run the top-level testbench on the slice's RTL without it, since the
 fault lies in the top.
 

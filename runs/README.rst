@@ -310,6 +310,16 @@ Runs
      - 0
      - 995.9 (8.4%)
      - `Power respin (final_lp) <final_lp.rst>`_
+   * - base_m1-1
+     - ``katydid_pcu``, base_m1
+     - GDS, sign-off
+     - +139.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,117.8 (8.5%)
+     - `Bring-up revision (base_m1) <base_m1.rst>`_
    * - release, base slice
      - ``pcu_slice``
      - GDS, release sign-off
