@@ -37,8 +37,9 @@ superseded base, final and ``final_m1`` revisions carry a fault of the time-of-d
 (``base``, ``base_m1``, ``final``, ``final_m1``, ``final_m2``, ``fast`` or ``final_lp``, ``pcu_slice`` or
 ``katydid_pcu``). The ``base_m1`` slice folder holds the base slice, and the ``final_m2`` slice folder
 ``final_m1``'s slice, which those revisions keep. Every folder holds the routed database,
-GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, the constraints of both modes and
-the pin table, and a generated ``README.rst`` that says what each file is. The three SPEF files of
+GDS, LEF, Liberty and SPEF for SS, TT and FF, the routed netlist, resolved constraints of both modes
+at each corner (``LEVEL.MODE.CORNER.sdc``) and the pin table, and a generated ``README.rst`` that says
+what each file is. The three SPEF files of
 a level are copies of one extraction, because the kit has a single RC rule set. The slice's views
 are needed with the top's, since the top's GDS and netlist instantiate the slice, and the views of
 one revision must be used together.
@@ -152,6 +153,14 @@ zero. The chip must keep its side within them:
      - 3.1 ns
      - 4.0 ns
 
+The files under ``constraints/`` take the reference register from the sign-off command's own Tcl
+file while they are read, so they serve the flow and sign-off only. The hand-off's constraints are
+written from them after the clock tree, and each budget names its reference register with
+``-reference_pin``, the register nearest the mean clock arrival at that corner. They read in any SDC
+timer, one file a mode and corner, and give the port slacks of sign-off (run record "Resolved
+constraints in the hand-off"). In ``base_m1``'s release run the mean arrival of ``clk_core`` at the
+top's registers at TT was 239 ps after the clock pin.
+
 Resets
 ------
 
@@ -225,7 +234,7 @@ are on no chain, and their clock, data and scan pins are tied low. ``final_m2`` 
 spare flops, which joined chain 17 between ``toggle_seen`` and the toggle synchronizer.
 
 There is no test-mode pin. The block shifts with ``scan_en`` at 1 and both clock pins at 100 MHz
-(10 ns), which is the shift mode of the constraints (``LEVEL.shift.sdc``). While ``scan_en`` is 1
+(10 ns), which is the shift mode of the constraints (``LEVEL.shift.CORNER.sdc`` in the hand-off). While ``scan_en`` is 1
 every flop loads its scan input, and the reset pins do not disturb shifting. A chain shows no
 inversion at its ends. After as many shift edges as the chain has flops, ``scan_out[k]`` repeats
 the bit that entered at ``scan_in[k]``. Inside a chain the flops are linked from their inverted
@@ -367,8 +376,8 @@ since a driver on ``clk_core`` would be counted into every arc. The chip times i
 the ports. The top's models contain the slices of the same revision.
 
 The sign-off figures of the seven revisions are below. The fast revision's views are written from
-its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), which
-hand-off copies with them. The setup and hold slacks of paths through an SRAM
+its own constraints at 833 ps (``katydid_pcu.fast.func.sdc``, ``pcu_slice.fast.func.sdc``), from
+which its hand-off constraints are written. The setup and hold slacks of paths through an SRAM
 are estimates, as above.
 
 .. list-table::

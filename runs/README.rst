@@ -700,21 +700,29 @@ home folder, at the lowest priority beside the release run, it passed all 17 ste
      - the fast speed grade at both levels, to GDS and views in ``build/fast/``
    * - ``make revision-final-lp``
      - the power respin at both levels, to GDS and views in ``build/final_lp/``
+   * - ``make revision-base-m1``
+     - the base top with the time-of-day fix, to GDS and views in ``build/base_m1/``
    * - ``make layouts``
-     - every layout of the six revisions; a stage reruns only when its inputs' content changed
+     - every layout of the seven revisions; a stage reruns only when its inputs' content changed
    * - ``make signoff``
-     - the six revisions rebuilt to GDS and judged at every level, then the project's own checks on
+     - the seven revisions rebuilt to GDS and judged at every level, then the project's own checks on
        each revision (``SIGNOFF_FLAGS=--release`` applies the release bars, except at the three tops
        that carry the time-of-day fault)
+   * - ``make signoff-base-m1``
+     - every layout rebuilt, then ``base_m1`` alone judged at both levels, with its abstract check,
+       the layout hashes, ``make late-sync`` and its own checks
    * - ``make handoff``
-     - database, DEF, GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin table of each level
-       and revision, in ``build/handoff/``
+     - database, DEF, GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC per mode and
+       corner, and pin table of each level and revision, in ``build/handoff/``
+   * - ``make handoff-sdc-check``, ``make handoff-sdc-changed``
+     - the resolved SDCs read in OpenSTA without the sign-off file, against the sourcing constraints
+       and finished sign-off runs; the negative must see a changed budget and a source line refused
    * - ``make model``
      - the protocol models (needs the ``rumur`` package; not part of CI)
    * - ``make own-checks``
      - scan shift, unknowns after reset, flat timing and the targets that sign-off does not measure
    * - ``make eq-routed``
-     - equivalence of every routed netlist with its RTL, both levels of the six revisions
+     - equivalence of every routed netlist with its RTL, both levels of the seven revisions
    * - ``make hold-cells``
      - hold delay cells of ``final_m1``, ``fast`` and ``final_lp`` by the class of path they repair,
        failing above ``final_lp``'s targets (905 in a slice, 527 at the top)
