@@ -447,7 +447,7 @@ top-level testbench unless stated otherwise.
      - low
      - Superseded by R68: the testbench leaves the cycles open that the interface leaves open, and the
        window is surveyed with that synchronizer late too.
-     - ``make late-sync`` (``reset_core`` with the core reset synchronizer late passes on all six)
+     - ``make late-sync`` (``reset_core`` with the core reset synchronizer late passes on all seven)
    * - R68
      - The interface promised that the change at ``r1 + 2`` is always taken and that no beat comes at
        ``e1 + 3``. A pin edge within the first synchronizer stage's window is taken one edge later at
@@ -459,7 +459,7 @@ top-level testbench unless stated otherwise.
        sequence and the ``rst_tod_n`` minimum against it. The testbench runs two reference models
        across an open change and keeps the one whose beats the design gives.
      - ``reset_core`` (rounds 4 and 5 move the pin inside the window), ``make late-sync`` (every
-       synchronizer late on every run of the six revisions, ``+reset_pins_async``),
+       synchronizer late on every run of the seven revisions, ``+reset_pins_async``),
        ``make late-sync-negative`` (the late reset edge fails when the bench takes it as exact)
    * - R69
      - The counted testbench held ``rst_tod_n`` for four ``clk_tod`` periods and ran the three-period

@@ -1,17 +1,18 @@
 Katydid-PCU integration
 =======================
 
-Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It holds
-four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to ``u_slice3``)
-and 22 SRAM macros. There are seven revisions in the same outline and pins. ``base_m1``, the base
-revision with the time-of-day fix in its top, goes to the bring-up boards. ``final_m2`` is the final revision with two changes made in the metal layers
-alone, so a ``final_m2`` part uses the final revision's base-layer masks. ``final_lp`` has the
-``final_m2`` function in a new set of base layers, laid out again for power at 1.06 GHz, and is the
-production part for the next mask set. ``final_m2`` stays the part for wafers already started on the
-final revision's base layers. ``final_m1`` carries only the first of the metal changes and is
-superseded, like the base, which ``base_m1`` replaces. The base, the final revision and ``final_m1``
-are kept signed off for reference. ``fast`` is the
-``final_m2`` function laid out again for 1.2 GHz, with its own masks.
+Katydid-PCU is delivered to the chip as one hardened block, ``katydid_pcu``, built in ASAP7. It
+holds four placements of the hardened slice ``pcu_slice`` (one GDS, placed as ``u_slice0`` to
+``u_slice3``) and 22 SRAM macros. There are seven revisions in the same outline and pins.
+``base_m1``, the base revision with the time-of-day fix in its top, goes to the bring-up boards.
+``final_m2`` is the final revision with two changes made in the metal layers alone, so a
+``final_m2`` part uses the final revision's base-layer masks. ``final_lp`` has the ``final_m2``
+function in a new set of base layers, laid out again for power at 1.06 GHz, and is the production
+part for the next mask set. ``final_m2`` stays the part for wafers already started on the final
+revision's base layers. ``final_m1`` carries only the first of the metal changes and is superseded,
+like the base, which ``base_m1`` replaces. The base, the final revision and ``final_m1`` are kept
+signed off for reference. ``fast`` is the ``final_m2`` function laid out again for 1.2 GHz, with its
+own masks.
 
 .. list-table:: Which revision to order
    :header-rows: 1

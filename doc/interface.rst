@@ -562,14 +562,14 @@ piecewise-linear sigmoid of Table 1 in "Modelo de red neuronal digital para pred
    * - negative
      - ``~squash(~x)``, bitwise complement of 8 and 16 bits
 
-The action rule depends on the revision. In the base, ``base_m1`` and final revisions (the 1.0 rule) the action is
-buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else none, so a score
-that meets both rules gives buy. In ``final_m1`` a score that meets both rules gives none, and a score
-that meets one rule alone gives that rule's action. The two rules differ only where the buy threshold is
-at or below the sell threshold and the score lies between the two, both ends included. A lookup that
-hits such a decision in ``final_m1`` gives ``NO_DECISION``, declined (rule 4 of the lookup). Nothing
-in the PCU tells a final part from a ``final_m1`` part, so software must not configure overlapping
-thresholds on a final part.
+The action rule depends on the revision. In the base, ``base_m1`` and final revisions (the 1.0 rule)
+the action is buy when ``score >= buy threshold``, else sell when ``score <= sell threshold``, else
+none, so a score that meets both rules gives buy. In ``final_m1`` a score that meets both rules
+gives none, and a score that meets one rule alone gives that rule's action. The two rules differ
+only where the buy threshold is at or below the sell threshold and the score lies between the two,
+both ends included. A lookup that hits such a decision in ``final_m1`` gives ``NO_DECISION``,
+declined (rule 4 of the lookup). Nothing in the PCU tells a final part from a ``final_m1`` part, so
+software must not configure overlapping thresholds on a final part.
 
 .. list-table:: Action by revision
    :header-rows: 1
@@ -954,11 +954,12 @@ period shorter as a margin check (``+shorter_tod_periods=1``), they fail there w
 synchronizer late on every change.
 
 The ``final_m2`` revision, the production part from release 1.3, the ``fast`` and ``final_lp``
-revisions and ``base_m1``, the bring-up part that replaces the base, mend the fault. Their first valid stamp after a core reset can come up to one ``clk_tod`` period later than
-before, still within the 20 ns of the table. Every run of their testbench passes with all four synchronizers
-late on half of their changes (late seeds 1 to 4, ``make late-sync``). On
-the base, final and ``final_m1`` revisions the same runs pass but for ``reset_phase``, and for
-``reset_core`` with late seed 1, in which one release of ``rst_core_n`` alone lands in the wider window.
+revisions and ``base_m1``, the bring-up part that replaces the base, mend the fault. Their first
+valid stamp after a core reset can come up to one ``clk_tod`` period later than before, still within
+the 20 ns of the table. Every run of their testbench passes with all four synchronizers late on half
+of their changes (late seeds 1 to 4, ``make late-sync``). On the base, final and ``final_m1``
+revisions the same runs pass but for ``reset_phase``, and for ``reset_core`` with late seed 1, in
+which one release of ``rst_core_n`` alone lands in the wider window.
 
 Time-of-day reset of four periods
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
