@@ -558,6 +558,12 @@ release 1.4 to 1.6 sessions.
      - reset edges at the pins stated with the synchronizers' one-edge uncertainty and followed by the
        testbench, the counted resets held at the specification's minimums and the errata's sequence,
        every synchronizer late in ``make late-sync``; netlists and layouts as in 1.4
+   * - 1.7
+     - the commit tagged ``v1.7`` (run of 87cb897, hand-off of fa48bc0)
+     - `Release 1.7 <release_1_7.rst>`_
+     - ``base_m1``, the base with the time-of-day fix, for the bring-up boards, signed off with the
+       release bars at both levels; resolved hand-off constraints that any timer reads; the other
+       revisions' netlists and layouts as in 1.4
 
 ``final_lp`` is the production function of ``final_m2`` respun in new base layers for power: a clock
 tree built to a skew limit that the tree builder can meet, scan chains stitched again down the tree,

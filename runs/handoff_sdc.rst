@@ -253,3 +253,14 @@ hand-off are still the router's. In two sessions of ``scripts/check_handoff_sdc.
 the targets, the base revision's functional port slacks at TT came out at 273.92 ps setup and
 17.64 ps hold for the slice (278.21 and 17.71 on sign-off's extraction), and at 232.84 and 16.87 ps
 for the top (231.97 and 16.47).
+
+Clean checkout
+--------------
+
+A fresh clone of commit fa48bc0, whose layouts ``make layouts`` had built, ran ``make -j 6 handoff``
+(566 s, resolved files and folders of the seven revisions) and ``make handoff-sdc-check`` (1,005 s)
+on cores 0 to 11. The check passed 102 of 102: the 84 resolved files against their sourcing
+constraints, and 18 comparisons with the ``base_m1`` sign-off runs of that checkout, which cover the
+base and ``base_m1`` slices and the ``base_m1`` top. ``make handoff-sdc-changed`` refused both bad
+copies again (`Release 1.7 <release_1_7.rst>`_).
+

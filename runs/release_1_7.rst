@@ -43,6 +43,23 @@ routed netlists equal to the ``base_m1`` RTL (19 s):
 Both sign-off reports carry ``"release": true``. The base_m1 top's netlists, DEF, GDS, LEF and Liberty came
 out byte for byte as in the development build of commit 790df86.
 
+Hand-off
+--------
+
+The same checkout, pulled to commit fa48bc0, which adds the resolved hand-off constraints and no
+layout or sign-off input, then ran ``make -j 6 handoff`` in 566 s, rebuilding no layout stage, and
+``make handoff-sdc-check`` in 1,005 s. Every pin table of the seven revisions equals the base's, and
+every resolved file passed: 84 files read in OpenSTA without the sign-off file with the port slacks of
+the sourcing constraints, and 18 comparisons path by path with the ``pcu_slice_base_m1`` and
+``katydid_pcu_base_m1`` runs above. ``make handoff-sdc-changed`` refused both bad copies.
+
+.. code-block:: text
+
+   handoff-pins: PASS, base_m1 katydid_pcu has the base's pin table
+   handoff-sdc-check: PASS base_m1 katydid_pcu func tt: 560 port paths as in sign-off run katydid_pcu_base_m1 (build/signoff/katydid_pcu_base_m1/timing/func/TT), worst setup 233.3650 ps, hold 15.6970 ps
+   handoff-sdc-check: PASS, 102 passed, 0 failed
+   handoff-sdc-changed: PASS, the check refused the changed budget and the sourcing line
+
 Late synchronizers
 ------------------
 
@@ -71,7 +88,7 @@ What was not run
 ----------------
 
 The other six revisions were not signed off again in this release. Their layouts were rebuilt and
-found equal to release 1.4's, and their sign-off record rows of the final slice and top were renewed
-by runs of the same layouts with ``--record``. The release 1.6 checks that ``make signoff`` runs on
+found equal to release 1.4's. The record rows of the final slice and top were renewed by sign-off
+runs with ``--record`` of the same layouts in the development build, outside this checkout. The release 1.6 checks that ``make signoff`` runs on
 them alone (the floorplan checks of the final revisions, the metal-fix comparisons, hold cells, power
 parts, their routed equivalence, the first-pick proof and the own checks of the six revisions) were not run.
